@@ -1,0 +1,578 @@
+Duleek-DFB specification
+========================
+
+Duleek-DFB is the Doppler filter bank of a 16-beam obstacle-avoidance sonar.
+It receives beam-interleaved complex samples, forms a Hann-windowed 256-point
+spectrum of every beam every four samples, flags the bins near each beam's
+reverberation ridge, and reports bins that stand above a circular
+cell-averaging CFAR threshold along the Doppler axis. It is one flat block in
+IHP SG13G2 with nine SRAM macros, running at 122.88 MHz (``sclk``) with an
+AHB-Lite control port on a 50 MHz fabric clock (``hclk``). The ports,
+registers and records are defined in the interface document; this document
+defines the function bit by bit, the microarchitecture and the derived budgets.
+
+Rates
+-----
+
+``sclk`` is 1,280 times the 96 kHz beam sample rate, so one input word
+arrives every 80 cycles on average. A hop is four samples of every beam, 64
+input words and 5,120 cycles. Every hop computes 16 spectra of 256 bins,
+4,096 bins at one bin per cycle, an 80% load. Every unit from the store read
+to the CFAR handles one bin per cycle, so throughput is independent of the
+coefficient width and of the CFAR settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Bin spacing
+     - 375 Hz
+     - 96 kHz / 256
+   * - Hop
+     - 5,120 cycles
+     - 4 samples x 1,280 cycles
+   * - Processing per hop
+     - 4,096 cycles
+     - 16 beams x 256 bins
+   * - Store
+     - 320 samples a beam
+     - 256-sample window + 16 hops x 4 samples of slack
+   * - Hop records
+     - 17
+     - the hop being read and 16 waiting
+
+Data flow
+---------
+
+::
+
+   beam_in -> corner_turn -> window -> fft256 -> bin_power -> ridge -> cfar -> det_out
+                  ^                                                                |
+               hop_ctrl  (hop records, frame sequencer, settings sets)     step <--+
+
+   ahb_regs -> cfg_sync -> hop_ctrl        status_sync -> ahb_regs
+
+The input side (``beam_in`` and the store writes) runs whenever words arrive.
+Everything from the store read to the record output is one pipeline that
+moves on a single enable, ``step``. ``step`` is high when the frame sequencer
+emits a sample and the output holds room for a record. Every register of the
+pipeline loads only on ``step``, either through its enable or, for the FFT and
+the CFAR, through a clock gate whose enable is ``step``. A stopped output
+therefore stops the FFT output, the CFAR writes and the CFAR reads together,
+and every relative timing inside the pipeline is fixed in steps. Latencies
+below are counted in steps.
+
+The frame sequencer emits frames of 256 samples with no gap inside a frame.
+A frame is either a data frame (one beam's window of one hop) or a flush frame
+of zeros, which carries no records. After the last data frame of a hop the
+sequencer emits flush frames until the CFAR has finished that hop's last
+spectrum, and then goes idle at the next frame boundary. A hop that is ready
+at a frame boundary starts there, so hops that wait in the store follow each
+other with no flush frame.
+
+Units pass samples to each other as a stream of four signals: ``first``
+(high on the step that carries position 0 of a frame, reset to 0), ``frame``
+(the descriptor of the current frame, loaded with ``first`` and held, its
+``data`` bit reset to 0), ``index`` (the position in the frame) and the
+sample itself. Each unit has a fixed latency in steps. The outputs of the two
+clock-gated units change only on a step, exactly like registers with the
+``step`` enable, so every consumer samples them, single-cycle indications
+included, on its next step.
+
+Each frame carries a descriptor, loaded with its first sample and passed along
+by every unit: data or flush, beam (4 bits), the hop's range index (12 bits),
+ping index (8 bits) and settings set (1 bit), first and last frame of the hop,
+and, from the FFT output on, the block exponent (4 bits).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Input
+     - ``beam_in``
+     - port register, beam counter, pairing of beams 2p and 2p+1
+   * - Corner-turn
+     - ``corner_turn``
+     - five 512x64 banks, two-entry write buffer, write addressing, window
+       read addressing, read capture, bank select
+   * - Hop control
+     - ``hop_ctrl``
+     - word and hop counting, range and ping, hop record queue, store-full
+       rule, frame sequencer, two settings sets, ``step`` source for the
+       clock gates
+   * - Window
+     - ``window``
+     - Hann coefficient table, complex by real multiply
+   * - FFT
+     - ``fft256``
+     - radix-2\ :sup:`2` single-path delay feedback, eight butterfly
+       stages, three twiddle multipliers, block floating point
+   * - Bin power
+     - ``bin_power``
+     - I\ :sup:`2` + Q\ :sup:`2`, saturated to 31 bits
+   * - Ridge tracker and notch
+     - ``ridge``
+     - prediction, peak search, notch flag
+   * - CFAR
+     - ``cfar``
+     - ping-pong buffers, delay line, wrap registers, running sums,
+       threshold, compare
+   * - Output
+     - ``det_out``
+     - record formatting, four-entry FIFO, ``advance``
+   * - Control
+     - ``ahb_regs``, ``cfg_sync``, ``status_sync``
+     - AHB-Lite slave, registers, crossings
+   * - Wrappers
+     - ``sram_sp_512x64``, ``sram_sp_64x64``, ``sram_sp_256x32``,
+       ``sync_2ff``, ``reset_sync``, ``clock_gate``
+     - one module for each macro type and each special cell
+
+Input
+~~~~~
+
+``beam_in`` registers the port word when it is accepted and counts beams. An
+even beam's word is held, and the following odd beam's word completes a pair
+word: bits ``[31:0]`` carry beam 2p and ``[63:32]`` beam 2p+1. It also gives
+``hop_ctrl`` a pulse for every accepted word, one register stage after the
+port, the same stage that ``ping_start`` passes through, so the port order of
+words and strobes is kept.
+
+Corner-turn store
+~~~~~~~~~~~~~~~~~
+
+The pair word of time slot s (the sample number since the sclk reset, modulo
+320) and pair p is written to bank ``s mod 5`` at row ``64p + floor(s / 5)``.
+The bank and the row offset are kept as counters. All 2,560 words of the five
+banks are used. A write waits in a two-entry buffer while its bank is being
+read in the same cycle. Every write is a full word, so ``A_BM`` is tied high.
+
+A window of beam b ending at slot e reads slots ``e - 255`` to ``e`` (modulo
+320) in order, from the pair word of pair ``p = floor(b / 2)``, and keeps half
+``b mod 2``. Successive reads visit the banks in turn, one read every cycle on
+the shared read bus and one every five cycles for each bank. Because 255 is a
+multiple of 5, the last read of one window and the first read of the next hit
+the same bank, so a write can wait two cycles. Input pairs arrive at most
+every two cycles, so two entries are enough and the input never stops for a
+bank. An assertion in the RTL checks that no write waits more than two
+cycles.
+
+The read address and the read enable are issued on a ``step``. The macro's
+output is captured one step later in a register at the macro's pin edge (one
+for each bank), and the bank and half are selected one step after that. The
+macro holds its output until its next read, and a write does not change it,
+so a read captured several cycles after it was issued is still correct.
+
+Hop control
+~~~~~~~~~~~
+
+The hop boundary is the acceptance of a hop's 64th word at the port. At the
+boundary a hop record (range index, ping index, settings set) is pushed into a
+queue of 17 entries, for hops 63 and later since the sclk reset. A hop is
+ready to start when its last pair word has been written to the store. Its 16
+data frames, beams 0 to 15, read windows that end at the hop's last slot. The
+record is popped when its last window has been read, which frees the store
+space of the oldest four slots. The input is stopped (``beam_ready`` low)
+while 17 hops are pending, that is, pushed and not yet fully read.
+
+Range and ping follow the interface document (section "Ping and range").
+
+The two settings sets and their loading rule are described under Clocks,
+resets and crossings. A set stays in use from the boundary of the first hop
+that takes it until the CFAR has finished the last spectrum of the last hop
+that took it.
+
+Window
+~~~~~~
+
+Each sample of a data frame is multiplied by the Hann coefficient of its
+position in the window (see Arithmetic). Flush frames pass zeros.
+
+FFT
+~~~
+
+The FFT is a 256-point radix-2\ :sup:`2` single-path delay feedback
+pipeline of eight butterfly stages with delays of 128, 64, 32, 16, 8, 4, 2
+and 1 samples. Stages 2, 4 and 6 are followed by twiddle multipliers. The even
+stages also apply the trivial factor -j. The 128- and 64-sample delays are the
+two 64x64 macros. Each macro word holds two 32-bit samples, so one word is
+read and one written every two steps on the single port. The 64-sample delay
+uses 32 of its 64 words. The delays of 32 to 1 samples are registers, 63
+samples of 32 bits. Data stays 16-bit I and Q between stages.
+
+Block floating point is applied by stage. Each stage can halve its outputs.
+For beam b the scale pattern of a frame is fixed before the frame enters, from
+the peaks that each stage saw in beam b's frame of the previous hop, whose
+window shares 252 of its 256 samples (see Arithmetic). The pattern travels with
+the frame, and each stage applies its bit while the frame passes through its
+butterfly. The number of halvings is the frame's block exponent.
+
+The output leaves in bit-reversed order: the k-th output sample of a frame is
+bin ``bitrev8(k)``.
+
+Bin power
+~~~~~~~~~
+
+``I^2 + Q^2`` of each output, saturated to ``2^31 - 1``. Only I = Q = -32768
+reaches the saturation.
+
+Ridge tracker and notch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the first sample of each data frame the prediction and the notch centre of
+the beam are formed from the frame's settings set and from the peak stored for
+the beam. While the frame passes, each bin is flagged if it lies within the
+notch width of the centre, and the peak near the prediction is searched and
+stored for the next hop (see Arithmetic). The flag is written with the power.
+
+CFAR
+~~~~
+
+The CFAR buffer word holds a bin's power (31 bits) and its notch flag at the
+bin's own address, which puts the spectrum in natural order. The two 256x32
+macros take turns: while the FFT writes spectrum N+1 into one, the CFAR reads
+spectrum N from the other, one bin every step and each bin once, in bin order.
+A notched bin is never reported, but its power enters the reference sums, so
+the threshold beside the ridge follows the reverberation level.
+
+The reads feed a delay line of ``2(G + R) + 1`` powers, whose centre is the
+cell under test. Two running sums, lag and lead, are updated every step by one
+entering and one leaving power each. The cells that wrap around the ends of
+the spectrum come from registers: the last ``G + R`` bins are captured as the
+spectrum is written, and the first ``G + R`` as it is read. At the boundary
+between two spectra the lead side of the ending spectrum takes its first bins
+from those registers while the delay line already fills with the next
+spectrum, and the next spectrum's first cells take their lag side from its
+captured last bins. The sums load starting values accumulated in advance.
+
+Two hazards come from the overlap, and the RTL must deliver spectrum N's own
+value for every wrap cell whatever the pipeline offsets are.
+
+* The first-bin registers of spectrum N are still needed after spectrum N+1
+  starts to be read. Each first-bin register is therefore loaded from the
+  delay line late enough that spectrum N has finished with the old value.
+* Spectrum N+2 is written in bit-reversed order while the first cells of
+  spectrum N+1 still use N+1's last bins, so the early writes of N+2 (bins
+  240 and 248 after 15 and 31 steps, then 244 after 47 and 252 after 63)
+  must not replace a captured value still in use. Those cells need a
+  holding register. Which bins need one follows from the pipeline offsets of
+  the RTL, and the CFAR module states them.
+
+The threshold is the programmed factor times the mean of the two sums. The
+settings (G, R, factor) come from the frame's set.
+
+Output
+~~~~~~
+
+``det_out`` formats the record of every detection into the record float
+format, and keeps a four-entry FIFO. ``advance`` is a register that is high
+when the FIFO will have room for one more record in the next cycle, and
+``step`` is ``advance`` and the sequencer's emit, so the FIFO never
+overflows.
+
+Arithmetic
+----------
+
+All values are two's complement unless stated. ``>>`` is an arithmetic shift
+to the right (rounding towards minus infinity). ``sat16`` clips to -32,768 to
+32,767. W is ``COEF_WIDTH`` (16 by default, 14 to 18 allowed).
+
+Coefficients
+~~~~~~~~~~~~
+
+Coefficients are first formed at 18 bits and then rounded to W bits, and the
+model and the RTL use exactly these integers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - 18-bit value
+     - W-bit value
+   * - Hann, n = 0 to 255
+     - ``h18[n] = min(floor((0.5 - 0.5 cos(2 pi n / 256)) 2^18 + 0.5), 2^18 - 1)``
+     - ``h[n] = min(floor((h18[n] + 2^(17-W)) / 2^(18-W)), 2^W - 1)``, unsigned
+   * - cosine, e = 0 to 255
+     - ``c18[e] = min(floor(cos(2 pi e / 256) 2^17 + 0.5), 2^17 - 1)``
+     - ``c[e] = min(floor((c18[e] + 2^(17-W)) / 2^(18-W)), 2^(W-1) - 1)``
+   * - sine, e = 0 to 255
+     - ``s18[e] = min(floor(sin(2 pi e / 256) 2^17 + 0.5), 2^17 - 1)``
+     - ``s[e]`` as ``c[e]``
+
+For W = 18 the W-bit value is the 18-bit value.
+
+Window
+~~~~~~
+
+For the sample x at position n of the window (n = 0 for the oldest), each of
+I and Q becomes ``(x h[n] + 2^(W-1)) >> W``. The result always fits 16 bits.
+
+Butterflies
+~~~~~~~~~~~
+
+The FFT is defined on a frame array ``x[0..255]`` of complex 16-bit values,
+position 0 being the first sample of the frame. For stages s = 1 to 8 with
+span ``d = 256 >> s``, for every block start ``b`` (a multiple of ``2d``) and
+every ``i`` in 0 to ``d - 1``:
+
+1. ``u = x[b + i]``, ``v = x[b + d + i]``.
+2. If s is even and position bit ``2d`` of ``b`` is set (``b & 2d``), v is
+   multiplied by -j: ``v = (sat16(v.im), sat16(-v.re))``.
+3. ``p = u + v`` and ``q = u - v`` (17 bits each part).
+4. The stage's peak is the largest ``|value|`` of the real and imaginary
+   parts of p and q over the frame (17 bits, before scaling).
+5. If the stage scales, each part t becomes ``sat16((t + 1) >> 1)``,
+   otherwise ``sat16(t)``.
+6. ``x[b + i] = p``, ``x[b + d + i] = q``.
+
+After stages 2, 4 and 6 every position r is multiplied by the twiddle
+``W^e = cos(2 pi e / 256) - j sin(2 pi e / 256)`` with
+
+.. list-table::
+   :header-rows: 1
+
+   * - After stage
+     - Exponent e
+   * - 2
+     - ``(r & 63) x bitrev2((r >> 6) & 3)``
+   * - 4
+     - ``4 x (r & 15) x bitrev2((r >> 4) & 3)``
+   * - 6
+     - ``16 x (r & 3) x bitrev2((r >> 2) & 3)``
+
+For e = 0 the sample passes unchanged. Otherwise, with a and b the real and
+imaginary parts, the result is ``sat16((a c[e] + b s[e] + 2^(W-2)) >> (W-1))``
+and ``sat16((b c[e] - a s[e] + 2^(W-2)) >> (W-1))``. The output bin k is
+``x[bitrev8(k)]``. Any saturation in a butterfly, in -j or in a twiddle
+multiplier is an FFT overflow event, which sets the sticky status bit
+``fft_overflow``.
+
+Block floating point rule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each beam the FFT keeps, from that beam's previous frame, every stage's
+scale bit and the bit length of its peak (``L = 0`` for a peak of 0, else the
+number of bits of the peak, 1 to 17). For a new frame the stages are decided in
+order 1 to 8. For stage k let ``delta`` be the number of stages before k that
+scaled in the previous frame minus the number of stages before k that scale
+in this frame. Stage k scales when ``L_k + delta >= 15``, that is, when its
+previous peak, doubled for each upstream stage that scaled then and does not
+now and halved for the reverse, is at least 16,384 (half of full scale). The
+first frame of each beam after the sclk reset scales at every stage. The block
+exponent E is the number of stages that scale (0 to 8).
+
+The peaks are those of the data frames only; flush frames neither use nor
+change the stored values.
+
+Power, ridge and notch
+~~~~~~~~~~~~~~~~~~~~~~
+
+Bin power ``P[k] = min(I^2 + Q^2, 2^31 - 1)`` of the output bin k. The
+record values are ``P[k] x 4^E`` and ``T[k] x 4^E``.
+
+The ridge prediction of beam b is
+``pred = floor(floor(SPEED x BEAM_COS[b] / 2^15) x DOPPLER_SCALE / 2^8) mod 256``
+with SPEED and BEAM_COS signed and DOPPLER_SCALE unsigned. The circular
+distance of two bins is ``dist(a, c) = min((a - c) mod 256, (c - a) mod 256)``.
+
+During a data frame, the peak is the bin with the largest P among the bins with
+``dist(k, pred) <= search_width``. A tie goes to the lowest bin number. The
+peak is stored for the beam and replaces the previous one.
+
+At the start of a data frame the notch centre is the stored peak of the beam
+if there is one (a data frame of the beam has passed since the sclk reset)
+and ``dist(peak, pred) <= search_width``, with pred and search_width of the
+current frame. Otherwise the centre is pred. Bin k is notched when
+``notch_enable`` is set and ``dist(k, centre) <= notch_width``.
+
+CFAR
+~~~~
+
+With G guard cells and R reference cells per side, all indices modulo 256:
+
+* ``S_lag[k] = P[k-G-R] + ... + P[k-G-1]``
+* ``S_lead[k] = P[k+G+1] + ... + P[k+G+R]``
+* ``T[k] = floor(ALPHA x (S_lag[k] + S_lead[k]) / 2^(8 + log2(2R)))``
+
+Bin k is a detection when it is not notched and ``P[k] > T[k]``. The sums take
+notched bins like any other. ``S_lag + S_lead`` is below ``2^36`` and T below
+``2^41``, so the record's threshold, ``T x 4^E``, is below ``2^57`` and its
+exponent field below 48.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Words used
+     - Wrapper
+   * - Corner-turn banks
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 5
+     - 512
+     - ``sram_sp_512x64``
+   * - FFT delays of 128 and 64
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 2
+     - 64 and 32
+     - ``sram_sp_64x64``
+   * - CFAR ping-pong buffers
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 2
+     - 256
+     - ``sram_sp_256x32``
+
+Each wrapper ties the BIST inputs off, ``A_DLY`` high and ``A_BM`` to all ones,
+and passes clock, enable, write enable, read enable, address, data in and data
+out. The macro area is 0.950 mm2.
+
+The slow Liberty views give a clock-to-output of 6.42 ns for the 512x64 and
+about 5.15 ns for the others. Against the period of 8.138 ns, less 0.25 ns of
+uncertainty and 5% derate, 0.77 ns is left for the 512x64, so every read port
+is captured in registers at the macro's pin edge with no logic in between.
+The same views ask for up to 1.05 ns of hold on ``A_DIN``, 0.85 ns on
+``A_ADDR`` and 0.4 ns on ``A_MEN``, ``A_WEN`` and ``A_REN`` at the slow corner,
+which costs delay cells on each of those pins.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``sclk``
+     - 8.138 ns
+     - input, store, pipeline, output, sclk halves of the crossings
+   * - ``sclk`` through the FFT clock gate
+     - 8.138 ns
+     - ``fft256`` and its two macros
+   * - ``sclk`` through the CFAR clock gate
+     - 8.138 ns
+     - ``cfar`` and its two macros
+   * - ``hclk``
+     - 20 ns
+     - ``ahb_regs``, hclk halves of the crossings
+
+Both clocks are 40 ns in scan shift. The clock gates are ``sg13g2_slgcp_1``
+cells in ``clock_gate``, enabled by ``step``, with ``scan_en`` as the test
+enable, so the FFT and the CFAR stop when idle or stalled.
+
+``hresetn`` is asserted asynchronously and released synchronously to hclk by
+the system, as AHB-Lite requires. The hclk domain uses it directly, and its
+release is timed as an hclk input (recovery and removal), so a transfer in
+the first cycle after reset is accepted. ``sresetn`` is asserted
+asynchronously and released through ``reset_sync``. In ``test_mode`` the
+synchronizer is bypassed so that scan controls every reset. Pipeline data
+registers have no reset, since every one of them is qualified by a reset
+valid or frame bit.
+
+Settings cross from hclk to sclk by a four-phase request and acknowledge
+handshake (``cfg_sync``). A commit copies the settings registers into a
+snapshot register without reset, raises the request and holds the snapshot
+until the acknowledge returns. In the sclk domain the synchronized request
+asks ``hop_ctrl`` for a load. ``hop_ctrl`` grants it when the newest set has not
+been taken by any hop (the set is overwritten) or when the other set is free
+(it is loaded and becomes the newest), and the acknowledge rises on the grant.
+The acknowledge synchronizer of the hclk side resets to busy, so that after an
+hclk reset no transfer starts until the sclk side has closed the previous
+handshake. After an sclk reset the sclk side holds no set and ``beam_ready``
+stays low. A synchronized ``sclk_configured`` level tells the hclk side, which
+then sends its current registers without a commit.
+
+Status crosses the other way by the same kind of handshake (``status_sync``).
+The sclk side collects events (FFT overflow, and an sclk reset, which is set
+by the reset itself) and sends them when the handshake is free, clearing what
+it sent. The hclk side ORs them into the sticky ``STATUS`` bits. The
+requester's acknowledge synchronizer resets to busy here too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - ``cfg_sync`` request (hclk to sclk), acknowledge (back)
+     - two-stage synchronizers
+   * - ``cfg_sync`` snapshot
+     - held data, sampled on the grant that follows the synchronized request
+   * - ``status_sync`` request, acknowledge
+     - two-stage synchronizers
+   * - ``status_sync`` events
+     - held data, sampled after the synchronized request
+   * - ``sclk_configured``
+     - two-stage synchronizer of a level
+   * - ``sresetn``
+     - reset synchronizer (bypassed in ``test_mode``)
+
+Detection latency
+-----------------
+
+Without back-pressure the last record of a hop must leave within 5,600
+cycles of the hop boundary. The figures below are the plan's, and the
+measured figure comes from the testbench's latency run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Hop start after the boundary (port register, pairing, write)
+     - 8
+   * - 16 windows at one bin per cycle
+     - 4,096
+   * - Read capture, window, butterfly and multiplier registers
+     - 40
+   * - Last frame leaving the FFT
+     - 255
+   * - Power, ridge and notch
+     - 10
+   * - CFAR on the last spectrum (256 + G + R + pipeline)
+     - 290
+   * - Output FIFO
+     - 3
+   * - Total
+     - about 4,700
+
+The margin is about 900 cycles. A frame-level buffer (256 cycles), or a CFAR
+that reads any bin twice, would use most of it.
+
+Corner-turn bandwidth
+---------------------
+
+The shared read bus carries one 64-bit word every step, 4,096 words a hop, of
+which each bank sees one in five. Writes are 32 pair words a hop at the
+nominal rate and at most one every two cycles at full input rate. A bank is
+busy for reads one cycle in five, or two in a row at a window boundary, so
+the two-entry write buffer never fills and the input stops only for the
+store-full rule.
+
+Area and outline
+----------------
+
+The plan counts about 9,600 flip-flops, two thirds of the cell area at
+63.5 um2 for ``sg13g2_sdfrbpq_1``, and about 0.97 mm2 of cells after scan,
+clock tree and repair. Utilization is (standard-cell area + macro area) /
+(core area - keep-out area), fill and decap excluded. At 50% this gives a core
+of about 3.9 mm2, about 2,330 by 1,660 um at 1.4:1. The measured synthesized
+area and the outline derived from it are recorded in the run records.
+
+Verification
+------------
+
+The reference model (``model/``) implements this document at hop level in
+Python. It writes stimulus and expected records for the testbench into
+``tests/cases/``. The testbench drives the ports only, compares every record
+with the model, and checks the port behaviour of the interface document.
