@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+set of cases came later from reading the plan and the requirements. Each
+finding below is either fixed in the specification or stated as not a fault,
+and each names the testbench run (``+test=NAME``) or the flow run that covers
+it. No requirement was eased.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - One CFAR delay line needs 256 + G + R cycles a spectrum while spectra
+       come every 256. At G = 7, R = 16 the reader slips 23 cycles a
+       spectrum, and from the third spectrum bit-reversed writes overwrite
+       unread bins.
+     - high
+     - Consecutive spectra overlap in the CFAR: captured wrap cells serve
+       the ending and the starting spectrum, the sums load precomputed
+       starting values, G is limited to 0 to 3, and early writes of bins
+       240 and 248 have holding registers.
+     - ``cfar_wrap`` (G = 3, R = 16, back-to-back spectra with distinct
+       wrap powers); ``workload`` and ``latency`` figures
+   * - 2
+     - Block floating point judged stage by stage ignores upstream scaling.
+       A 0.2 full-scale tone: the first hop scales every stage, the second
+       scales none and stages 3 to 8 saturate.
+     - high
+     - Scale pattern chosen in stage order, each previous peak corrected
+       by the change of upstream scaling before the half-scale test.
+     - ``bfp`` (0.2 full-scale tone from reset, decaying level, full-scale
+       input; spectra and overflow flag against the model)
+   * - 3
+     - Range, ping and settings go stale when hops queue: one latched tag
+       is overwritten before a hop's records leave, and a commit changes G,
+       R and the notch of spectra still in the pipeline.
+     - high
+     - A queue of 17 hop records written at the input boundary and carried
+       by every frame; two settings sets, each frame using the set of its
+       hop.
+     - ``backpressure`` (det_ready low across a boundary with a ping in the
+       gap), ``settings``
+   * - 4
+     - North and south pins at 0.85 W fall into the narrowed outline's
+       eastern tenth.
+     - high
+     - North and south pins west of 0.78 W of the base die and clear of
+       the macros.
+     - floorplan check in CI on both outlines
+   * - 5
+     - A reset of one domain corrupts the settings handshake: an hclk reset
+       just after a commit clears the data while the sclk side holds the
+       request; after an sclk reset the input waits for software.
+     - medium-high
+     - Snapshot registers without reset, acknowledge synchronizers reset to
+       busy, automatic resend after an sclk reset.
+     - ``resets``, ``ahb``
+   * - 6
+     - An access in the first cycle after a reset is lost: a synchronized
+       hresetn drops the first address phase, and ping_start after sresetn
+       is dropped silently.
+     - medium
+     - hresetn used directly with its release timed as an input; ping_start
+       ignored only while in reset, and its outcome stated.
+     - ``ahb`` (transfer in the first hclk cycle), ``resets``
+   * - 7
+     - SRAM hold was planned for the wrong pins: the slow view asks 0.85 ns
+       on A_ADDR and 0.4 ns on the enables besides 1.05 ns on A_DIN, while
+       A_BM needs no function.
+     - low
+     - A_BM tied high; address, enables and data listed as hold items.
+     - hold reports of the first clock tree run (runs/)
+   * - 8
+     - A corner-turn write can wait two cycles because the last and first
+       reads of adjacent windows hit the same bank.
+     - low
+     - Two-entry write buffer.
+     - ``workload`` with an RTL assertion that no write waits more than two
+       cycles, and the port check that beam_ready falls only when the store
+       is full
+   * - 9
+     - The cell and flop estimate was too low for the CFAR.
+     - low
+     - Estimates raised.
+     - first synthesis, cells and flops by module (runs/)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10
+     - With G = 3, R = 16 an output stall stops the CFAR reads near cell 0
+       while the FFT keeps writing the next spectrum, so writes of bins 244
+       and 252 replace captured last bins that the running sum still needs.
+     - high
+     - One enable (``step``) moves the store read, the FFT output, the CFAR
+       writes and the CFAR reads together, so an output stall freezes all
+       of them and the offsets between writes and reads never change.
+     - ``cfar_wrap`` with short det_ready low pulses while early cells are
+       evaluated
+   * - 11
+     - Two settings sets cannot serve 17 queued hops: with hops waiting on
+       sets A and B, a third commit overwrites A under hops that still need
+       it.
+     - high
+     - A set is loaded only when no waiting or running hop refers to it;
+       until then the acknowledge is withheld and commit_busy stays high.
+       A set no hop has taken yet is overwritten first.
+     - ``settings`` (commits made while hops wait in the store)
+   * - 12
+     - A register write or commit during a transfer had no defined outcome,
+       for example while the sclk domain is in reset.
+     - medium
+     - Transfers send a snapshot; the registers stay writable with no wait
+       states; a commit during a transfer is remembered and the latest
+       registers are sent when the transfer ends.
+     - ``settings`` (commit without waiting, then writes and a commit),
+       ``ahb``
+   * - 13
+     - The first-bin registers of spectrum N are replaced by spectrum N+1's
+       first reads before N's last cells subtract them (G = 1, R = 4: sum
+       -500 instead of 400).
+     - high
+     - Each first-bin register is loaded from the delay line late enough
+       that the ending spectrum is done with the old value.
+     - ``cfar_wrap`` (targets in the last three bins, G from 1 to 3)
+   * - 14
+     - The notch centre was defined by a search of a spectrum that is no
+       longer stored once the speed changes.
+     - medium
+     - The peak found around the old prediction is stored and used only if
+       it lies within the search width of the new prediction, otherwise
+       the prediction is the centre; ties go to the lowest bin.
+     - ``ridge``
+   * - 15
+     - The hop that receives range 0 after ping_start was undefined, and
+       the boundary depended on internal write arbitration.
+     - medium
+     - The boundary is the acceptance of the hop's 64th word at the port.
+       The first hop whose boundary comes after the strobe's cycle gets
+       range 0 and the new ping, so a strobe in the boundary cycle applies
+       from the next hop.
+     - ``ping``
