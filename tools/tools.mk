@@ -1,0 +1,18 @@
+# synthesis
+SYNTH_TOOL ?= gatesyn
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+SYNTH_EFFORT ?= 2
+
+# layout: every stage is a Tcl script of OpenROAD commands
+PNR_TOOL ?= laypnr
+PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+# simulation
+SIM_TOOL ?= poppy
+
+# equivalence
+EQUIV_TOOL ?= eqcheck
+EQUIV_RUN = bash tools/equiv.sh
+EQUIV_WALL_S ?= 2400
+
+export SYNTH_EFFORT SYNTH_TOOL PNR_TOOL EQUIV_TOOL EQUIV_WALL_S
