@@ -1,0 +1,6 @@
+source flow/load.tcl
+
+set_routing_layers -signal $signal_layers
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+save_stage

@@ -1,0 +1,7 @@
+source flow/load.tcl
+
+set_routing_layers -signal $signal_layers
+detailed_placement
+check_placement -verbose
+
+save_stage

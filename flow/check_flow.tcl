@@ -1,0 +1,123 @@
+source flow/settings.tcl
+set_thread_count $thread_count
+
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+
+set failures 0
+proc fail {message} {
+  global failures
+  puts "FAIL: $message"
+  incr failures
+}
+
+# a query of the constraints that finds nothing is a fault
+namespace eval ::matched {}
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename ::$command ::matched::$command
+  proc ::$command {args} [string map [list COMMAND $command] {
+    set found [::matched::COMMAND {*}$args]
+    if {![llength $found] && "-quiet" ni $args} {
+      ::fail "COMMAND $args matches nothing"
+    }
+    return $found
+  }]
+}
+
+set mode_sdc $::env(MODE_SDC)
+read_sdc $mode_sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+
+# unconstrained ports and endpoints, loops and clocks
+# an asynchronous input is bounded by set_max_delay and needs no input delay
+set report $flow_dir/check_setup.[file rootname [file tail $mode_sdc]].txt
+check_setup -verbose > $report
+set stream [open $report]
+set kind ""
+foreach line [split [read $stream] "\n"] {
+  if {[string match "Warning:*" $line]} {
+    set kind $line
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq ""} continue
+  if {[string match "*missing set_input_delay*" $kind] && $name in $asynchronous_inputs} continue
+  fail "$mode_sdc: $kind $name"
+}
+close $stream
+
+# supply pins
+set open_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $wanted} {
+      incr open_pins
+      if {$open_pins <= 20} {
+        fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on $wanted"
+      }
+    }
+  }
+}
+if {$open_pins > 20} {
+  fail "$open_pins supply pins are off their nets"
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
+    fail "$net grid: $message"
+  }
+}
+
+# scan enable tree, of buffers and inverter pairs
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+set waiting [list [list $scan_enable 0]]
+set reached 0
+set widest 0
+while {[llength $waiting]} {
+  set waiting [lassign $waiting item]
+  lassign $item net inverted
+  set loads [lmap pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set pin
+  }]
+  set widest [expr {max($widest, [llength $loads])}]
+  foreach pin $loads {
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend waiting [list [[$inst findITerm X] getNet] $inverted]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      lappend waiting [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+    } elseif {[[$pin getMTerm] getName] eq "SCE" && !$inverted} {
+      incr reached
+    } else {
+      fail "$scan_enable_port reaches [$inst getName]/[[$pin getMTerm] getName] past its buffer tree"
+    }
+  }
+}
+set enables 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCE] ne "NULL"} {
+    incr enables
+  }
+}
+puts "scan enable tree: $reached of $enables enable pins, widest fanout $widest"
+if {$reached != $enables} {
+  fail "$scan_enable_port reaches $reached of $enables scan enable pins"
+}
+if {$widest > 8} {
+  fail "$scan_enable_port tree has a fanout of $widest"
+}
+
+if {$failures} {
+  puts "check_flow: $failures faults with $mode_sdc"
+  exit 1
+}
+puts "check_flow: clean with $mode_sdc"

@@ -1,0 +1,83 @@
+# every stage
+set design_top $::env(DESIGN_TOP)
+set flow_dir $::env(FLOW_DIR)
+set thread_count $::env(THREADS)
+set signal_layers Metal1-Metal5
+set supply_top_layer TopMetal1
+
+# floorplan: outline
+# utilization counts cells and macros over the core less the keep-out, fill and decap excluded
+set target_utilization 0.50
+# standard-cell area grows by the scan flops (counted exactly at the floorplan) and by the
+# clock tree, hold buffers and timing repair, allowed for by this factor
+set tree_repair_growth 1.10
+set aspect_ratio 1.4
+set site_width 0.48
+set row_height 3.78
+set core_margin_x 4.80
+set core_margin_y 3.78
+set outline_step 10.0
+
+# floorplan: keep-out for the top's process monitor, northwest corner of the die
+set keepout_size 150.0
+
+# floorplan: macros
+# the eastern 15% of the die holds standard cells only
+set macro_east_limit 0.85
+set macro_halo 10.0
+set minimum_channel 50.0
+set fft_channel 60.0
+# band under the CFAR buffers for the detection FIFO and the south pins
+set cfar_band 120.0
+set cfar_channel 60.0
+set corner_turn_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set fft_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set cfar_master RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# floorplan: tracks, IHP pitches on Metal1 to Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# pins
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+# north and south pins stay west of this share of the base die, so that they fall outside the
+# eastern tenth of the narrowed outline too
+set pin_east_limit 0.78
+set narrowing 0.107
+set pin_edge_clearance 20.0
+set north_pin_pitch 10.0
+set south_pin_pitch_max 8.0
+set west_pin_pitch_max 5.0
+set east_pin_pitch 10.0
+# east pins keep this distance from the south edge in every revision
+set east_pin_offset 300.0
+
+# power grid
+set rail_width 0.44
+set topmetal1_strap_width 2.2
+set topmetal1_strap_pitch 75.6
+set topmetal1_strap_offset 13.6
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set macro_strap_offset 5.0
+
+# scan
+set scan_chains_sclk 7
+set scan_chain_hclk 7
+set scan_enable_port scan_en
+set scan_band 20.0
+array set scan_master {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# checks
+# inputs bounded by set_max_delay alone
+set asynchronous_inputs {sresetn}
+
+# global placement
+set place_density 0.60
+set place_seed 1
