@@ -70,7 +70,7 @@ foreach pitch [list $south_pitch $west_pitch] least [list [expr {2 * $track_pitc
 
 set placed [llength [concat $north $south $west $east]]
 set ports [llength [$block getBTerms]]
-puts "pins: north [llength $north], south [llength $south] at $south_pitch um, west [llength $west] at $west_pitch um, east [llength $east]"
+puts [format "pins: north %d, south %d at %.2f um, west %d at %.2f um, east %d" [llength $north] [llength $south] $south_pitch [llength $west] $west_pitch [llength $east]]
 if {$placed != $ports} {
   error "pins: $placed of $ports ports placed"
 }

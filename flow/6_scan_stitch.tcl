@@ -66,6 +66,49 @@ foreach inst [$block getInsts] {
   lappend registers $inst
 }
 
+proc is_repeater {inst} {
+  string match {sg13g2_[bi][un][fv]_*} [[$inst getMaster] getName]
+}
+
+# the cell that drives a net, looking back through buffers and inverters
+proc source_of {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return PORT
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {![is_repeater $inst]} {
+      return $inst
+    }
+    set input [lindex [lmap pin [$inst getITerms] { if {![$pin isInputSignal]} continue; set pin }] 0]
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+# the register data pins that a net reaches, looking on through buffers and inverters
+proc readers_of {net} {
+  set found {}
+  set waiting [list $net]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set reader [$pin getInst]
+      if {[is_repeater $reader]} {
+        lappend waiting [[lindex [lmap out [$reader getITerms] { if {![$out isOutputSignal]} continue; set out }] 0] getNet]
+      } else {
+        lappend found $pin
+      }
+    }
+  }
+  return $found
+}
+
 # synchronizer first stages: a register whose data comes from a port, a constant or the other clock
 # domain; it is kept just ahead of the register that it feeds, so that no chain ends on it
 array set follower {}
@@ -73,21 +116,21 @@ array set is_first {}
 foreach inst $registers {
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} continue
-  set foreign [expr {[llength [$net getBTerms]] > 0}]
-  set driver [driver_of $net]
-  if {$driver ne "NULL"} {
-    set source [$driver getInst]
-    if {[[$source getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
-      set foreign 1
-    } elseif {[is_register $source] && $domain([$source getName]) ne $domain([$inst getName])} {
-      set foreign 1
-    }
+  set source [source_of $net]
+  if {$source eq "PORT"} {
+    set foreign 1
+  } elseif {$source eq "NULL"} {
+    set foreign 0
+  } elseif {[string match sg13g2_tie* [[$source getMaster] getName]]} {
+    set foreign 1
+  } else {
+    set foreign [expr {[is_register $source] && $domain([$source getName]) ne $domain([$inst getName])}]
   }
   if {!$foreign} continue
   set is_first([$inst getName]) 1
   set output [[$inst findITerm Q] getNet]
   if {$output eq "NULL"} continue
-  set next [lmap pin [$output getITerms] {
+  set next [lmap pin [readers_of $output] {
     set reader [$pin getInst]
     if {[[$pin getMTerm] getName] ne "D" || ![is_register $reader]} continue
     set reader
@@ -96,6 +139,7 @@ foreach inst $registers {
     set follower([$inst getName]) [lindex $next 0]
   }
 }
+puts "scan stitch: [array size is_first] synchronizer first stages, [array size follower] kept ahead of their second stage"
 
 # units of one register, or a first stage with its follower
 set taken {}

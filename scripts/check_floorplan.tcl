@@ -307,18 +307,30 @@ proc clock_of {inst} {
 
 proc first_stage {inst} {
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} {
-    return 1
-  }
-  foreach pin [$net getITerms] {
-    if {![$pin isOutputSignal]} continue
-    set source [$pin getInst]
-    if {[string match sg13g2_tie* [[$source getMaster] getName]]} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
       return 1
     }
-    if {[$source findITerm SCD] ne "NULL" && [clock_of $source] ne [clock_of $inst]} {
+    set source ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set source [$pin getInst]
+      }
+    }
+    if {$source eq ""} {
+      return 0
+    }
+    set master [[$source getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
       return 1
     }
+    if {[$source findITerm SCD] ne "NULL"} {
+      return [expr {[clock_of $source] ne [clock_of $inst]}]
+    }
+    if {![string match {sg13g2_[bi][un][fv]_*} $master]} {
+      return 0
+    }
+    set net [[lindex [lmap pin [$source getITerms] { if {![$pin isInputSignal]} continue; set pin }] 0] getNet]
   }
   return 0
 }
