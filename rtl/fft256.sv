@@ -16,26 +16,29 @@ module fft256
   output logic        overflow
 );
 
-  // ticks from stage 1 taking position 0 to each block taking it
+  // ticks from stage 1 taking position 0 at its input to each block taking it
   localparam int OFFSET_1 = 0;
-  localparam int OFFSET_2 = OFFSET_1 + 128 + 2;
-  localparam int OFFSET_TWIDDLE_2 = OFFSET_2 + 64 + 2;
+  localparam int OFFSET_2 = OFFSET_1 + 128 + 1;
+  localparam int OFFSET_TWIDDLE_2 = OFFSET_2 + 64 + 1;
   localparam int OFFSET_3 = OFFSET_TWIDDLE_2 + 3;
-  localparam int OFFSET_4 = OFFSET_3 + 32 + 2;
-  localparam int OFFSET_TWIDDLE_4 = OFFSET_4 + 16 + 2;
+  localparam int OFFSET_4 = OFFSET_3 + 32 + 1;
+  localparam int OFFSET_TWIDDLE_4 = OFFSET_4 + 16 + 1;
   localparam int OFFSET_5 = OFFSET_TWIDDLE_4 + 3;
-  localparam int OFFSET_6 = OFFSET_5 + 8 + 2;
-  localparam int OFFSET_TWIDDLE_6 = OFFSET_6 + 4 + 2;
+  localparam int OFFSET_6 = OFFSET_5 + 8 + 1;
+  localparam int OFFSET_TWIDDLE_6 = OFFSET_6 + 4 + 1;
   localparam int OFFSET_7 = OFFSET_TWIDDLE_6 + 3;
-  localparam int OFFSET_8 = OFFSET_7 + 2 + 2;
+  localparam int OFFSET_8 = OFFSET_7 + 2 + 1;
   localparam int OFFSET_OUT = OFFSET_8 + 1 + 1;
 
   // stage 1 takes its tag once the scale pattern is decided
   localparam logic [7:0] STAGE_1_TAG_POSITION = 8'd32;
 
+  // input register, flush frames enter as zeros
   logic [31:0] stage_in;
 
-  assign stage_in = in_frame.data ? in_sample : 32'd0;
+  always_ff @(posedge clk) begin
+    stage_in <= in_frame.data ? in_sample : 32'd0;
+  end
 
   // block floating point
   logic       entry_data;
@@ -45,7 +48,7 @@ module fft256
 
   logic [7:0]      peak_valid;
   logic [7:0][3:0] peak_beam;
-  logic [7:0][4:0] peak_length;
+  logic [7:0][3:0] peak_level;
 
   fft_scale u_scale (
     .clk         (clk),
@@ -55,7 +58,7 @@ module fft256
     .in_beam     (in_frame.beam),
     .peak_valid  (peak_valid),
     .peak_beam   (peak_beam),
-    .peak_length (peak_length),
+    .peak_level  (peak_level),
     .entry_data  (entry_data),
     .entry_beam  (entry_beam),
     .pattern     (entry_pattern),
@@ -93,7 +96,7 @@ module fft256
     .tag_pattern (stage_pattern[1]),
     .peak_valid  (peak_valid[0]),
     .peak_beam   (peak_beam[0]),
-    .peak_length (peak_length[0]),
+    .peak_level  (peak_level[0]),
     .saturated   (stage_saturated[1])
   );
 
@@ -114,7 +117,7 @@ module fft256
     .tag_pattern (stage_pattern[2]),
     .peak_valid  (peak_valid[1]),
     .peak_beam   (peak_beam[1]),
-    .peak_length (peak_length[1]),
+    .peak_level  (peak_level[1]),
     .saturated   (stage_saturated[2])
   );
 
@@ -154,7 +157,7 @@ module fft256
     .tag_pattern (stage_pattern[3]),
     .peak_valid  (peak_valid[2]),
     .peak_beam   (peak_beam[2]),
-    .peak_length (peak_length[2]),
+    .peak_level  (peak_level[2]),
     .saturated   (stage_saturated[3])
   );
 
@@ -175,7 +178,7 @@ module fft256
     .tag_pattern (stage_pattern[4]),
     .peak_valid  (peak_valid[3]),
     .peak_beam   (peak_beam[3]),
-    .peak_length (peak_length[3]),
+    .peak_level  (peak_level[3]),
     .saturated   (stage_saturated[4])
   );
 
@@ -215,7 +218,7 @@ module fft256
     .tag_pattern (stage_pattern[5]),
     .peak_valid  (peak_valid[4]),
     .peak_beam   (peak_beam[4]),
-    .peak_length (peak_length[4]),
+    .peak_level  (peak_level[4]),
     .saturated   (stage_saturated[5])
   );
 
@@ -236,7 +239,7 @@ module fft256
     .tag_pattern (stage_pattern[6]),
     .peak_valid  (peak_valid[5]),
     .peak_beam   (peak_beam[5]),
-    .peak_length (peak_length[5]),
+    .peak_level  (peak_level[5]),
     .saturated   (stage_saturated[6])
   );
 
@@ -276,7 +279,7 @@ module fft256
     .tag_pattern (stage_pattern[7]),
     .peak_valid  (peak_valid[6]),
     .peak_beam   (peak_beam[6]),
-    .peak_length (peak_length[6]),
+    .peak_level  (peak_level[6]),
     .saturated   (stage_saturated[7])
   );
 
@@ -297,12 +300,12 @@ module fft256
     .tag_pattern (stage_pattern[8]),
     .peak_valid  (peak_valid[7]),
     .peak_beam   (peak_beam[7]),
-    .peak_length (peak_length[7]),
+    .peak_level  (peak_level[7]),
     .saturated   (stage_saturated[8])
   );
 
   // descriptor queue
-  // a frame leaves 280 ticks after it enters, so at most two are in flight
+  // a frame leaves 273 ticks after it enters, so at most two are in flight
   // and the one leaving is always the one before the newest
   frame_t pending;
   frame_t decided;
@@ -329,7 +332,7 @@ module fft256
     end
   end
 
-  // output position, latency 280 ticks
+  // output position, latency 273 ticks
   // no first leaves before a real frame, as the pipeline holds only junk after reset
   logic [7:0] out_position_next;
 

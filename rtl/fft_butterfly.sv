@@ -16,7 +16,7 @@ module fft_butterfly #(
   output logic [7:0]  tag_pattern,
   output logic        peak_valid,
   output logic [3:0]  peak_beam,
-  output logic [4:0]  peak_length,
+  output logic [3:0]  peak_level,
   output logic        saturated
 );
 
@@ -24,6 +24,7 @@ module fft_butterfly #(
   localparam int SHIFT = 8 - STAGE;
   localparam bit ROTATE = (STAGE % 2) == 0;
   localparam logic [8:0] ROTATE_MASK = 9'(3 << SHIFT);
+  localparam logic [7:0] EARLIER_MASK = 8'((1 << (STAGE - 1)) - 1);
 
   function automatic logic [16:0] scale_part(input logic signed [16:0] value, input logic halve);
     logic signed [17:0] rounded;
@@ -48,7 +49,15 @@ module fft_butterfly #(
     return length;
   endfunction
 
-  // position of the sample held in x
+  function automatic logic [3:0] count_ones(input logic [7:0] value);
+    logic [3:0] count;
+    count = '0;
+    for (int i = 0; i < 8; i++)
+      count = count + 4'(value[i]);
+    return count;
+  endfunction
+
+  // position of the sample at the input
   logic [7:0] position;
   logic [7:0] position_next;
 
@@ -72,20 +81,6 @@ module fft_butterfly #(
       tag_beam <= in_beam;
       tag_pattern <= in_pattern;
     end
-  end
-
-  // input register with -j on the odd blocks of even stages
-  logic        rotate;
-  logic        rotate_clip;
-  logic [15:0] negated;
-  logic [31:0] x;
-
-  assign rotate = ROTATE && ((position_next & ROTATE_MASK[7:0]) == ROTATE_MASK[7:0]);
-  assign rotate_clip = in_sample[15:0] == 16'h8000;
-  assign negated = rotate_clip ? 16'h7fff : 16'h0 - in_sample[15:0];
-
-  always_ff @(posedge clk) begin
-    x <= rotate ? {negated, in_sample[31:16]} : in_sample;
   end
 
   // delay line
@@ -117,6 +112,24 @@ module fft_butterfly #(
     end
   endgenerate
 
+  // -j on the odd blocks of even stages, folded into the adders
+  // v.I becomes v.Q, and v.Q becomes -v.I clipped, which is ~v.I plus one unless v.I = -32768
+  logic        rotate;
+  logic        clip;
+  logic [15:0] operand_i;
+  logic [15:0] operand_sum_q;
+  logic [15:0] operand_difference_q;
+  logic        carry_sum_q;
+  logic        carry_difference_q;
+
+  assign rotate = ROTATE && ((position & ROTATE_MASK[7:0]) == ROTATE_MASK[7:0]);
+  assign clip = in_sample[15:0] == 16'h8000;
+  assign operand_i = rotate ? in_sample[31:16] : in_sample[15:0];
+  assign operand_sum_q = rotate ? ~in_sample[15:0] : in_sample[31:16];
+  assign operand_difference_q = rotate ? in_sample[15:0] : ~in_sample[31:16];
+  assign carry_sum_q = rotate && !clip;
+  assign carry_difference_q = rotate ? clip : 1'b1;
+
   // butterfly on the second half of every block
   logic               compute;
   logic               halve;
@@ -131,16 +144,16 @@ module fft_butterfly #(
 
   assign compute = position[SHIFT];
   assign halve = tag_pattern[STAGE-1];
-  assign sum_i = $signed(u[15:0]) + $signed(x[15:0]);
-  assign sum_q = $signed(u[31:16]) + $signed(x[31:16]);
-  assign difference_i = $signed(u[15:0]) - $signed(x[15:0]);
-  assign difference_q = $signed(u[31:16]) - $signed(x[31:16]);
+  assign sum_i = $signed(u[15:0]) + $signed(operand_i);
+  assign difference_i = $signed(u[15:0]) - $signed(operand_i);
+  assign sum_q = $signed(u[31:16]) + $signed(operand_sum_q) + $signed({16'd0, carry_sum_q});
+  assign difference_q = $signed(u[31:16]) + $signed(operand_difference_q) + $signed({16'd0, carry_difference_q});
   assign p_i = scale_part(sum_i, halve);
   assign p_q = scale_part(sum_q, halve);
   assign q_i = scale_part(difference_i, halve);
   assign q_q = scale_part(difference_q, halve);
 
-  assign delay_in = compute ? {q_q[15:0], q_i[15:0]} : x;
+  assign delay_in = compute ? {q_q[15:0], q_i[15:0]} : in_sample;
 
   always_ff @(posedge clk) begin
     out_sample <= compute ? {p_q[15:0], p_i[15:0]} : u;
@@ -150,7 +163,7 @@ module fft_butterfly #(
     if (!reset_n)
       saturated <= 1'b0;
     else
-      saturated <= tag_data && ((compute && (p_i[16] || p_q[16] || q_i[16] || q_q[16])) || (rotate && rotate_clip));
+      saturated <= tag_data && compute && (p_i[16] || p_q[16] || q_i[16] || q_q[16] || (rotate && clip));
   end
 
   // peak of the frame, as the bit length of the OR of all magnitudes
@@ -164,8 +177,13 @@ module fft_butterfly #(
       peak <= (position == 8'(SPAN)) ? magnitudes : peak | magnitudes;
   end
 
+  // level for the next frame of the beam
   logic       done_data;
   logic [3:0] done_beam;
+  logic [3:0] done_earlier;
+  logic [5:0] level;
+
+  assign level = 6'(bit_length(peak)) + 6'(done_earlier);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -179,10 +197,12 @@ module fft_butterfly #(
   end
 
   always_ff @(posedge clk) begin
-    if (position_next == 8'd0)
+    if (position_next == 8'd0) begin
       done_beam <= tag_beam;
+      done_earlier <= count_ones(tag_pattern & EARLIER_MASK);
+    end
     peak_beam <= done_beam;
-    peak_length <= bit_length(peak);
+    peak_level <= (level > 6'd14) ? 4'(level - 6'd14) : 4'd0;
   end
 
 endmodule

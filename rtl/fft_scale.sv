@@ -6,7 +6,7 @@ module fft_scale (
   input  logic [3:0]      in_beam,
   input  logic [7:0]      peak_valid,
   input  logic [7:0][3:0] peak_beam,
-  input  logic [7:0][4:0] peak_length,
+  input  logic [7:0][3:0] peak_level,
   output logic            entry_data,
   output logic [3:0]      entry_beam,
   output logic [7:0]      pattern,
@@ -14,24 +14,20 @@ module fft_scale (
 );
 
   // per-beam state of the previous data frame
+  // each stage keeps its peak length plus the stages before it that scaled, less 14 and
+  // floored at 0, which is all the decision needs: the stage now scales when its level
+  // exceeds the number of stages before it that scale now
   logic [15:0]           seen;
-  logic [15:0][7:0]      scale_store;
-  logic [15:0][7:0][4:0] length_store;
+  logic [15:0][7:0][3:0] level_store;
 
   // one stage decided per tick, stage 1 first
-  logic                  busy;
-  logic [2:0]            stage;
-  logic                  row_seen;
-  logic [7:0]            row_scale;
-  logic [7:0][4:0]       row_length;
-  logic signed [4:0]     delta;
-  logic signed [5:0]     corrected;
-  logic                  scale;
-  logic [7:0]            pattern_next;
+  logic            busy;
+  logic [2:0]      stage;
+  logic            row_seen;
+  logic [7:0][3:0] row_level;
+  logic            scale;
 
-  assign corrected = $signed({1'b0, row_length[0]}) + delta;
-  assign scale = entry_data && (!row_seen || corrected >= 6'sd15);
-  assign pattern_next = {scale, pattern[7:1]};
+  assign scale = entry_data && (!row_seen || row_level[0] > exponent);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -51,7 +47,7 @@ module fft_scale (
       exponent <= '0;
     end else if (busy) begin
       stage <= stage + 3'd1;
-      pattern <= pattern_next;
+      pattern <= {scale, pattern[7:1]};
       exponent <= exponent + 4'(scale);
       if (stage == 3'd7) begin
         busy <= 1'b0;
@@ -64,23 +60,17 @@ module fft_scale (
   always_ff @(posedge clk) begin
     if (in_first) begin
       row_seen <= seen[in_beam];
-      row_scale <= scale_store[in_beam];
-      row_length <= length_store[in_beam];
-      delta <= '0;
+      row_level <= level_store[in_beam];
     end else if (busy) begin
-      row_scale <= row_scale >> 1;
-      row_length <= row_length >> 5;
-      delta <= delta + $signed({4'd0, row_scale[0]}) - $signed({4'd0, scale});
+      row_level <= row_level >> 4;
     end
   end
 
-  // flush frames leave the store alone
+  // flush frames send no peaks
   always_ff @(posedge clk) begin
-    if (!in_first && busy && stage == 3'd7 && entry_data)
-      scale_store[entry_beam] <= pattern_next;
     for (int k = 0; k < 8; k++)
       if (peak_valid[k])
-        length_store[peak_beam[k]][k] <= peak_length[k];
+        level_store[peak_beam[k]][k] <= peak_level[k];
   end
 
 endmodule

@@ -21,7 +21,7 @@ module fft_twiddle #(
   localparam int LOW_BITS = 6 - SHIFT;
   localparam logic [7:0] LOW_MASK = 8'((1 << LOW_BITS) - 1);
 
-  // lead runs two positions ahead of the input register x
+  // lead runs three positions ahead of the register x, which holds the input of the tick before
   logic [7:0] lead;
   logic [7:0] lead_next;
 
@@ -39,14 +39,14 @@ module fft_twiddle #(
       tag_data <= 1'b0;
       tag_beam <= '0;
       tag_pattern <= '0;
-    end else if (lead_next == 8'd2) begin
+    end else if (lead_next == 8'd3) begin
       tag_data <= in_data;
       tag_beam <= in_beam;
       tag_pattern <= in_pattern;
     end
   end
 
-  // exponent of the position one ahead of x
+  // exponent of the position two ahead of x
   logic [7:0] low;
   logic [1:0] block;
   logic [7:0] exponent_next;
@@ -60,7 +60,7 @@ module fft_twiddle #(
     exponent <= exponent_next;
   end
 
-  // table and rounding to COEF_WIDTH
+  // table and rounding to COEF_WIDTH, one ahead of x
   logic [17:0]                  cosine_value;
   logic [17:0]                  sine_value;
   logic signed [COEF_WIDTH-1:0] cosine_rounded;
@@ -96,21 +96,36 @@ module fft_twiddle #(
     end
   endgenerate
 
-  logic signed [COEF_WIDTH-1:0] cosine;
-  logic signed [COEF_WIDTH-1:0] sine;
-  logic                         coefficient_trivial;
-  logic [31:0]                  x;
+  logic signed [COEF_WIDTH-1:0] cosine_ahead;
+  logic signed [COEF_WIDTH-1:0] sine_ahead;
+  logic                         trivial_ahead;
 
   always_ff @(posedge clk) begin
-    cosine <= cosine_rounded;
-    sine <= sine_rounded;
-    coefficient_trivial <= exponent == 8'd0;
-    x <= in_sample;
+    cosine_ahead <= cosine_rounded;
+    sine_ahead <= sine_rounded;
+    trivial_ahead <= exponent == 8'd0;
   end
 
-  // each part is one sum of two products, rounded
+  // three products: c (a + b), b (s - c) and a (c + s)
+  logic signed [COEF_WIDTH-1:0] cosine;
+  logic signed [COEF_WIDTH:0]   sine_less_cosine;
+  logic signed [COEF_WIDTH:0]   sine_plus_cosine;
+  logic                         coefficient_trivial;
+  logic [31:0]                  x;
+  logic signed [16:0]           x_sum;
+
+  always_ff @(posedge clk) begin
+    cosine <= cosine_ahead;
+    sine_less_cosine <= sine_ahead - cosine_ahead;
+    sine_plus_cosine <= sine_ahead + cosine_ahead;
+    coefficient_trivial <= trivial_ahead;
+    x <= in_sample;
+    x_sum <= $signed(in_sample[15:0]) + $signed(in_sample[31:16]);
+  end
+
   localparam logic signed [COEF_WIDTH+16:0] HALF = (COEF_WIDTH+17)'(1 << (COEF_WIDTH - 2));
 
+  logic signed [COEF_WIDTH+16:0] shared;
   logic signed [COEF_WIDTH+16:0] real_sum;
   logic signed [COEF_WIDTH+16:0] imaginary_sum;
   logic signed [17:0]            real_shifted;
@@ -119,8 +134,9 @@ module fft_twiddle #(
   logic                          product_trivial;
   logic                          product_data;
 
-  assign real_sum = $signed(x[15:0]) * cosine + $signed(x[31:16]) * sine + HALF;
-  assign imaginary_sum = $signed(x[31:16]) * cosine - $signed(x[15:0]) * sine + HALF;
+  assign shared = x_sum * cosine;
+  assign real_sum = shared + $signed(x[31:16]) * sine_less_cosine + HALF;
+  assign imaginary_sum = shared - $signed(x[15:0]) * sine_plus_cosine + HALF;
 
   always_ff @(posedge clk) begin
     real_shifted <= real_sum[COEF_WIDTH+16:COEF_WIDTH-1];

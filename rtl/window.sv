@@ -19,94 +19,69 @@ module window
   localparam int DROP = 18 - COEF_WIDTH;
   localparam logic [COEF_WIDTH-1:0] COEF_MAX = '1;
 
-  // coefficient lookup
-  logic [17:0] table_value;
+  // coefficient lookup and rounding to COEF_WIDTH
+  logic [17:0]           table_value;
+  logic [COEF_WIDTH-1:0] rounded;
 
   hann_table u_table (
     .index       (in_index),
     .coefficient (table_value)
   );
 
-  logic [17:0] raw;
-  logic [31:0] sample_1;
-  logic [7:0]  index_1;
-
-  // flush frames multiply zero by zero
-  always_ff @(posedge clk) begin
-    if (step) begin
-      raw <= in_frame.data ? table_value : 18'd0;
-      sample_1 <= in_frame.data ? in_sample : 32'd0;
-      index_1 <= in_index;
-    end
-  end
-
-  // rounding to COEF_WIDTH
-  logic [COEF_WIDTH-1:0] rounded;
-
   generate
     if (DROP == 0) begin : g_full_width
-      assign rounded = raw;
+      assign rounded = table_value;
     end else begin : g_narrow
-      logic [18:0]            raw_sum;
-      logic [COEF_WIDTH:0]    raw_shifted;
+      logic [18:0]         table_sum;
+      logic [COEF_WIDTH:0] table_shifted;
 
-      assign raw_sum = {1'b0, raw} + 19'(1 << (DROP - 1));
-      assign raw_shifted = raw_sum[18:DROP];
-      assign rounded = raw_shifted[COEF_WIDTH] ? COEF_MAX : raw_shifted[COEF_WIDTH-1:0];
+      assign table_sum = {1'b0, table_value} + 19'(1 << (DROP - 1));
+      assign table_shifted = table_sum[18:DROP];
+      assign rounded = table_shifted[COEF_WIDTH] ? COEF_MAX : table_shifted[COEF_WIDTH-1:0];
     end
   endgenerate
 
+  // flush frames multiply zero by zero
   logic [COEF_WIDTH-1:0] coefficient;
-  logic [31:0]           sample_2;
-  logic [7:0]            index_2;
+  logic [31:0]           sample;
+  logic [7:0]            index;
 
   always_ff @(posedge clk) begin
     if (step) begin
-      coefficient <= rounded;
-      sample_2 <= sample_1;
-      index_2 <= index_1;
+      coefficient <= in_frame.data ? rounded : '0;
+      sample <= in_frame.data ? in_sample : 32'd0;
+      index <= in_index;
     end
   end
 
-  // products
+  // rounded products always fit 16 bits
+  localparam logic signed [COEF_WIDTH+16:0] HALF = (COEF_WIDTH+17)'(1 << (COEF_WIDTH - 1));
+
   logic signed [COEF_WIDTH+16:0] product_i;
   logic signed [COEF_WIDTH+16:0] product_q;
-  logic [7:0]                    index_3;
+
+  assign product_i = $signed(sample[15:0]) * $signed({1'b0, coefficient}) + HALF;
+  assign product_q = $signed(sample[31:16]) * $signed({1'b0, coefficient}) + HALF;
 
   always_ff @(posedge clk) begin
     if (step) begin
-      product_i <= $signed(sample_2[15:0]) * $signed({1'b0, coefficient});
-      product_q <= $signed(sample_2[31:16]) * $signed({1'b0, coefficient});
-      index_3 <= index_2;
+      out_sample <= {product_q[COEF_WIDTH+15:COEF_WIDTH], product_i[COEF_WIDTH+15:COEF_WIDTH]};
+      out_index <= index;
     end
   end
 
-  // rounded result always fits 16 bits
-  logic signed [COEF_WIDTH+16:0] sum_i;
-  logic signed [COEF_WIDTH+16:0] sum_q;
-
-  assign sum_i = product_i + (COEF_WIDTH+17)'(1 << (COEF_WIDTH - 1));
-  assign sum_q = product_q + (COEF_WIDTH+17)'(1 << (COEF_WIDTH - 1));
-
-  always_ff @(posedge clk) begin
-    if (step) begin
-      out_sample <= {sum_q[COEF_WIDTH+15:COEF_WIDTH], sum_i[COEF_WIDTH+15:COEF_WIDTH]};
-      out_index <= index_3;
-    end
-  end
-
-  // descriptor, latency 4 steps
-  logic [2:0] first_delay;
+  // descriptor, latency 2 steps
+  logic first;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      first_delay <= '0;
+      first <= 1'b0;
       out_first <= 1'b0;
       out_frame <= '0;
     end else if (step) begin
-      first_delay <= {first_delay[1:0], in_first};
-      out_first <= first_delay[2];
-      if (first_delay[2])
+      first <= in_first;
+      out_first <= first;
+      if (first)
         out_frame <= in_frame;
     end
   end
