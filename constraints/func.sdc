@@ -49,9 +49,8 @@ set_output_delay {*}$hclk_ports -max 10.0 [get_ports {ahb_hrdata[*] ahb_hreadyou
 set_output_delay {*}$hclk_ports -min 0.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 
 # scan outputs, north
-# outside shift nothing samples the scan outputs, so they are only held to their chain clock with no outside budget
-set_output_delay {*}$sclk_ports 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$hclk_ports 0.0 [get_ports {scan_out[7]}]
+# outside shift nothing samples the scan outputs and the specification gives them no budget, so they keep only a bound
+set_max_delay 8.0 -to [get_ports {scan_out[*]}]
 
 # sclk reset
 # sresetn is asynchronous and only enters the reset synchronizer, so its arrival needs a bound and no hold check

@@ -36,21 +36,12 @@ set_output_delay {*}$sclk_ports -min 0.0 [get_ports {scan_out[0] scan_out[1] sca
 set_output_delay {*}$hclk_ports -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$hclk_ports -min 0.0 [get_ports {scan_out[7]}]
 
-# functional ports, held by the tester but kept timed at their functional budgets
-set_input_delay {*}$sclk_ports -max 3.3 [get_ports {beam_valid beam_data[*]}]
-set_input_delay {*}$sclk_ports -min 0.0 [get_ports {beam_valid beam_data[*]}]
-set_output_delay {*}$sclk_ports -max 3.3 [get_ports beam_ready]
-set_output_delay {*}$sclk_ports -min 0.0 [get_ports beam_ready]
-set_input_delay {*}$sclk_ports -max 3.7 [get_ports {ping_start ping_index[*]}]
-set_input_delay {*}$sclk_ports -min 0.0 [get_ports {ping_start ping_index[*]}]
-set_input_delay {*}$sclk_ports -max 4.1 [get_ports det_ready]
-set_input_delay {*}$sclk_ports -min 0.0 [get_ports det_ready]
-set_output_delay {*}$sclk_ports -max 4.1 [get_ports {det_valid det_data[*]}]
-set_output_delay {*}$sclk_ports -min 0.0 [get_ports {det_valid det_data[*]}]
-set_input_delay {*}$hclk_ports -max 10.0 [get_ports -filter "direction == input" {ahb_h*}]
-set_input_delay {*}$hclk_ports -min 0.0 [get_ports -filter "direction == input" {ahb_h*}]
-set_output_delay {*}$hclk_ports -max 10.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-set_output_delay {*}$hclk_ports -min 0.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+# functional ports
+# the tester holds the functional inputs while it shifts
+set_case_analysis 0 [get_ports {beam_valid beam_data[*] ping_start ping_index[*] det_ready}]
+set_case_analysis 0 [get_ports -filter "direction == input" {ahb_h*}]
+# nothing samples the functional outputs while the chains shift, and the specification gives them no budget in this mode, so they keep only a bound
+set_max_delay 8.0 -to [get_ports {beam_ready det_valid det_data[*] ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 
 # sclk and hclk crossings
 # the tester runs the two shift clocks without a stated phase, so functional paths between them keep the functional bound
