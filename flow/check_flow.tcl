@@ -27,13 +27,28 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   }]
 }
 
+# ports that a set_max_delay bounds need no port delay
+set bounded_ports {}
+rename ::set_max_delay ::matched::set_max_delay
+proc ::set_max_delay {args} {
+  foreach flag {-from -to} {
+    set at [lsearch -exact $args $flag]
+    if {$at < 0} continue
+    foreach object [lindex $args $at+1] {
+      if {![catch {get_full_name $object} name]} {
+        lappend ::bounded_ports $name
+      }
+    }
+  }
+  ::matched::set_max_delay {*}$args
+}
+
 set mode_sdc $::env(MODE_SDC)
 read_sdc $mode_sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement
 
 # unconstrained ports and endpoints, loops and clocks
-# an asynchronous input is bounded by set_max_delay and needs no input delay
 set report $flow_dir/check_setup.[file rootname [file tail $mode_sdc]].txt
 check_setup -verbose > $report
 set stream [open $report]
@@ -45,7 +60,7 @@ foreach line [split [read $stream] "\n"] {
   }
   set name [string trim $line]
   if {$name eq ""} continue
-  if {[string match "*missing set_input_delay*" $kind] && $name in $asynchronous_inputs} continue
+  if {[string match "*missing set_*_delay*" $kind] && $name in $bounded_ports} continue
   fail "$mode_sdc: $kind $name"
 }
 close $stream

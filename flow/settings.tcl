@@ -74,10 +74,6 @@ array set scan_master {
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 
-# checks
-# inputs bounded by set_max_delay alone
-set asynchronous_inputs {sresetn}
-
 # global placement
 set place_density 0.60
 set place_seed 1
