@@ -354,22 +354,13 @@ module fft256
   // flush and junk frames leave as zeros
   assign out_sample = out_frame.data ? stage_out[8] : 32'd0;
 
-  // saturation anywhere in the last tick
-  logic saturated_any;
-
+  // saturation anywhere in the last tick, each block keeps its own flag register
   always_comb begin
-    saturated_any = 1'b0;
+    overflow = 1'b0;
     for (int k = 1; k <= 8; k++)
-      saturated_any = saturated_any | stage_saturated[k];
+      overflow = overflow | stage_saturated[k];
     for (int k = 1; k <= 3; k++)
-      saturated_any = saturated_any | twiddle_saturated[k];
-  end
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n)
-      overflow <= 1'b0;
-    else
-      overflow <= saturated_any;
+      overflow = overflow | twiddle_saturated[k];
   end
 
 endmodule
