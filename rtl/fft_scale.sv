@@ -14,9 +14,8 @@ module fft_scale (
 );
 
   // per-beam state of the previous data frame
-  // each stage keeps its peak length plus the stages before it that scaled, less 14 and
-  // floored at 0, which is all the decision needs: the stage now scales when its level
-  // exceeds the number of stages before it that scale now
+  // each stage keeps its peak length plus the number of earlier stages that scaled, less 14
+  // and floored at 0, and now scales when this level exceeds the earlier stages that scale now
   logic [15:0]           seen;
   logic [15:0][7:0][3:0] level_store;
 
