@@ -107,25 +107,31 @@ module fft_twiddle #(
   end
 
   // three products: c (a + b), b (s - c) and a (c + s)
-  logic signed [COEF_WIDTH-1:0] cosine;
-  logic signed [COEF_WIDTH:0]   sine_less_cosine;
-  logic signed [COEF_WIDTH:0]   sine_plus_cosine;
-  logic                         coefficient_trivial;
-  logic [31:0]                  x;
-  logic signed [16:0]           x_sum;
-
-  always_ff @(posedge clk) begin
-    cosine <= cosine_ahead;
-    sine_less_cosine <= sine_ahead - cosine_ahead;
-    sine_plus_cosine <= sine_ahead + cosine_ahead;
-    coefficient_trivial <= trivial_ahead;
-    x <= in_sample;
-    x_sum <= $signed(in_sample[15:0]) + $signed(in_sample[31:16]);
-  end
-
+  // the products are registered before they are summed, so the multiply and the sum
+  // each take one tick and the latency stays three ticks
   localparam logic signed [COEF_WIDTH+16:0] HALF = (COEF_WIDTH+17)'(1 << (COEF_WIDTH - 2));
 
+  logic signed [16:0]            in_sum;
+  logic signed [COEF_WIDTH:0]    ahead_less;
+  logic signed [COEF_WIDTH:0]    ahead_plus;
   logic signed [COEF_WIDTH+16:0] shared;
+  logic signed [COEF_WIDTH+16:0] real_product;
+  logic signed [COEF_WIDTH+16:0] imaginary_product;
+  logic                          coefficient_trivial;
+  logic [31:0]                   x;
+
+  assign in_sum = $signed(in_sample[15:0]) + $signed(in_sample[31:16]);
+  assign ahead_less = sine_ahead - cosine_ahead;
+  assign ahead_plus = sine_ahead + cosine_ahead;
+
+  always_ff @(posedge clk) begin
+    shared <= in_sum * cosine_ahead;
+    real_product <= $signed(in_sample[31:16]) * ahead_less;
+    imaginary_product <= $signed(in_sample[15:0]) * ahead_plus;
+    coefficient_trivial <= trivial_ahead;
+    x <= in_sample;
+  end
+
   logic signed [COEF_WIDTH+16:0] real_sum;
   logic signed [COEF_WIDTH+16:0] imaginary_sum;
   logic signed [17:0]            real_shifted;
@@ -134,9 +140,8 @@ module fft_twiddle #(
   logic                          product_trivial;
   logic                          product_data;
 
-  assign shared = x_sum * cosine;
-  assign real_sum = shared + $signed(x[31:16]) * sine_less_cosine + HALF;
-  assign imaginary_sum = shared - $signed(x[15:0]) * sine_plus_cosine + HALF;
+  assign real_sum = shared + real_product + HALF;
+  assign imaginary_sum = shared - imaginary_product + HALF;
 
   always_ff @(posedge clk) begin
     real_shifted <= real_sum[COEF_WIDTH+16:COEF_WIDTH-1];
