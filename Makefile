@@ -49,7 +49,7 @@ define key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place ci-flow check-flow check-floorplan check-floorplan-fails equiv validate clean FORCE
+.PHONY: all synth floorplan place report-placed ci-flow check-flow check-floorplan check-floorplan-fails equiv validate clean FORCE
 
 all: place
 
@@ -116,6 +116,12 @@ check-floorplan-fails: $(FLOW_DIR)/6_scan_stitch.odb
 # equivalence of the last netlist of the flow with the RTL
 equiv: $(FLOW_DIR)/6_scan_stitch.odb
 	$(EQUIV_RUN) $(FLOW_DIR)/6_scan_stitch.v
+
+# timing of the placed design, slow corner, each mode
+report-placed: $(FLOW_DIR)/7_detail_place.odb
+	for sdc in $(MODE_SDCS); do \
+	  REPORT_DB=$< MODE_SDC=$$sdc $(PNR_RUN) flow/report_placed.tcl 2>&1 | tee $(FLOW_DIR)/report_placed.$$(basename $$sdc .sdc).log; \
+	done
 
 ci-flow: check-flow check-floorplan check-floorplan-fails equiv
 
