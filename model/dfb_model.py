@@ -9,6 +9,8 @@ STAGES = 8
 HOP_WORDS = 64
 HOP_SAMPLES = 4
 FIRST_SPECTRUM_HOP = 63
+# the block's COEF_WIDTH, set from the first synthesis
+COEF_WIDTH = 14
 RANGE_MASK = 0xFFF
 POWER_LIMIT = (1 << 31) - 1
 RESET_MARK = (1 << 64) - 1
@@ -95,7 +97,7 @@ class Tables:
     sin: np.ndarray
 
 
-def make_tables(width=16):
+def make_tables(width=COEF_WIDTH):
     if not 14 <= width <= 18:
         raise ValueError(f"COEF_WIDTH {width} outside 14 to 18")
     hann = [narrow_coefficient(hann18(n), width, 2 ** width - 1) for n in range(POINTS)]
@@ -375,7 +377,7 @@ class BeamState:
 
 
 class DfbModel:
-    def __init__(self, coef_width=16, sine_sign=1):
+    def __init__(self, coef_width=COEF_WIDTH, sine_sign=1):
         self.tables = make_tables(coef_width)
         self.sine_sign = sine_sign
         self.registers = reset_registers()
@@ -532,7 +534,7 @@ class DfbModel:
                                    [int(e) for e in exponents], ridge, records, overflow))
 
 
-def run_model(operations, coef_width=16):
+def run_model(operations, coef_width=COEF_WIDTH):
     model = DfbModel(coef_width)
     model.run(operations)
     return model

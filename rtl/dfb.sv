@@ -1,7 +1,7 @@
 module dfb
   import dfb_pkg::*;
 #(
-  parameter int COEF_WIDTH = 16
+  parameter int COEF_WIDTH = 14
 ) (
   input  logic        sclk,
   input  logic        sresetn,
