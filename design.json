@@ -56,6 +56,7 @@
   "bench": {
     "top": "dfb_tb",
     "files": [
+      "tb/dfb_tb_pkg.sv",
       "tb/dfb_tb.sv"
     ],
     "inc": [],
@@ -64,7 +65,18 @@
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=ahb",
+      "+test=backpressure",
+      "+test=store_full",
+      "+test=cfar_wrap",
+      "+test=bfp",
+      "+test=settings",
+      "+test=ridge",
+      "+test=ping",
+      "+test=resets",
+      "+test=settings_hreset"
     ]
   },
   "spec": "doc/specification.rst",
