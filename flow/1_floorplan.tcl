@@ -90,7 +90,8 @@ foreach bank $banks {
   place_macro -macro_name $bank -location [on_grid $core_left $y] -orientation MX
 }
 
-# fft delays along the north edge, each facing south into a channel
+# fft delays side by side along the north edge, facing south into the fft logic
+# side by side, rather than stacked, no pin edge faces a channel closed by the other macro
 set delays [macros_of $fft_master]
 if {[llength $delays] != 2} {
   error "floorplan: expected two $fft_master, found [llength $delays]"
@@ -98,12 +99,13 @@ if {[llength $delays] != 2} {
 set fft_width [microns [[[ord::get_db] findMaster $fft_master] getWidth]]
 set fft_height [microns [[[ord::get_db] findMaster $fft_master] getHeight]]
 set y [expr {$core_top - $fft_height}]
+set x [expr {$macro_right - $fft_width}]
 foreach delay $delays {
-  place_macro -macro_name $delay -location [on_grid [expr {$macro_right - $fft_width}] $y] -orientation R0
-  set y [expr {$y - $fft_channel - $fft_height}]
+  place_macro -macro_name $delay -location [on_grid $x $y] -orientation R0
+  set x [expr {$x - $fft_channel - $fft_width}]
 }
 
-# cfar buffers in the south-east, above the band for the detection FIFO, each facing north into a channel
+# cfar buffers side by side in the south-east, above the band for the detection fifo, facing north
 set buffers [macros_of $cfar_master]
 if {[llength $buffers] != 2} {
   error "floorplan: expected two $cfar_master, found [llength $buffers]"
@@ -111,9 +113,10 @@ if {[llength $buffers] != 2} {
 set cfar_width [microns [[[ord::get_db] findMaster $cfar_master] getWidth]]
 set cfar_height [microns [[[ord::get_db] findMaster $cfar_master] getHeight]]
 set y [expr {$core_bottom + $cfar_band}]
+set x [expr {$macro_right - $cfar_width}]
 foreach buffer $buffers {
-  place_macro -macro_name $buffer -location [on_grid [expr {$macro_right - $cfar_width}] $y] -orientation MX
-  set y [expr {$y + $cfar_height + $cfar_channel}]
+  place_macro -macro_name $buffer -location [on_grid $x $y] -orientation MX
+  set x [expr {$x - $cfar_channel - $cfar_width}]
 }
 
 # rows around the macros
