@@ -1,0 +1,57 @@
+Runs
+====
+
+Every run that decided something is listed here, newest last, with its record.
+Slack is at the slow corner (1.08 V, 125 C) in the functional mode, with 5%
+derates and 0.25 ns setup uncertainty on sclk. Before the clock tree the clocks
+are ideal, so hold figures are only indications. Layout runs used 8 threads
+unless a record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`r01_first_synthesis`
+     - a90e525
+     - synthesis
+     - -1.30 (estimate)
+     - -481
+     - n/a
+     - n/a
+     - n/a
+     - 1,114,238
+   * - :doc:`r02_first_placement`
+     - a90e525
+     - detailed placement
+     - -0.405
+     - -1.89
+     - -0.646
+     - n/a
+     - n/a
+     - not recorded
+   * - :doc:`r03_cfar_channel`
+     - ba0002a
+     - detailed placement
+     - -2.133
+     - -26.87
+     - -0.613
+     - n/a
+     - n/a
+     - not recorded
+   * - :doc:`r05_capture_at_pins`
+     - c389236
+     - detailed placement
+     - +0.490
+     - 0
+     - -0.636
+     - n/a
+     - n/a
+     - 1,323,483
