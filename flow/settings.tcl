@@ -58,6 +58,10 @@ set rail_width 0.44
 set topmetal1_strap_width 2.2
 set topmetal1_strap_pitch 75.6
 set topmetal1_strap_offset 13.6
+# a Metal5 pair every sixteen rows, each strap midway between two rails
+set metal5_strap_width 1.6
+set metal5_strap_pitch 60.48
+set metal5_strap_offset 9.45
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
 set macro_strap_offset 5.0
