@@ -37,9 +37,12 @@ SDC_HELPER_DIR = /opt/signoff
 CLOCK_GATE_CELL = sg13g2_slgcp_1
 DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dl* sg13g2_antennanp
 
+# modes, the first being the main one
+MODE_SDCS = constraints/func.sdc constraints/shift.sdc
+
 export VARIANT THREADS DESIGN_TOP DESIGN_PARAMETERS RTL_FILES BLACKBOXES SYNTH_DIR FLOW_DIR EQUIV_DIR
 export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS MACROS
-export SYNTH_SDC SDC_HELPER_DIR CLOCK_GATE_CELL DONT_USE
+export SYNTH_SDC SDC_HELPER_DIR CLOCK_GATE_CELL DONT_USE MODE_SDCS
 
 # a key file is rewritten only when the content of its inputs or settings changes,
 # so a stage reruns on a real change and never on a touched date
@@ -68,8 +71,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.key
 	@test -s $@
 
 # layout stages, each from the database of the one before
-STAGES = 1_floorplan 2_scan_swap 3_pins 4_grid 5_global_place 6_scan_stitch 7_detail_place
-FLOW_COMMON = flow/settings.tcl flow/load.tcl $(SYNTH_SDC)
+STAGES = 1_floorplan 2_scan_swap 3_pins 4_grid 5_global_place 6_scan_stitch 7_detail_place 8_clock_tree 9_route 10_finish
+FLOW_COMMON = flow/settings.tcl flow/load.tcl flow/timing.tcl $(MODE_SDCS)
 
 stage_input_1_floorplan = $(SYNTH_NETLIST)
 stage_input_2_scan_swap = $(FLOW_DIR)/1_floorplan.odb
@@ -78,10 +81,13 @@ stage_input_4_grid = $(FLOW_DIR)/3_pins.odb
 stage_input_5_global_place = $(FLOW_DIR)/4_grid.odb
 stage_input_6_scan_stitch = $(FLOW_DIR)/5_global_place.odb
 stage_input_7_detail_place = $(FLOW_DIR)/6_scan_stitch.odb
+stage_input_8_clock_tree = $(FLOW_DIR)/7_detail_place.odb
+stage_input_9_route = $(FLOW_DIR)/8_clock_tree.odb
+stage_input_10_finish = $(FLOW_DIR)/9_route.odb
 
 $(foreach stage,$(STAGES),$(eval $(FLOW_DIR)/$(stage).key: $(stage_input_$(stage)) FORCE))
 $(FLOW_DIR)/%.key:
-	$(call key,flow/$*.tcl $(FLOW_COMMON) $(stage_input_$*),$(THREADS) $(MACRO_LEFS) $(SLOW_LIBS))
+	$(call key,flow/$*.tcl $(FLOW_COMMON) $(stage_input_$*),$(THREADS) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS))
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.key
 	STAGE=$* $(PNR_RUN) flow/$*.tcl 2>&1 | tee $(FLOW_DIR)/$*.log
@@ -91,9 +97,26 @@ floorplan: $(FLOW_DIR)/4_grid.odb
 
 place: $(FLOW_DIR)/7_detail_place.odb
 
-# checks of the placed design and the flow's settings
-MODE_SDCS = constraints/func.sdc constraints/shift.sdc
+# timing of the tree and of the routes, every mode at the slow and the fast corner
+.PHONY: clock-tree route
 
+clock-tree: $(FLOW_DIR)/reports/clock_tree.summary
+
+route: $(FLOW_DIR)/reports/route.summary
+
+$(FLOW_DIR)/reports/clock_tree.summary: $(FLOW_DIR)/8_clock_tree.odb flow/report_timing.tcl
+	REPORT_DB=$< REPORT_NAME=clock_tree PARASITICS=estimated $(PNR_RUN) flow/report_timing.tcl 2>&1 | tee $(FLOW_DIR)/report_clock_tree.log
+	@test -s $@
+
+$(FLOW_DIR)/reports/route.summary: $(FLOW_DIR)/9_route.odb flow/report_timing.tcl
+	REPORT_DB=$< REPORT_NAME=route PARASITICS=extracted $(PNR_RUN) flow/report_timing.tcl 2>&1 | tee $(FLOW_DIR)/report_route.log
+	@test -s $@
+
+# final database, netlist and layout
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/10_finish.odb
+	@test -s $@
+
+# checks of the placed design and the flow's settings
 check-flow: $(FLOW_DIR)/6_scan_stitch.odb
 	for sdc in $(MODE_SDCS); do \
 	  CHECK_DB=$< MODE_SDC=$$sdc $(PNR_RUN) flow/check_flow.tcl 2>&1 | tee $(FLOW_DIR)/check_flow.$$(basename $$sdc .sdc).log; \

@@ -4,6 +4,7 @@ set flow_dir $::env(FLOW_DIR)
 set thread_count $::env(THREADS)
 set signal_layers Metal1-Metal5
 set supply_top_layer TopMetal1
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # floorplan: outline
 # utilization counts cells and macros over the core less the keep-out, fill and decap excluded
@@ -81,3 +82,31 @@ array set scan_master {
 # global placement
 set place_density 0.60
 set place_seed 1
+
+# clock tree
+set clock_tree_stage 8
+# the cells' fanout limit of 8 holds on clock nets too
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set cts_buffer_distance 300.0
+set setup_margin 0.05
+# the SRAM inputs ask the longest hold times of the block (about 1 ns at the slow corner), so hold is
+# repaired with margin
+set hold_margin 0.10
+
+# routing
+# Metal1 carries the rails and cell pins, so signals are routed from Metal2 up
+set route_layers Metal2-Metal5
+array set route_adjustment {
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+}
+set routed_hold_margin 0.05
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+
+# finish
+# decap cells break the Metal1 spacing rule M1.b, so the rows are filled with plain fill cells
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
