@@ -30,6 +30,8 @@ CELL_LEF = $(KIT_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS = $(foreach macro,$(MACROS),$(call view,lef/$(macro).lef))
 SLOW_LIBS = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(call view,lib/$(macro)_slow_1p08V_125C.lib))
 FAST_LIBS = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(MACROS),$(call view,lib/$(macro)_fast_1p32V_m55C.lib))
+GDS_FILES = $(KIT_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(call view,gds/$(macro).gds))
+LAYER_MAP = $(KIT_DIR)/sg13g2.map
 
 # synthesis settings
 SYNTH_SDC = constraints/func.sdc
@@ -98,7 +100,7 @@ floorplan: $(FLOW_DIR)/4_grid.odb
 place: $(FLOW_DIR)/7_detail_place.odb
 
 # timing of the tree and of the routes, every mode at the slow and the fast corner
-.PHONY: clock-tree route
+.PHONY: clock-tree route gds layout-picture report-ir
 
 clock-tree: $(FLOW_DIR)/reports/clock_tree.summary
 
@@ -112,9 +114,32 @@ $(FLOW_DIR)/reports/route.summary: $(FLOW_DIR)/9_route.odb flow/report_timing.tc
 	REPORT_DB=$< REPORT_NAME=route PARASITICS=extracted $(PNR_RUN) flow/report_timing.tcl 2>&1 | tee $(FLOW_DIR)/report_route.log
 	@test -s $@
 
+# static drop of the routed grid, from the placer's own power estimate
+report-ir: $(FLOW_DIR)/10_finish.odb flow/report_ir.tcl
+	REPORT_DB=$< $(PNR_RUN) flow/report_ir.tcl 2>&1 | tee $(FLOW_DIR)/reports/ir.log
+
 # final database, netlist and layout
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/10_finish.odb
 	@test -s $@
+
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd def_file=$< -rd output=$@.tmp -rd layer_map=$(LAYER_MAP) \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds_files="$(GDS_FILES)" 2>&1 | tee $(FLOW_DIR)/stream_gds.log
+	mv $@.tmp $@
+
+# pictures of the placed design and, once there is one, the routed one
+OPENROAD ?= openroad
+PICTURES = doc/images/dfb_placed.png $(if $(wildcard $(FLOW_DIR)/final.def),doc/images/dfb_routed.png)
+
+layout-picture: $(PICTURES)
+
+doc/images/dfb_placed.png: $(FLOW_DIR)/7_detail_place.def flow/picture.tcl
+doc/images/dfb_routed.png: $(FLOW_DIR)/final.def flow/picture.tcl
+doc/images/dfb_%.png:
+	mkdir -p $(dir $@)
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
 
 # checks of the placed design and the flow's settings
 check-flow: $(FLOW_DIR)/6_scan_stitch.odb

@@ -66,6 +66,8 @@ set metal5_strap_offset 9.45
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
 set macro_strap_offset 5.0
+# the drop is analysed at the slow corner's supply
+set supply_volts 1.08
 
 # scan
 set scan_chains_sclk 7
