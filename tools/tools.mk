@@ -7,8 +7,11 @@ SYNTH_EFFORT ?= 2
 PNR_TOOL ?= laypnr
 PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
-# simulation
+# simulation in four states, macros functional, cell timing off
+# $(call sim_run,SOURCES,LIBRARIES,TOP[,ARGUMENT FILES])
 SIM_TOOL ?= poppy
+SIM_RUN = $(SIM_TOOL) sim --seed 1 -DFUNCTIONAL -nospecify
+sim_run = $(SIM_RUN) $(addprefix -v ,$(2)) $(1) $(addprefix -f ,$(4)) --top $(3)
 
 # equivalence
 EQUIV_TOOL ?= eqcheck
