@@ -161,6 +161,97 @@ check-floorplan-fails: $(FLOW_DIR)/6_scan_stitch.odb
 	done
 	@echo "check_floorplan rejected the bad floorplan"
 
+# scan shift and four-state simulation, clock tree and pin checks
+.PHONY: scan-sim scan-sim-fails four-state four-state-fails check-clocks check-clocks-fails check-pins check-pins-fails
+
+# the latest of the named flow files that exists, else the last one named
+latest = $(firstword $(foreach file,$(1),$(wildcard $(FLOW_DIR)/$(file))) $(FLOW_DIR)/$(lastword $(1)))
+SCAN_NETLIST ?= $(call latest,final.v 6_scan_stitch.v)
+CLOCK_DB ?= $(call latest,final.odb 8_clock_tree.odb)
+PIN_DB ?= $(call latest,final.odb 8_clock_tree.odb 7_detail_place.odb 6_scan_stitch.odb 3_pins.odb)
+PIN_TABLE ?= $(FLOW_DIR)/pins.csv
+PIN_REFERENCE ?=
+SIM_DIR = $(BUILD)/sim
+CASE_DIR = $(BUILD)/cases
+CELL_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SIM_LIBRARIES = $(CELL_MODEL_DIR)/sg13g2_udp.v $(CELL_MODEL_DIR)/sg13g2_stdcell.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
+
+$(FLOW_DIR)/6_scan_stitch.v: $(FLOW_DIR)/6_scan_stitch.odb
+	@test -s $@
+
+scan-sim: $(SCAN_NETLIST)
+	mkdir -p $(SIM_DIR)
+	python3 scripts/scan_chains.py $< --table $(SIM_DIR)/scan_chains.txt --plusargs $(SIM_DIR)/scan_chains.args
+	$(call sim_run,$< tb/dfb_scan_tb.sv,$(SIM_LIBRARIES),dfb_scan_tb,$(SIM_DIR)/scan_chains.args) 2>&1 | tee $(SIM_DIR)/scan_sim.log
+	grep -q '^SCAN PASS' $(SIM_DIR)/scan_sim.log
+
+# the simulation must find a chain whose link is left open in a copy of the netlist
+scan-sim-fails: $(SCAN_NETLIST)
+	mkdir -p $(CASE_DIR)
+	python3 scripts/scan_chains.py $< --table $(CASE_DIR)/scan_chains.txt --plusargs $(CASE_DIR)/scan_chains.args > /dev/null
+	python3 tests/cases/open_scan_link.py $< $(CASE_DIR)/scan_chains.txt $(CASE_DIR)/open_scan_link.v --chain 2 --position 100
+	python3 scripts/scan_chains.py $(CASE_DIR)/open_scan_link.v --table $(CASE_DIR)/open_scan_link.txt --plusargs $(CASE_DIR)/open_scan_link.args
+	if $(call sim_run,$(CASE_DIR)/open_scan_link.v tb/dfb_scan_tb.sv,$(SIM_LIBRARIES),dfb_scan_tb,$(CASE_DIR)/open_scan_link.args) > $(CASE_DIR)/open_scan_link.log 2>&1; then \
+	  echo "the scan simulation passed an open chain"; exit 1; fi
+	grep '^scan chain\|^SCAN' $(CASE_DIR)/open_scan_link.log
+	grep -q '^scan chain 2: .*walking one never arrived.*FAIL' $(CASE_DIR)/open_scan_link.log
+	test "$$(grep -c '^scan chain [013-7]: .*PASS' $(CASE_DIR)/open_scan_link.log)" -eq 7
+	grep -q '^SCAN FAIL' $(CASE_DIR)/open_scan_link.log
+	@echo "the scan simulation found the open link of chain 2"
+
+four-state:
+	mkdir -p $(SIM_DIR)
+	$(call sim_run,$(RTL_FILES) tb/dfb_xprop_tb.sv,$(SIM_LIBRARIES),dfb_xprop_tb) 2>&1 | tee $(SIM_DIR)/four_state.log
+	grep -q '^FOUR-STATE PASS' $(SIM_DIR)/four_state.log
+
+# the simulation must see det_valid unknown when the output FIFO keeps no reset
+four-state-fails:
+	rm -rf $(CASE_DIR)/no_det_out_reset
+	mkdir -p $(CASE_DIR)/no_det_out_reset/rtl
+	cp $(RTL_FILES) $(CASE_DIR)/no_det_out_reset/rtl/
+	sed -f tests/cases/no_det_out_reset.sed rtl/dfb.sv > $(CASE_DIR)/no_det_out_reset/rtl/dfb.sv
+	if cmp -s rtl/dfb.sv $(CASE_DIR)/no_det_out_reset/rtl/dfb.sv; then echo "no reset was removed"; exit 1; fi
+	if $(call sim_run,$(addprefix $(CASE_DIR)/no_det_out_reset/,$(RTL_FILES)) tb/dfb_xprop_tb.sv,$(SIM_LIBRARIES),dfb_xprop_tb) > $(CASE_DIR)/no_det_out_reset.log 2>&1; then \
+	  echo "the four-state simulation passed an output without reset"; exit 1; fi
+	grep -q '^four-state: det_valid is' $(CASE_DIR)/no_det_out_reset.log
+	grep '^FOUR-STATE FAIL' $(CASE_DIR)/no_det_out_reset.log
+	@echo "the four-state simulation found det_valid unknown"
+
+check-clocks: $(CLOCK_DB)
+	mkdir -p $(FLOW_DIR)/reports
+	CHECK_DB=$< MODE_SDC=$(firstword $(MODE_SDCS)) CLOCK_REPORT=$(FLOW_DIR)/reports/clocks.$(basename $(notdir $<)).rpt \
+	  $(PNR_RUN) scripts/check_clocks.tcl 2>&1 | tee $(FLOW_DIR)/check_clocks.log
+
+# the check must reject a database placed without a tree
+check-clocks-fails: $(FLOW_DIR)/7_detail_place.odb
+	mkdir -p $(CASE_DIR)
+	if CHECK_DB=$< MODE_SDC=$(firstword $(MODE_SDCS)) CLOCK_REPORT=$(CASE_DIR)/clocks.7_detail_place.rpt \
+	  $(PNR_RUN) scripts/check_clocks.tcl > $(CASE_DIR)/check_clocks_untreed.log 2>&1; then \
+	  echo "check_clocks passed a database without a clock tree"; exit 1; fi
+	grep '^FAIL' $(CASE_DIR)/check_clocks_untreed.log
+	grep -q '^FAIL clock branch hclk has sinks on its root net' $(CASE_DIR)/check_clocks_untreed.log
+	@echo "check_clocks rejected the database without a clock tree"
+
+# PIN_REFERENCE names the table of an earlier revision to compare with, and with PIN_DB empty
+# the two tables alone are compared
+check-pins: $(PIN_DB)
+	CHECK_DB=$< PIN_TABLE=$(PIN_TABLE) REFERENCE_TABLE=$(PIN_REFERENCE) $(PNR_RUN) scripts/check_pins.tcl 2>&1 | tee $(FLOW_DIR)/check_pins.log
+
+# the check must reject pins moved off their edge, past 0.78 of the width and away from the reference table
+check-pins-fails: $(PIN_DB)
+	mkdir -p $(CASE_DIR)
+	CHECK_DB=$< PIN_TABLE=$(CASE_DIR)/pins.csv $(PNR_RUN) scripts/check_pins.tcl > $(CASE_DIR)/check_pins.log 2>&1
+	SOURCE_DB=$< BAD_DB=$(CASE_DIR)/bad_pins.odb $(PNR_RUN) tests/cases/bad_pins.tcl 2>&1 | tee $(CASE_DIR)/bad_pins.log
+	if CHECK_DB=$(CASE_DIR)/bad_pins.odb PIN_TABLE=$(CASE_DIR)/bad_pins.csv REFERENCE_TABLE=$(CASE_DIR)/pins.csv \
+	  $(PNR_RUN) scripts/check_pins.tcl > $(CASE_DIR)/check_bad_pins.log 2>&1; then \
+	  echo "check_pins passed the moved pins"; exit 1; fi
+	grep '^FAIL' $(CASE_DIR)/check_bad_pins.log
+	for fault in 'scan_en is on the south edge' 'det_valid ends at' 'beam_valid moved in y' 'ping_index\[7\] moved in y' 'east pins are in the order'; do \
+	  grep -q "^FAIL.*$$fault" $(CASE_DIR)/check_bad_pins.log || { echo "check_pins missed: $$fault"; exit 1; }; \
+	done
+	@echo "check_pins rejected the moved pins"
+
 # equivalence of the last netlist of the flow with the RTL
 equiv: $(FLOW_DIR)/6_scan_stitch.odb
 	$(EQUIV_RUN) $(FLOW_DIR)/6_scan_stitch.v
