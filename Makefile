@@ -236,6 +236,7 @@ check-clocks-fails: $(FLOW_DIR)/7_detail_place.odb
 # PIN_REFERENCE names the table of an earlier revision to compare with, and with PIN_DB empty
 # the two tables alone are compared
 check-pins: $(PIN_DB)
+	mkdir -p $(FLOW_DIR)
 	CHECK_DB=$< PIN_TABLE=$(PIN_TABLE) REFERENCE_TABLE=$(PIN_REFERENCE) $(PNR_RUN) scripts/check_pins.tcl 2>&1 | tee $(FLOW_DIR)/check_pins.log
 
 # the check must reject pins moved off their edge, past 0.78 of the width and away from the reference table
