@@ -54,7 +54,7 @@ define key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place report-placed ci-flow check-flow check-floorplan check-floorplan-fails equiv validate clean FORCE
+.PHONY: all synth floorplan place report-placed ci ci-function ci-early ci-flow check-flow check-floorplan check-floorplan-fails equiv validate clean FORCE
 
 all: place
 
@@ -266,7 +266,21 @@ report-placed: $(FLOW_DIR)/7_detail_place.odb
 ci-flow: check-flow check-floorplan check-floorplan-fails equiv
 
 validate:
-	signoff validate signoff/dfb.toml
+	signoff validate $(SIGNOFF_CONFIG)
+
+# sign-off command: lock, design, testbench and mutants on the RTL
+SIGNOFF_CONFIG = signoff/dfb.toml
+SIGNOFF_DIR = $(BUILD)/signoff
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_DIR)/function
+
+# constraints and taps of the placed design in every mode and corner
+ci-early: $(FLOW_DIR)/6_scan_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_scan_stitch.def -j $(THREADS) --out $(SIGNOFF_DIR)/early
+
+# continuous integration, the README's test command
+ci: ci-function ci-flow ci-early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/cases
