@@ -212,7 +212,13 @@ For beam b the scale pattern of a frame is fixed before the frame enters, from
 the peaks that each stage saw in beam b's frame of the previous hop, whose
 window shares 252 of its 256 samples (see Arithmetic). The pattern travels with
 the frame, and each stage applies its bit while the frame passes through its
-butterfly. The number of halvings is the frame's block exponent.
+butterfly. The number of halvings is the frame's block exponent. The RTL keeps
+for each beam and stage a 4-bit level, the peak's bit length plus the number
+of earlier stages that scaled, less 14 and floored at zero. A stage scales
+when its level exceeds the number of earlier stages that scale in the new
+frame, which gives the decisions of the rule below with 528 registers instead
+of 784. The FFT's latency is 273 steps, the window's and the bin power's 2
+each, and the ridge unit's 5.
 
 The output leaves in bit-reversed order: the k-th output sample of a frame is
 bin ``bitrev8(k)``.
@@ -252,18 +258,28 @@ from those registers while the delay line already fills with the next
 spectrum, and the next spectrum's first cells take their lag side from its
 captured last bins. The sums load starting values accumulated in advance.
 
-Two hazards come from the overlap, and the RTL must deliver spectrum N's own
-value for every wrap cell whatever the pipeline offsets are.
+Two hazards come from the overlap, and both are handled so that every wrap
+cell takes spectrum N's own value whatever the stall pattern.
 
 * The first-bin registers of spectrum N are still needed after spectrum N+1
-  starts to be read. Each first-bin register is therefore loaded from the
-  delay line late enough that spectrum N has finished with the old value.
+  starts to be read. They form a chain of 19 registers loaded from the
+  centre tap of the delay line while cells 0 to 18 are evaluated, and the
+  chain shifts one bin out for each of the last cells that uses it. The next
+  spectrum's first bins reach the centre tap only after that, so no value is
+  replaced early. The guard bins leave the lead sum R cells after they enter
+  it and are held in three registers of their own.
 * Spectrum N+2 is written in bit-reversed order while the first cells of
-  spectrum N+1 still use N+1's last bins, so the early writes of N+2 (bins
-  240 and 248 after 15 and 31 steps, then 244 after 47 and 252 after 63)
-  must not replace a captured value still in use. Those cells need a
-  holding register. Which bins need one follows from the pipeline offsets of
-  the RTL, and the CFAR module states them.
+  spectrum N+1 still use N+1's last bins. With the RTL's offsets, bin b is
+  last needed at position ``b - 234 + G + R`` of the following frame and is
+  rewritten at position ``bitrev8(b)``. Bins 240 (rewritten at 15, needed up
+  to 25) and 248 (rewritten at 31, needed up to 33) therefore have holding
+  registers, copied at the frame boundary. Bins 244 (47 against 29) and 252
+  (63 against 37) need none.
+
+The read of a spectrum starts with the first sample of the following frame.
+The centre tap is 22 steps behind the read address, so the candidate for
+cell k leaves 282 + k steps after the spectrum's first sample reaches the
+CFAR, and the end of the spectrum is reported one step after cell 255.
 
 The threshold is the programmed factor times the mean of the two sums. The
 settings (G, R, factor) come from the frame's set.
@@ -521,8 +537,10 @@ Detection latency
 -----------------
 
 Without back-pressure the last record of a hop must leave within 5,600
-cycles of the hop boundary. The figures below are the plan's, and the
-measured figure comes from the testbench's latency run.
+cycles of the hop boundary. The table gives the planned budget. The
+testbench's latency run measures 4,668 cycles for the worst hop, and its
+workload run measures 4,096 cycles a hop in steady state (run B01 in the run
+records).
 
 .. list-table::
    :header-rows: 1
