@@ -129,6 +129,13 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/stream_gds.py
 	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds_files="$(GDS_FILES)" 2>&1 | tee $(FLOW_DIR)/stream_gds.log
 	mv $@.tmp $@
 
+# sign-off feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps
+.PHONY: power-sources
+power-sources: $(FLOW_DIR)/power.toml
+
+$(FLOW_DIR)/power.toml: $(FLOW_DIR)/final.def scripts/power_sources.py
+	python3 scripts/power_sources.py $< $@
+
 # pictures of the placed design and, once there is one, the routed one
 OPENROAD ?= openroad
 PICTURES = doc/images/dfb_placed.png $(if $(wildcard $(FLOW_DIR)/final.def),doc/images/dfb_routed.png)

@@ -1,4 +1,4 @@
-include = "signoff/dfb.limits.toml"
+include = ["signoff/dfb.limits.toml", "signoff/power_$variant.toml"]
 name = "dfb-$variant"
 design = "design.json"
 
@@ -32,3 +32,11 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the RTL leaves scan_in unread and ties scan_out low; the chains are stitched after placement and compared with scan and test mode off"
+
+# feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps
+[[rebuilt]]
+committed = "signoff/power_$variant.toml"
+built = "build/flow/$variant/power.toml"
+
+[decks]
+extra_rules = false
