@@ -3,6 +3,14 @@ source flow/load.tcl
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
+# a buffer at every port that switches in some mode; buffer_ports leaves out the inputs that the
+# main mode holds by case analysis, although the scan inputs and enables switch in shift
+buffer_ports
+foreach port [get_ports $held_inputs] {
+  insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects $port] \
+    -buffer_name port_buffer -net_name port_net
+}
+
 # slew, capacitance and fanout ahead of the tree
 repair_design
 

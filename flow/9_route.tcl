@@ -34,12 +34,14 @@ check_placement -verbose
 # detailed route
 route_in_detail
 
-# hold on extracted wires
-# the global routes misjudge some long port nets by up to a quarter of a nanosecond in hold's
-# favour, so hold is repaired once more on the routed wires and the new cells are routed
+# slew, load and hold on extracted wires
+# the global routes misjudge some nets, such as long port nets by up to a quarter of a nanosecond
+# in hold's favour and detours round the SRAM column, so these are repaired once more on the routed
+# wires and the new cells are routed
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 read_modes
 global_route -start_incremental
+repair_design
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 global_route -end_incremental

@@ -85,6 +85,10 @@ array set scan_master {
 set place_density 0.60
 set place_seed 1
 
+# ports
+set held_inputs {test_mode scan_en scan_in[*]}
+set port_buffer_cell sg13g2_buf_2
+
 # clock tree
 set clock_tree_stage 8
 # the cells' fanout limit of 8 holds on clock nets too
