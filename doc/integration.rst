@@ -17,7 +17,7 @@ Supply
 ------
 
 The block's supply pins are its vertical TopMetal1 straps (``VDD`` and
-``VSS``, 2.2 um wide, 75.6 um apart for each net). The block uses no
+``VSS``, 2.2 um wide, 37.8 um apart for each net). The block uses no
 TopMetal2, which belongs to the chip. The chip is assumed to run horizontal
 TopMetal2 straps across the block, one ``VDD`` and one ``VSS`` strap in every
 200 um of height, ``VDD`` straps at 50 um plus a multiple of 200 um from the

@@ -57,8 +57,10 @@ set east_pin_offset 300.0
 # power grid
 set rail_width 0.44
 set topmetal1_strap_width 2.2
-set topmetal1_strap_pitch 75.6
-set topmetal1_strap_offset 13.6
+# the first strap stands at the core's west edge, because the rails' west ends in the channels
+# between corner-turn banks hold dense repeaters, which a first VDD strap 51 um in left 1.4% down
+set topmetal1_strap_pitch 37.8
+set topmetal1_strap_offset 1.9
 # a Metal5 pair every sixteen rows, each strap midway between two rails
 set metal5_strap_width 1.6
 set metal5_strap_pitch 60.48
