@@ -55,3 +55,12 @@ unless a record says otherwise.
      - n/a
      - n/a
      - 1,323,483
+   * - :doc:`r06_first_route`
+     - c69d0e4
+     - GDS
+     - +0.511
+     - 0
+     - +0.095 (fast corner)
+     - 0
+     - 0
+     - 1,363,159

@@ -1,0 +1,239 @@
+Duleek-DFB layout
+=================
+
+The block is laid out flat in IHP SG13G2 by the stages in ``flow/``, each a
+script of OpenROAD commands that reads the database of the stage before and
+saves its own ``.odb`` and ``.def``. The tools that run each step are listed
+in ``tools/README.rst``.
+
+.. figure:: images/dfb_routed.png
+
+   Routed layout, supply wires and fill hidden. The five corner-turn banks
+   stand on the west edge, the FFT delays on the north edge and the CFAR
+   buffers in the south-east.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Run time (8 threads)
+   * - ``1_floorplan`` to ``7_detail_place``
+     - outline, macros, scan flops, pins, power grid, placement, scan
+       chains and legalization
+     - 25 s
+   * - ``8_clock_tree``
+     - port buffers, slew and load repair, clock trees for ``sclk`` and
+       ``hclk``, constraints read again, setup and hold repair, legalization
+     - 1 to 2 min
+   * - ``9_route``
+     - global route, repair on the routes, antenna diodes, detailed route,
+       slew, load and hold repair on extracted wires, detailed route of the
+       changes
+     - 2.5 min
+   * - ``10_finish``
+     - fill cells, supply connections, ``final.odb``, ``final.def`` and
+       ``final.v``
+     - 14 s
+
+``make clock-tree`` and ``make route`` run the stages up to the tree and the
+routes and write the timing reports. ``make gds`` merges the cells' and the
+SRAMs' own layouts into ``final.gds`` with KLayout in about 40 s, and stops
+if a via that the signal routes name has no layout. ``make layout-picture``
+draws ``doc/images/dfb_placed.png`` and, once the design is routed,
+``dfb_routed.png``. ``make report-ir`` analyses the static drop of the routed
+grid.
+
+Timing scenes
+-------------
+
+From the clock tree on, each stage times both modes (``constraints/func.sdc``
+and ``constraints/shift.sdc``) at the slow corner (1.08 V, 125 C) and at the
+fast corner (1.32 V, -40 C for the cells and -55 C for the SRAMs), so that
+repair sees shift-mode hold along the scan chains as well as functional paths.
+The port budgets count from the mean clock arrival at the registers, so the
+constraints are read again once the tree stands, and again on the global
+routes' and on the extracted wires, where the reference pins are picked.
+
+The reports in ``reports/`` are ``clock_tree.*`` (estimated wires) and
+``route.*`` (wires extracted with the kit's nominal rules): one file of setup
+and one of hold paths for each scene, an electrical report and a summary line
+for each scene.
+
+Ports
+-----
+
+Every port that switches in some mode meets a buffer inside the block.
+``buffer_ports`` leaves out the inputs that the functional mode holds by case
+analysis, so ``test_mode``, ``scan_en`` and ``scan_in[*]``, which change
+between the modes or in shift, get one by ``insert_buffer``. The clock ports feed their trees.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+     - Joined to
+   * - Metal1
+     - rails on the row edges
+     - 0.44
+     - 3.78
+     - TopMetal1, by a via stack at every crossing
+   * - Metal5
+     - one VSS and one VDD strap every 16 rows, each midway between two rails
+     - 1.6
+     - 60.48
+     - TopMetal1
+   * - Metal5
+     - straps across the Metal4 supply pins of each SRAM
+     - 2.0
+     - 20.0
+     - the SRAM pins and TopMetal1
+   * - TopMetal1
+     - straps, VSS and VDD in turn, the first VSS strap 1.9 um inside the
+       core's west edge; the block's supply pins
+     - 2.2
+     - 37.8
+     - (chip TopMetal2)
+
+Metal5 runs along the rails, so it could join them only by lying on top of
+them, and the grid generator then needs a Metal5 strap over every rail and
+draws a via bar from Metal1 to Metal5 the whole length of each rail, which
+closes Metal2 to Metal4. The core's Metal5 straps are therefore a grid of
+their own, tied to TopMetal1 alone. They lie midway between rails, clear of
+the rails' via stacks, and they give up about 7% of the Metal5 tracks. They
+carry almost none of the core's current, since the rails reach TopMetal1 by
+their own stacks.
+
+The drop budget is 3% of 1.2 V, 36 mV on each net. At a full load of 200 mW
+each net carries 167 mA, 44 nA/um2 on average over the 3.8 mm2 of logic. A
+TopMetal1 strap (17.6 ohm over 1,841 um) fed only at both ends drops
+I R / 8, 5.4 mV at 37.8 um pitch. The rest lies between the straps: each
+crossing's via stack (four levels of five 20 ohm cuts and two 4 ohm TopVia1
+cuts, 18 ohm) carries the current of the rail between its neighbours, and a
+rail end beyond the last strap is fed from one side only. The worst drop lies
+at the west ends of the rails in the channel between corner-turn banks 3 and
+4, where repeaters crowd.
+
+``make report-ir`` reads the routed database at the slow corner with the
+placer's own power estimate (46 mW at an activity of 0.1) and reports the
+worst drop with the TopMetal1 straps as sources along their length and with
+their ends alone as sources. The first grid had straps every 75.6 um, the
+first VDD strap 51 um inside the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net and sources
+     - Straps every 75.6 um
+     - Straps every 37.8 um, first at the edge
+   * - VDD, along the straps
+     - 12.5 mV (1.16%)
+     - 2.9 mV (0.27%)
+   * - VDD, at the strap ends
+     - 15.4 mV (1.42%)
+     - 6.0 mV (0.56%)
+   * - VSS, along the straps
+     - 9.4 mV (0.87%)
+     - 1.7 mV (0.16%)
+   * - VSS, at the strap ends
+     - 15.6 mV (1.45%)
+     - 5.0 mV (0.46%)
+
+Scaled to 200 mW at 1.2 V (3.9 times the current), the worst case of the
+final grid is 24 mV (2.0%) with the ends alone fed, against 61 mV (5.1%) for
+the first grid. The sign-off check, on its own extraction and the workload's
+power (127.8 mW at the typical corner), fed where the chip's TopMetal2 is
+assumed to cross (``doc/integration.rst``), measured 0.054% on VDD and 0.043%
+on VSS on the final grid, far less than the placer's analysis. The closer straps cost Metal2 to Metal4 room at the crossings:
+the global route's edges over their reduced capacity rose from 547 to 709,
+with free tracks on all of them, and the detailed route stayed clean.
+
+Clock tree
+----------
+
+The cells' fanout limit of 8 holds on the clock nets too, so the leaf clusters
+have 8 sinks at most, within 60 um. The tree's buffers stand at most 300 um
+apart. At 160 um the ``sclk`` tree had 3,522 buffers in up to 36 levels and
+0.06 ns less setup slack after the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Buffers
+     - Levels
+     - Latency at the slow corner (ns)
+   * - ``sclk``
+     - 11,667
+     - 2,377
+     - 13 to 19
+     - 1.54 to 2.33
+   * - ``hclk``
+     - 675
+     - 154
+     - 6
+     - 0.62 to 0.64
+
+The tree is built without a bound on skew, and the ``sclk`` latencies spread
+by 0.79 ns.
+
+Routing
+-------
+
+Signals are routed from Metal2 to Metal5, with Metal1 reached only for pin
+access. The global router's capacity is cut by 0.65 on Metal2, 0.50 on Metal3
+and 0.15 on Metal4 and Metal5, so that crowding on Metal2 does not slow the
+detailed router. Antenna diodes (``sg13g2_antennanp``) are placed after global
+routing with a ratio margin of 30%, and the detailed router cures the rest.
+The rows are filled with ``sg13g2_fill_*`` cells alone, because decap cells
+break the Metal1 spacing rule M1.b.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Setup WNS after the tree (ns)
+     - Hold WNS after the tree (ns)
+     - Setup WNS routed (ns)
+     - Hold WNS routed (ns)
+   * - func, slow
+     - +0.493
+     - +0.181
+     - +0.511
+     - +0.209
+   * - func, fast
+     - +2.641
+     - +0.100
+     - +2.709
+     - +0.095
+   * - shift, slow
+     - +2.135
+     - +0.181
+     - +2.504
+     - +0.209
+   * - shift, fast
+     - +5.553
+     - +0.100
+     - +5.743
+     - +0.095
+
+TNS is 0 in every scene. The sign-off timing of the same layout gives a
+setup slack of 0.495 ns and a hold slack of 0.084 ns. The worst setup path
+runs from a corner-turn SRAM (clock to output 6.8 ns at the slow corner)
+through one buffer to its read capture register. The routed design has
+77,118 cells besides fill (1,363,159 um2), a utilization of 0.489, no router
+violation and no antenna violation. The run is recorded in
+``runs/r06_first_route.rst``.
