@@ -35,9 +35,9 @@ check_placement -verbose
 route_in_detail
 
 # slew, load and hold on extracted wires
-# the global routes misjudge some nets, such as long port nets by up to a quarter of a nanosecond
-# in hold's favour and detours round the SRAM column, so these are repaired once more on the routed
-# wires and the new cells are routed
+# the global routes misjudge some nets, such as port nets by about 0.2 ns in hold's favour and
+# detours round the SRAM column, so these are repaired once more on the routed wires and the new
+# cells are routed
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 read_modes
 global_route -start_incremental
