@@ -95,6 +95,10 @@ $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.key
 	STAGE=$* $(PNR_RUN) flow/$*.tcl 2>&1 | tee $(FLOW_DIR)/$*.log
 	@test -s $@
 
+# each stage writes its DEF beside its database
+$(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb
+	@test -s $@
+
 floorplan: $(FLOW_DIR)/4_grid.odb
 
 place: $(FLOW_DIR)/7_detail_place.odb
