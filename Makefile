@@ -123,7 +123,7 @@ report-ir: $(FLOW_DIR)/10_finish.odb flow/report_ir.tcl
 	REPORT_DB=$< $(PNR_RUN) flow/report_ir.tcl 2>&1 | tee $(FLOW_DIR)/reports/ir.log
 
 # final database, netlist and layout
-$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/10_finish.odb
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.odb: $(FLOW_DIR)/10_finish.odb
 	@test -s $@
 
 gds: $(FLOW_DIR)/final.gds
@@ -160,6 +160,10 @@ check-flow: $(FLOW_DIR)/6_scan_stitch.odb
 
 check-floorplan: $(FLOW_DIR)/6_scan_stitch.odb
 	CHECK_DB=$(FLOW_DIR)/6_scan_stitch.odb $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan.log
+
+# the same targets on the routed design, utilization included
+check-floorplan-final: $(FLOW_DIR)/final.odb
+	CHECK_DB=$< $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan_final.log
 
 # the check must reject a database whose macro, pins and keep-out break the floorplan rules
 check-floorplan-fails: $(FLOW_DIR)/6_scan_stitch.odb
@@ -289,6 +293,12 @@ ci-function:
 # constraints and taps of the placed design in every mode and corner
 ci-early: $(FLOW_DIR)/6_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_scan_stitch.def -j $(THREADS) --out $(SIGNOFF_DIR)/early
+
+# the whole sign-off: the project's own checks on the final layout, then the sign-off command
+.PHONY: signoff
+signoff: gds power-sources
+	$(MAKE) check-floorplan-final check-pins check-clocks scan-sim four-state
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 # continuous integration, the README's test command
 ci: ci-function ci-flow ci-early
