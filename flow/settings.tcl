@@ -18,6 +18,10 @@ set row_height 3.78
 set core_margin_x 4.80
 set core_margin_y 3.78
 set outline_step 10.0
+# the base outline is fixed from the first routed run, which reached 0.489 on a core of
+# 2580.00 x 1840.86 um; this core puts the same routed area at 0.50, at 1.4:1
+set base_core_width 2551.20
+set base_core_height 1821.96
 
 # floorplan: keep-out for the top's process monitor, northwest corner of the die
 set keepout_size 150.0
