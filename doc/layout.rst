@@ -124,15 +124,18 @@ at the west ends of the rails in the channel between corner-turn banks 3 and
 4, where repeaters crowd.
 
 ``make report-ir`` reads the routed database at the slow corner with the
-placer's own power estimate (46 mW at an activity of 0.1) and reports the
-worst drop with the TopMetal1 straps as sources along their length and with
-their ends alone as sources. The first grid had straps every 75.6 um, the
-first VDD strap 51 um inside the west edge.
+placer's vectorless power estimate (an activity of 0.1 at the inputs) and
+reports the worst drop with the TopMetal1 straps as sources along their length
+and with their ends alone as sources. The estimate depends on how often it
+takes the two clock gates to be open. On the outline derived from the
+synthesized area it took them as closed and gave 46 mW, and the first grid,
+with straps every 75.6 um and the first VDD strap 51 um inside the west edge,
+was compared with the final one there.
 
 .. list-table::
    :header-rows: 1
 
-   * - Net and sources
+   * - Net and sources (46 mW)
      - Straps every 75.6 um
      - Straps every 37.8 um, first at the edge
    * - VDD, along the straps
@@ -148,21 +151,27 @@ first VDD strap 51 um inside the west edge.
      - 15.6 mV (1.45%)
      - 5.0 mV (0.46%)
 
-Scaled to 200 mW at 1.2 V (3.9 times the current), the worst case of the
-final grid is 24 mV (2.0%) with the ends alone fed, against 61 mV (5.1%) for
-the first grid. The sign-off check, on its own extraction and the workload's
-power (127.8 mW at the typical corner), fed where the chip's TopMetal2 is
-assumed to cross (``doc/integration.rst``), measured 0.054% on VDD and 0.043%
-on VSS on the final grid, far less than the placer's analysis. The closer straps cost Metal2 to Metal4 room at the crossings:
-the global route's edges over their reduced capacity rose from 547 to 709,
-with free tracks on all of them, and the detailed route stayed clean.
+On the fixed outline (2,551.20 by 1,821.96 um core) the estimate takes the
+gates as open 23% of the time and gives 183 mW, close to full load. The final
+grid then drops 12.0 mV (1.11%) on VDD and 10.5 mV (0.97%) on VSS fed along
+the straps, and 26.2 mV (2.42%) and 24.4 mV (2.26%) fed at the strap ends
+alone, all within the 3% budget. The sign-off check, on its own extraction
+and the workload's power (127.8 mW at the typical corner), fed where the
+chip's TopMetal2 is assumed to cross (``doc/integration.rst``), measured
+0.054% on VDD and 0.043% on VSS on the outline derived from the synthesized
+area.
+
+The closer straps cost Metal2 to Metal4 room at the crossings: the global
+route's edges over their reduced capacity rose from 547 to 709, with free
+tracks on all of them, and the detailed route stayed clean.
 
 Clock tree
 ----------
 
 The cells' fanout limit of 8 holds on the clock nets too, so the leaf clusters
 have 8 sinks at most, within 60 um. The tree's buffers stand at most 300 um
-apart. At 160 um the ``sclk`` tree had 3,522 buffers in up to 36 levels and
+apart. On the placement of R06, buffers 160 um apart gave an ``sclk`` tree of
+3,522 buffers in up to 36 levels, against 2,364 in up to 21 at 300 um, and
 0.06 ns less setup slack after the tree.
 
 .. list-table::
@@ -175,17 +184,17 @@ apart. At 160 um the ``sclk`` tree had 3,522 buffers in up to 36 levels and
      - Latency at the slow corner (ns)
    * - ``sclk``
      - 11,667
-     - 2,377
+     - 3,706
      - 13 to 19
-     - 1.54 to 2.33
+     - 1.23 to 1.99
    * - ``hclk``
      - 675
-     - 154
+     - 171
      - 6
-     - 0.62 to 0.64
+     - 0.64 to 0.65
 
 The tree is built without a bound on skew, and the ``sclk`` latencies spread
-by 0.79 ns.
+by 0.77 ns.
 
 Routing
 -------
@@ -201,6 +210,8 @@ break the Metal1 spacing rule M1.b.
 Results
 -------
 
+On the fixed outline:
+
 .. list-table::
    :header-rows: 1
 
@@ -210,30 +221,29 @@ Results
      - Setup WNS routed (ns)
      - Hold WNS routed (ns)
    * - func, slow
-     - +0.493
-     - +0.181
-     - +0.511
-     - +0.209
+     - +0.462
+     - +0.151
+     - +0.464
+     - +0.226
    * - func, fast
-     - +2.641
-     - +0.100
-     - +2.709
-     - +0.095
+     - +2.621
+     - +0.101
+     - +2.677
+     - +0.092
    * - shift, slow
-     - +2.135
-     - +0.181
-     - +2.504
-     - +0.209
+     - +2.153
+     - +0.151
+     - +2.621
+     - +0.226
    * - shift, fast
-     - +5.553
-     - +0.100
-     - +5.743
-     - +0.095
+     - +5.558
+     - +0.101
+     - +5.788
+     - +0.092
 
-TNS is 0 in every scene. The sign-off timing of the same layout gives a
-setup slack of 0.495 ns and a hold slack of 0.084 ns. The worst setup path
-runs from a corner-turn SRAM (clock to output 6.8 ns at the slow corner)
-through one buffer to its read capture register. The routed design has
-77,118 cells besides fill (1,363,159 um2), a utilization of 0.489, no router
-violation and no antenna violation. The run is recorded in
-``runs/r06_first_route.rst``.
+TNS is 0 in every scene. The worst setup path runs from a corner-turn SRAM
+(clock to output 6.8 ns at the slow corner) through one buffer to its read
+capture register. The routed design has 78,368 cells besides fill
+(1,369,903 um2), a utilization of 0.502, no router violation and no antenna
+violation. The sign-off checks that were run, on the outline derived from the
+synthesized area, are recorded in ``runs/r06_first_route.rst``.

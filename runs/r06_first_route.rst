@@ -67,3 +67,12 @@ open or short, and 4.05 m of signal wire. The sign-off drop is far below the
 placer's own analysis, so the old pitch may well have passed too; that was not
 run. drc, lvs, the logic checks and the function checks were not run on this
 layout.
+
+On the outline fixed in ea009ae (core 2,551.20 by 1,821.96 um) the same
+stages gave a routed setup WNS of +0.464 ns, a hold WNS of +0.092 ns at the
+fast corner, no router violation, 78,368 cells and a utilization of 0.502.
+The placer's vectorless power estimate took the two clock gates as open 23% of
+the time there and gave 183 mW, against 46 mW on the first outline, where it
+took them as closed. At 183 mW the worst drop is 2.42% on VDD with the strap
+ends alone fed and 1.11% fed along the straps. A later drc and lvs run on the
+first outline's GDS passed, with the kit's extra rules and density left out.
