@@ -221,7 +221,7 @@ def ridge(tie_phase, tie_amplitude):
     stimulus.commit(word_index(67, 30), ridge_writes(4, 0))
     stimulus.commit(word_index(68, 30), [(dfb.ADDR_SPEED, 70)])
     stimulus.commit(word_index(70, 30), ridge_writes(8, 5))
-    stimulus.commit(word_index(72, 30), [(dfb.ADDR_DOPPLER_SCALE, 0x0080)] + ridge_writes(4, 3))
+    stimulus.commit(word_index(72, 30), [(dfb.ADDR_DOPPLER_SCALE, 0x0080)] + ridge_writes(4, 35))
     return stimulus.build(signal)
 
 
