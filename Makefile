@@ -283,12 +283,12 @@ ci-flow: check-flow check-floorplan check-floorplan-fails equiv
 validate:
 	signoff validate $(SIGNOFF_CONFIG)
 
-# sign-off command: lock, design, testbench and mutants on the RTL
+# sign-off command: lock, design, testbench, coverage and mutants on the RTL
 SIGNOFF_CONFIG = signoff/dfb.toml
 SIGNOFF_DIR = $(BUILD)/signoff
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_DIR)/function
 
 # constraints and taps of the placed design in every mode and corner
 ci-early: $(FLOW_DIR)/6_scan_stitch.odb
