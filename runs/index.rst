@@ -64,3 +64,12 @@ unless a record says otherwise.
      - 0
      - 0
      - 1,363,159
+   * - :doc:`r07_first_signoff`
+     - be20b43 and later stages
+     - whole sign-off
+     - +0.470
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 1,363,318
