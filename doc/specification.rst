@@ -539,7 +539,7 @@ Detection latency
 Without back-pressure the last record of a hop must leave within 5,600
 cycles of the hop boundary. The table gives the planned budget. The
 testbench's latency run measures 4,668 cycles for the worst hop, and its
-workload run measures 4,096 cycles a hop in steady state (run B01 in the run
+workload run measures 4,096 cycles a hop in steady state (run R07 in the run
 records).
 
 .. list-table::
