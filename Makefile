@@ -297,7 +297,7 @@ ci-early: $(FLOW_DIR)/6_scan_stitch.odb
 # the whole sign-off: the project's own checks on the final layout, then the sign-off command
 .PHONY: signoff
 signoff: gds power-sources
-	$(MAKE) check-floorplan check-pins check-clocks scan-sim four-state
+	$(MAKE) check-floorplan-final check-pins check-clocks scan-sim four-state
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 # continuous integration, the README's test command

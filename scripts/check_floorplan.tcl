@@ -274,7 +274,8 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} continue
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  while {[set kind [$decoder next]] ne "END_DECODE"} {
+  # next returns the opcode as a number, so it is compared with the constant
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
     set layer [$decoder getLayer]
     if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
       fail "net [$net getName] is routed on [$layer getName]"
@@ -336,6 +337,35 @@ proc first_stage {inst} {
   return 0
 }
 
+# the next scan register or the scan output on a chain, through the port and hold buffers and the
+# inverter pairs of timing repair that the layout adds between links
+proc scan_successor {net scan_out} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set following {}
+    foreach net $nets {
+      if {[$scan_out getNet] eq $net} {
+        return out
+      }
+      foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set inst [$pin getInst]
+        if {[[$pin getMTerm] getName] eq "SCD"} {
+          return $inst
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|dlygate\w*)_\d+$} $master]} {
+          lappend following [[$inst findITerm X] getNet]
+        } elseif {[regexp {^sg13g2_inv_\d+$} $master]} {
+          lappend following [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $following
+  }
+  return ""
+}
+
 set scan_registers 0
 set plain_registers 0
 foreach inst [$block getInsts] {
@@ -360,18 +390,18 @@ for {set index 0} {$index < $chain_count_target} {incr index} {
   }
   set net [$scan_in getNet]
   set members {}
-  while {$net ne "NULL" && [$scan_out getNet] ne $net} {
-    set next ""
-    foreach pin [$net getITerms] {
-      if {[[$pin getMTerm] getName] eq "SCD"} {
-        set next [$pin getInst]
-      }
+  set ended 0
+  while {[llength $members] <= $scan_registers} {
+    set next [scan_successor $net $scan_out]
+    if {$next eq "out"} {
+      set ended 1
+      break
     }
-    if {$next eq "" || [llength $members] > $scan_registers} break
+    if {$next eq ""} break
     lappend members $next
     set net [[$next findITerm Q] getNet]
   }
-  if {$net eq "NULL" || [$scan_out getNet] ne $net || ![llength $members]} {
+  if {!$ended || ![llength $members]} {
     fail "scan chain $index does not run from scan_in\[$index\] to scan_out\[$index\]"
     continue
   }
