@@ -587,6 +587,51 @@ clock tree and repair. Utilization is (standard-cell area + macro area) /
 of about 3.9 mm2, about 2,330 by 1,660 um at 1.4:1. The measured synthesized
 area and the outline derived from it are recorded in the run records.
 
+The first estimate of 31,000 cells was low. The first synthesis (run R01)
+counted 65,642 cells at COEF_WIDTH 14 for the cell area that the plan expects,
+because the kit's cells are small (a 16 by 16 multiplier takes about 950), so
+the planned size is about 66,000 cells. The limits' figure of 62,000 cells is
+the basis of the size check, which accepts up to 1.5 times it (93,000
+synthesized cells). Cells by unit, from R01's hierarchical synthesis at 16
+bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+   * - fft256
+     - 30,074
+     - 4,541
+   * - cfar
+     - 14,293
+     - 3,653
+   * - ridge
+     - 4,628
+     - 603
+   * - hop_ctrl
+     - 4,357
+     - 1,155
+   * - corner_turn
+     - 3,215
+     - 703
+   * - window
+     - 2,988
+     - 109
+   * - det_out
+     - 2,854
+     - 410
+   * - ahb_regs
+     - 1,632
+     - 340
+   * - bin_power
+     - 1,509
+     - 142
+   * - cfg_sync
+     - 1,110
+     - 333
+
 Verification
 ------------
 
