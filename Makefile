@@ -140,6 +140,78 @@ power-sources: $(FLOW_DIR)/power.toml
 $(FLOW_DIR)/power.toml: $(FLOW_DIR)/final.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< $@
 
+# hand-off views for the chip, one timing session a corner
+.PHONY: views check-views check-views-fails
+VIEW_DIR = $(FLOW_DIR)/views
+VIEW_WORK = $(BUILD)/views_work/$(VARIANT)
+VIEW_CORNERS = slow typ fast
+TYP_LIBS = $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach macro,$(MACROS),$(call view,lib/$(macro)_typ_1p20V_25C.lib))
+corner_libs_slow = $(SLOW_LIBS)
+corner_libs_typ = $(TYP_LIBS)
+corner_libs_fast = $(FAST_LIBS)
+MODES = $(basename $(notdir $(MODE_SDCS)))
+ROUTED_DB = $(FLOW_DIR)/final.odb
+VIEW_COMMON = $(ROUTED_DB) flow/settings.tcl $(KIT_DIR)/rcx_patterns.rules
+MODE_VIEWS = $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode).sdc)
+CORNER_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).spef $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib))
+VIEWS = $(VIEW_DIR)/$(DESIGN_TOP).gds $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v $(CORNER_VIEWS) $(MODE_VIEWS)
+
+# the routed files are taken as they stand and built only when missing, so that the views never
+# rerun the layout stages, whose keys hold the thread count
+missing = $(filter-out $(wildcard $(1)),$(1))
+
+views: $(VIEWS)
+	for view in $(VIEWS); do test -s $$view || { echo "$$view is missing or empty"; exit 1; }; done
+	$(MAKE) check-views
+
+$(VIEW_WORK)/gds.key: $(call missing,$(FLOW_DIR)/final.gds) FORCE
+	$(call key,$(FLOW_DIR)/final.gds,)
+
+$(VIEW_DIR)/$(DESIGN_TOP).gds: $(VIEW_WORK)/gds.key
+	mkdir -p $(VIEW_DIR)
+	cp $(FLOW_DIR)/final.gds $@.tmp
+	mv $@.tmp $@
+
+$(VIEW_WORK)/abstract.key: $(call missing,$(ROUTED_DB)) FORCE
+	$(call key,$(VIEW_COMMON) flow/abstract.tcl,$(DESIGN_TOP))
+
+$(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v &: $(VIEW_WORK)/abstract.key
+	VIEW_DB=$(ROUTED_DB) VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(VIEW_WORK)/abstract.log
+	test -s $(VIEW_DIR)/$(DESIGN_TOP).lef
+	test -s $(VIEW_DIR)/$(DESIGN_TOP).v
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/corner_$(corner).key): $(VIEW_WORK)/corner_%.key: $(call missing,$(ROUTED_DB)) FORCE
+	$(call key,$(VIEW_COMMON) flow/views.tcl $(MODE_SDCS),$(DESIGN_TOP) $(corner_libs_$*))
+
+$(VIEW_DIR)/$(DESIGN_TOP)_%.spef $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_%.lib): $(VIEW_WORK)/corner_%.key
+	VIEW_CORNER=$* VIEW_LIBS="$(corner_libs_$*)" VIEW_DB=$(ROUTED_DB) VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) \
+	  $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEW_WORK)/views_$*.log
+	for view in $(VIEW_DIR)/$(DESIGN_TOP)_$*.spef $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_$*.lib); do test -s $$view; done
+
+# the slow session writes the constraints for the chip
+$(MODE_VIEWS): $(VIEW_DIR)/$(DESIGN_TOP)_slow.spef
+	@test -s $@ || { echo "$@ is missing: remove $< to write it again"; exit 1; }
+
+check-views:
+	mkdir -p $(VIEW_WORK)
+	python3 scripts/check_views.py --views $(VIEW_DIR) --design $(DESIGN_TOP) --def $(FLOW_DIR)/final.def \
+	  --modes $(MODES) $(foreach corner,$(VIEW_CORNERS),--corner $(corner)=$(firstword $(corner_libs_$(corner)))) \
+	  2>&1 | tee $(VIEW_WORK)/check_views.log
+
+# the check must reject views with a lost pin, a wrong size, another corner's conditions and a sourced helper
+check-views-fails: $(VIEWS)
+	mkdir -p $(CASE_DIR)
+	python3 tests/cases/bad_views.py $(VIEW_DIR) $(CASE_DIR)/bad_views --design $(DESIGN_TOP)
+	if python3 scripts/check_views.py --views $(CASE_DIR)/bad_views --design $(DESIGN_TOP) --def $(FLOW_DIR)/final.def \
+	  --modes $(MODES) $(foreach corner,$(VIEW_CORNERS),--corner $(corner)=$(firstword $(corner_libs_$(corner)))) \
+	  > $(CASE_DIR)/check_bad_views.log 2>&1; then \
+	  echo "check_views passed the bad views"; exit 1; fi
+	grep '^FAIL' $(CASE_DIR)/check_bad_views.log
+	for fault in 'ping_index\[3\] is not a pin of dfb.lef' 'dfb.lef is [0-9.]* by [0-9.]* um, the DEF' 'dfb_func_fast.lib has no pin det_ready' 'dfb_func_typ.lib is at 1.08 V' 'dfb_shift.sdc sources'; do \
+	  grep -q "^FAIL.*$$fault" $(CASE_DIR)/check_bad_views.log || { echo "check_views missed: $$fault"; exit 1; }; \
+	done
+	@echo "check_views rejected the bad views"
+
 # pictures of the placed design and, once there is one, the routed one
 OPENROAD ?= openroad
 PICTURES = doc/images/dfb_placed.png $(if $(wildcard $(FLOW_DIR)/final.def),doc/images/dfb_routed.png)
