@@ -368,7 +368,7 @@ ci-early: $(FLOW_DIR)/6_scan_stitch.odb
 
 # the whole sign-off: the project's own checks on the final layout, then the sign-off command
 .PHONY: signoff
-signoff: gds power-sources
+signoff: gds power-sources views
 	$(MAKE) check-floorplan-final check-pins check-clocks scan-sim four-state
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
