@@ -88,11 +88,6 @@ Power grid
      - 3.78
      - TopMetal1, by a via stack at every crossing
    * - Metal5
-     - one VSS and one VDD strap every 16 rows, each midway between two rails
-     - 1.6
-     - 60.48
-     - TopMetal1
-   * - Metal5
      - straps across the Metal4 supply pins of each SRAM
      - 2.0
      - 20.0
@@ -104,14 +99,15 @@ Power grid
      - 37.8
      - (chip TopMetal2)
 
+The core has no Metal5 straps, and Metal5 carries the SRAM grid alone. Each
+rail reaches TopMetal1 by a via stack at every crossing, so a Metal5 strap
+could carry rail current only where it joins the rails between crossings.
 Metal5 runs along the rails, so it could join them only by lying on top of
-them, and the grid generator then needs a Metal5 strap over every rail and
-draws a via bar from Metal1 to Metal5 the whole length of each rail, which
-closes Metal2 to Metal4. The core's Metal5 straps are therefore a grid of
-their own, tied to TopMetal1 alone. They lie midway between rails, clear of
-the rails' via stacks, and they give up about 7% of the Metal5 tracks. They
-carry almost none of the core's current, since the rails reach TopMetal1 by
-their own stacks.
+them, with a via bar from Metal1 to Metal5 the whole length of each rail,
+which closes Metal2 to Metal4. An earlier grid had a separate Metal5 mesh (a
+1.6 um VSS and VDD pair every 16 rows) tied to TopMetal1 alone, which carried
+almost none of the core's current and took about 7% of the Metal5 tracks that
+the corner-turn read buses use. It was removed (run R08).
 
 The drop budget is 3% of 1.2 V, 36 mV on each net. At a full load of 200 mW
 each net carries 167 mA, 44 nA/um2 on average over the 3.8 mm2 of logic. A

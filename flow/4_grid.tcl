@@ -15,15 +15,6 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_strap_width -pitch $topmetal1_strap_pitch -offset $topmetal1_strap_offset
 add_pdn_connect -grid core -layers [list Metal1 $supply_top_layer]
 
-# metal5 mesh
-# Metal5 runs along the rails and could meet them only by lying on them, with a via bar down to
-# Metal2 the length of every rail. Its straps are therefore a grid of their own, tied to TopMetal1
-# alone, and each runs midway between two rails, clear of the rails' via stacks.
-define_pdn_grid -name mesh -voltage_domains CORE
-add_pdn_stripe -grid mesh -layer Metal5 -width $metal5_strap_width -pitch $metal5_strap_pitch \
-  -offset $metal5_strap_offset -spacing [expr {$row_height - $metal5_strap_width}]
-add_pdn_connect -grid mesh -layers [list Metal5 $supply_top_layer]
-
 # sram grid: Metal5 straps across the upright Metal4 supply pins of each macro
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -grid_over_boundary -voltage_domains CORE
 add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch -offset $macro_strap_offset

@@ -65,10 +65,6 @@ set topmetal1_strap_width 2.2
 # between corner-turn banks hold dense repeaters, which a first VDD strap 51 um in left 1.4% down
 set topmetal1_strap_pitch 37.8
 set topmetal1_strap_offset 1.9
-# a Metal5 pair every sixteen rows, each strap midway between two rails
-set metal5_strap_width 1.6
-set metal5_strap_pitch 60.48
-set metal5_strap_offset 9.45
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
 set macro_strap_offset 5.0

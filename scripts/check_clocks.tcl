@@ -117,6 +117,12 @@ foreach pin [get_pins -hierarchical {*/CLK */A_CLK}] {
   }
   set branch [expr {$gate eq "" ? $port : "$port > $gate"}]
   lappend sinks($branch,$kind) $pin
+  set unit [lindex [split [$inst getName] .] 0]
+  if {[info exists level_sinks($branch,$levels,$unit)]} {
+    incr level_sinks($branch,$levels,$unit)
+  } else {
+    set level_sinks($branch,$levels,$unit) 1
+  }
   set shallowest($branch) [expr {[info exists shallowest($branch)] ? min($shallowest($branch), $levels) : $levels}]
   set deepest($branch) [expr {[info exists deepest($branch)] ? max($deepest($branch), $levels) : $levels}]
 }
@@ -206,6 +212,30 @@ foreach corner $corners {
     }
   }
 }
+
+# structure: sinks at each depth, by the top-level unit that holds them
+lappend lines ""
+lappend lines "sinks by levels and unit"
+foreach branch $branches {
+  for {set level $shallowest($branch)} {$level <= $deepest($branch)} {incr level} {
+    set units {}
+    set count 0
+    foreach key [array names level_sinks "$branch,$level,*"] {
+      lappend units [list [lindex [split $key ,] 2] $level_sinks($key)]
+      incr count $level_sinks($key)
+    }
+    if {!$count} continue
+    set units [lsort -integer -decreasing -index 1 $units]
+    lappend lines [format "%-34s %2d %6d  %s" $branch $level $count [join [lmap unit [lrange $units 0 3] { join $unit " " }] ", "]]
+  }
+}
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match {clkbuf*} [$inst getName]] || [string match {clkload*} [$inst getName]]} {
+    incr clock_buffers
+  }
+}
+lappend lines "clock tree buffers and loads named by the tree builder: $clock_buffers"
 
 set report [open $report_file w]
 foreach line $lines {
