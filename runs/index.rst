@@ -73,3 +73,12 @@ unless a record says otherwise.
      - 0
      - 0
      - 1,363,318
+   * - :doc:`r09_views_base`
+     - cae71e7
+     - views of the routed base
+     - +0.464
+     - 0
+     - +0.092 (fast corner)
+     - n/a
+     - n/a
+     - not measured
