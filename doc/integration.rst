@@ -1,34 +1,138 @@
 Duleek-DFB integration notes
 ============================
 
-Duleek-DFB is delivered as a hard block for the chip's top level: a routed
-database, GDS, LEF, Liberty views, netlist, SPEF and the constraints by mode,
-all built by ``make`` from this repository. The chip carries one instance.
+Duleek-DFB is delivered as a hard block for the chip's top level: GDS, a LEF
+abstract, Liberty models, the netlist, SPEF and the constraints of each mode,
+all built by ``make views`` from the routed database of one revision. The
+chip carries one instance. The figures below were measured on the base
+revision in run R09 (``runs/r09_views_base.rst``) unless another run is named.
 
 Outline and keep-out
 --------------------
 
-The block is a rectangle about 1.4 times as wide as it is tall. Its northwest
-corner holds a 150 by 150 um keep-out for the top's process monitor, free of
-cells, macros, pins and block wiring on every layer. The outline of each
-revision and its pin positions are listed by ``make check-pins``.
+The block is a rectangle about 1.4 times as wide as it is tall, 2,560.80 by
+1,829.52 um in the base revision. Its northwest corner holds a 150 by 150 um
+keep-out for the top's process monitor, free of cells, macros, pins and block
+wiring on every layer. The narrowed revision keeps the west edge and the
+height and moves the east edge in.
+
+Pins
+----
+
+Signal pins stand on the die edge, on Metal2 on the north and south edges and
+on Metal3 on the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - west
+     - Metal3
+     - 34
+     - beam input
+   * - south
+     - Metal2
+     - 164
+     - clocks, resets, detection output, AHB-Lite
+   * - east
+     - Metal3
+     - 9
+     - ``ping_start``, ``ping_index``
+   * - north
+     - Metal2
+     - 18
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+North and south pins end west of 0.78 of the base width, so that they stand
+clear of the eastern tenth of both outlines. Every pin but the east ones keeps
+its position in the narrowed revision. The east pins follow the east edge and
+keep their heights, 300 um and more above the south edge.
+``make check-pins`` writes the pin table of a revision to
+``build/flow/<variant>/pins.csv`` and, with ``PIN_REFERENCE`` naming the base's
+table, fails on any pin that moved against these rules.
+
+East pins, centre of each pin (um from the die's southwest corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Base x
+     - Base y
+     - Narrowed x
+     - Narrowed y
+   * - ``ping_index[0]``
+     - 2,560.440
+     - 299.880
+     - not yet measured
+     - not yet measured
+   * - ``ping_index[1]``
+     - 2,560.440
+     - 309.960
+     - not yet measured
+     - not yet measured
+   * - ``ping_index[2]``
+     - 2,560.440
+     - 320.040
+     - not yet measured
+     - not yet measured
+   * - ``ping_index[3]``
+     - 2,560.440
+     - 330.120
+     - not yet measured
+     - not yet measured
+   * - ``ping_index[4]``
+     - 2,560.440
+     - 340.200
+     - not yet measured
+     - not yet measured
+   * - ``ping_index[5]``
+     - 2,560.440
+     - 349.860
+     - not yet measured
+     - not yet measured
+   * - ``ping_index[6]``
+     - 2,560.440
+     - 359.940
+     - not yet measured
+     - not yet measured
+   * - ``ping_index[7]``
+     - 2,560.440
+     - 370.020
+     - not yet measured
+     - not yet measured
+   * - ``ping_start``
+     - 2,560.440
+     - 380.100
+     - not yet measured
+     - not yet measured
+
+The narrowed columns are to be filled from the narrowed revision's own pin
+table once it is routed. Its heights must equal the base's.
 
 Supply
 ------
 
 The block's supply pins are its vertical TopMetal1 straps (``VDD`` and
-``VSS``, 2.2 um wide, 37.8 um apart for each net). The block uses no
-TopMetal2, which belongs to the chip. The chip is assumed to run horizontal
-TopMetal2 straps across the block, one ``VDD`` and one ``VSS`` strap in every
-200 um of height, ``VDD`` straps at 50 um plus a multiple of 200 um from the
-block's south edge and ``VSS`` straps 100 um above them, joined to every
-TopMetal1 strap that they cross. The block's static drop is judged with feed
-points at exactly those crossings (``signoff/power_base.toml``, written by
-``scripts/power_sources.py`` from the routed DEF). A sparser chip grid must be
-checked at the top level.
+``VSS``, 2.2 um wide, 37.8 um apart for each net), 67 for ``VDD`` and 68 for
+``VSS`` in the base revision. They run the height of the core and stop short of
+the keep-out. The block uses no TopMetal2, which belongs to the chip. The chip
+is assumed to run horizontal TopMetal2 straps across the block, one ``VDD``
+and one ``VSS`` strap in every 200 um of height, ``VDD`` straps at 50 um plus a
+multiple of 200 um from the block's south edge and ``VSS`` straps 100 um above
+them, joined to every TopMetal1 strap that they cross. In the base revision
+these are 603 crossings on ``VDD`` and 608 on ``VSS``. The block's static drop
+is judged with feed points at exactly those crossings
+(``signoff/power_base.toml``, written by ``scripts/power_sources.py`` from the
+routed DEF). A sparser chip grid must be checked at the top level.
 
 The specification's limit of 3% static drop per rail is the block's share.
-The chip's own drop in its TopMetal2 straps and bumps comes on top of it.
+The chip's own drop in its TopMetal2 straps and bumps comes on top of it. With
+the feed points at the crossings the sign-off check measured 0.054% on ``VDD``
+and 0.043% on ``VSS`` at 127.8 mW (R06, on the earlier outline).
 
 Clocks and resets
 -----------------
@@ -52,6 +156,27 @@ Clocks and resets
    * - ``test_mode``, ``scan_en``
      - low in functional operation, high for scan shift at 25 MHz
 
+The clock trees are built inside the block, so the chip sees each clock's
+insertion delay in the models' arcs and needs no latency of its own for the
+block's registers. The models give the shortest periods that the block's
+internal paths allow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``sclk`` minimum period (ns)
+     - ``hclk`` minimum period (ns)
+   * - slow
+     - 7.674
+     - 6.507
+   * - typical
+     - 4.924
+     - 4.227
+   * - fast
+     - 3.318
+     - 2.919
+
 Port budgets
 ------------
 
@@ -59,10 +184,137 @@ Input and output delays are those of the specification, counted from the mean
 clock arrival at the block's port registers: beam input 3.3 ns, ping inputs
 3.7 ns and detection output 4.1 ns on ``sclk``, AHB-Lite 10 ns on ``hclk``,
 scan 10 ns on the 40 ns shift clocks. Every input is assumed to be driven by
-an ``sg13g2_buf_4`` and every output to see 10 fF.
+an ``sg13g2_buf_4`` and every output to see 10 fF. ``sresetn`` has a bound of
+8 ns from the pin and no hold check.
+
+Scan and test mode
+------------------
+
+The block has eight scan chains, stitched after placement. Chains 0 to 6 are
+clocked by ``sclk`` and chain 7 by ``hclk``. In shift both clocks run at
+25 MHz from the tester, ``test_mode`` and ``scan_en`` are high and both resets
+are held released. ``test_mode`` bypasses the ``sclk`` reset synchronizer and
+``scan_en`` is also the test enable of both clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Clock
+     - Registers
+   * - 0 to 6
+     - ``scan_in[0]`` to ``scan_in[6]``
+     - ``scan_out[0]`` to ``scan_out[6]``
+     - ``sclk``
+     - 1,665 or 1,666 each
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``hclk``
+     - 675
+
+The test pins stand on the north edge, east of the keep-out, on a 10 um pitch
+(``scan_en`` at x 169.920 um, ``scan_in[0]`` to ``scan_in[7]`` from 180.000 to
+250.080 um, ``scan_out[0]`` to ``scan_out[7]`` from 260.160 to 330.240 um and
+``test_mode`` at 339.840 um).
+
+Views
+-----
+
+``make views`` builds the views of the base revision in
+``build/flow/base/views/``, and ``make views VARIANT=narrow`` those of the
+narrowed revision in ``build/flow/narrow/views/``. It takes the routed
+database, DEF and GDS of the revision as they stand and builds them only when
+they are missing. Each view is written again when the content of what it is
+made from changes, and the target fails when a view is missing or empty.
+``make signoff`` builds the views first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``dfb.gds``
+     - the routed layout with the cells' and SRAMs' own layouts
+       (``final.gds``)
+   * - ``dfb.lef``
+     - the abstract: size, signal pins with their antenna figures, supply
+       pins, obstructions
+   * - ``dfb.v``
+     - the routed netlist, fill cells included, without supply connections
+   * - ``dfb_<corner>.spef``
+     - extracted parasitics, one file for each of ``slow``, ``typ`` and
+       ``fast``
+   * - ``dfb_<mode>_<corner>.lib``
+     - timing model of the block for ``func`` and ``shift`` at each corner
+   * - ``dfb_<mode>.sdc``
+     - the constraints of ``func`` and ``shift`` for the chip
+
+Each corner is timed in a session of its own, because with several corners
+loaded a model takes the slow corner's delays at the fast corner too and hides
+hold misses at the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - SRAMs
+     - Operating conditions of the models
+   * - ``slow``
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+   * - ``typ``
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+   * - ``fast``
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+
+The abstract closes Metal1 to Metal5 over the whole die except the keep-out,
+and gives the same two rectangles as its overlap footprint, so that the chip
+can place its monitor in the keep-out. TopMetal1 carries only the supply pins,
+and the abstract has nothing on TopMetal2.
+
+The models are written from the routed database with the parasitics of the
+corner's SPEF, read back from the delivered file. Their constraints have no
+driving cells, because the model would count an input's driver into every arc
+from that input. Inputs held by case analysis in a mode have no arcs in its
+model (the scan inputs and enables in ``func``, the functional inputs in
+``shift``), and neither have the 18 AHB-Lite inputs that the slave ignores
+nor the nine outputs that are constant. The models
+leave out the bounds on ``scan_out`` in ``func``, on the functional outputs in
+``shift`` and between the two clocks. None of these is a budget for the chip.
+
+The kit's extraction rules hold one nominal model, so the three SPEF files
+carry the same resistance and capacitance. They are written in each corner's
+session and named by corner, so that each model has its own.
+
+The constraints are written from the slow session with the port budgets'
+reference pins resolved to registers of the netlist
+(``u_cfar.capture_0[14]$_DFF_P_/CLK`` for ``sclk`` and
+``u_cfg_sync.snapshot[153]$_DFFE_PP_/CLK`` for ``hclk`` in the base
+revision). They source no file and name only ports and instances of
+``dfb.v``. They carry no driving cells, so that a chip session with several
+corners does not take the slow library's buffer, and the assumed driver is
+the one given under port budgets.
+
+``make check-views`` checks that the views are complete and agree: every port
+of the netlist is a pin of the abstract and of every model, the abstract's
+size equals the DEF's die, the supply pins are on TopMetal1 alone, the
+obstructions lie on Metal1 to Metal5, each model has its corner's operating
+conditions, each SPEF is the block's, and the constraints source nothing and
+name only what the netlist holds. ``make views`` runs it last, and
+``make check-views-fails`` shows that it rejects a bad copy of the views.
 
 Flat timing
 -----------
 
-The block is flat, so the chip times it through its Liberty views, and no
-flat timing across a hierarchy of levels applies inside it.
+The block is flat, so the chip can time it through its models, or flat with
+``dfb.v``, the corner's SPEF and the mode's constraints. No flat timing across
+a hierarchy of levels applies inside it.
