@@ -156,15 +156,16 @@ MODE_VIEWS = $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 CORNER_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).spef $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib))
 VIEWS = $(VIEW_DIR)/$(DESIGN_TOP).gds $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v $(CORNER_VIEWS) $(MODE_VIEWS)
 
-# the routed files are taken as they stand and built only when missing, so that the views never
-# rerun the layout stages, whose keys hold the thread count
-missing = $(filter-out $(wildcard $(1)),$(1))
-
 views: $(VIEWS)
 	for view in $(VIEWS); do test -s $$view || { echo "$$view is missing or empty"; exit 1; }; done
 	$(MAKE) check-views
 
-$(VIEW_WORK)/gds.key: $(call missing,$(FLOW_DIR)/final.gds) FORCE
+# the routed files are taken as they stand and never built here, because the layout stages' keys
+# hold the thread count and the narrowed revision is routed by a chain of its own
+routed = @for file in $(1); do test -s $$file || { echo "$$file is missing: route and stream the $(VARIANT) revision first"; exit 1; }; done
+
+$(VIEW_WORK)/gds.key: FORCE
+	$(call routed,$(FLOW_DIR)/final.gds)
 	$(call key,$(FLOW_DIR)/final.gds,)
 
 $(VIEW_DIR)/$(DESIGN_TOP).gds: $(VIEW_WORK)/gds.key
@@ -172,7 +173,8 @@ $(VIEW_DIR)/$(DESIGN_TOP).gds: $(VIEW_WORK)/gds.key
 	cp $(FLOW_DIR)/final.gds $@.tmp
 	mv $@.tmp $@
 
-$(VIEW_WORK)/abstract.key: $(call missing,$(ROUTED_DB)) FORCE
+$(VIEW_WORK)/abstract.key: FORCE
+	$(call routed,$(ROUTED_DB))
 	$(call key,$(VIEW_COMMON) flow/abstract.tcl,$(DESIGN_TOP))
 
 $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v &: $(VIEW_WORK)/abstract.key
@@ -180,7 +182,8 @@ $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v &: $(VIEW_WORK)/abstra
 	test -s $(VIEW_DIR)/$(DESIGN_TOP).lef
 	test -s $(VIEW_DIR)/$(DESIGN_TOP).v
 
-$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/corner_$(corner).key): $(VIEW_WORK)/corner_%.key: $(call missing,$(ROUTED_DB)) FORCE
+$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/corner_$(corner).key): $(VIEW_WORK)/corner_%.key: FORCE
+	$(call routed,$(ROUTED_DB))
 	$(call key,$(VIEW_COMMON) flow/views.tcl $(MODE_SDCS),$(DESIGN_TOP) $(corner_libs_$*))
 
 $(VIEW_DIR)/$(DESIGN_TOP)_%.spef $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_%.lib): $(VIEW_WORK)/corner_%.key
@@ -193,6 +196,7 @@ $(MODE_VIEWS): $(VIEW_DIR)/$(DESIGN_TOP)_slow.spef
 	@test -s $@ || { echo "$@ is missing: remove $< to write it again"; exit 1; }
 
 check-views:
+	$(call routed,$(FLOW_DIR)/final.def)
 	mkdir -p $(VIEW_WORK)
 	python3 scripts/check_views.py --views $(VIEW_DIR) --design $(DESIGN_TOP) --def $(FLOW_DIR)/final.def \
 	  --modes $(MODES) $(foreach corner,$(VIEW_CORNERS),--corner $(corner)=$(firstword $(corner_libs_$(corner)))) \
