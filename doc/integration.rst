@@ -226,8 +226,8 @@ Views
 ``make views`` builds the views of the base revision in
 ``build/flow/base/views/``, and ``make views VARIANT=narrow`` those of the
 narrowed revision in ``build/flow/narrow/views/``. It takes the routed
-database, DEF and GDS of the revision as they stand and builds them only when
-they are missing. Each view is written again when the content of what it is
+database, DEF and GDS of the revision as they stand and stops when one of them
+is missing. Each view is written again when the content of what it is
 made from changes, and the target fails when a view is missing or empty.
 ``make signoff`` builds the views first.
 
