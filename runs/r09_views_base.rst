@@ -177,6 +177,10 @@ Not checked
 No chip has read the views yet. The obstructions that cover the pins'
 Metal2 and Metal3 and the overlap footprint have not met a chip router or
 placer. The GDS is copied as ``make gds`` left it and is not compared with the
-database. The narrowed revision was not routed during this run, so its views
-were not built and its pin column in ``doc/integration.rst`` is empty.
-The sign-off command was not run on the views.
+database. The narrowed revision had no GDS yet, so ``make views VARIANT=narrow`` was
+not run and its pin column in ``doc/integration.rst`` is empty. The two view
+scripts were run by hand on a copy of its database of 12:01 (sha256
+ba9a2e3b..., 2,286.72 by 1,829.52 um), which its own flow was still changing.
+Those views passed the check but for the missing GDS, and their pins kept the
+base's heights on the east edge at x 2,286.360 um. The sign-off command was
+not run on the views.
