@@ -383,3 +383,42 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/cases
 
 FORCE:
+
+# narrowed revision: the base's routed design re-placed and routed on an outline whose east edge
+# moves in; its stages run at a thread count of their own, which their keys hold, so that they
+# repeat exactly and never change the base's keys
+.PHONY: narrow narrow-reports
+NARROW_DIR = $(BUILD)/flow/narrow
+BASE_DIR = $(BUILD)/flow/base
+NARROW_THREADS = 4
+NARROW_STAGES = 3_outline 4_grid 5_global_place 7_detail_place 8_clock_tree 9_route 10_finish
+narrow_input_3_outline = $(BASE_DIR)/final.odb
+narrow_input_4_grid = $(NARROW_DIR)/3_outline.odb
+narrow_input_5_global_place = $(NARROW_DIR)/4_grid.odb
+narrow_input_7_detail_place = $(NARROW_DIR)/5_global_place.odb
+narrow_input_8_clock_tree = $(NARROW_DIR)/7_detail_place.odb
+narrow_input_9_route = $(NARROW_DIR)/8_clock_tree.odb
+narrow_input_10_finish = $(NARROW_DIR)/9_route.odb
+# a stage of its own in flow/narrow, else the base's script
+narrow_script = $(firstword $(wildcard flow/narrow/$(1).tcl) flow/$(1).tcl)
+
+define narrow_stage
+$(NARROW_DIR)/keys/$(1).key: $(narrow_input_$(1)) FORCE
+	$$(call key,$(call narrow_script,$(1)) flow/narrow/load.tcl $(FLOW_COMMON) $(narrow_input_$(1)),$(NARROW_THREADS) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS))
+
+$(NARROW_DIR)/$(1).odb: private THREADS = $(NARROW_THREADS)
+$(NARROW_DIR)/$(1).odb: $(NARROW_DIR)/keys/$(1).key
+	STAGE=$(1) STAGE_INPUT=$(narrow_input_$(1)) FLOW_DIR=$(NARROW_DIR) VARIANT=narrow \
+	  $$(PNR_RUN) $(call narrow_script,$(1)) 2>&1 | tee $(NARROW_DIR)/$(1).log
+	@test -s $$@
+endef
+$(foreach stage,$(NARROW_STAGES),$(eval $(call narrow_stage,$(stage))))
+
+narrow: $(NARROW_DIR)/10_finish.odb
+
+# 10_finish writes the final database, DEF and netlist beside its own
+$(NARROW_DIR)/10_finish.def: $(NARROW_DIR)/10_finish.odb
+	@test -s $@
+
+narrow-reports: $(NARROW_DIR)/10_finish.odb
+	$(MAKE) VARIANT=narrow clock-tree route

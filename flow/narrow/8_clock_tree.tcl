@@ -1,0 +1,35 @@
+source flow/narrow/load.tcl
+
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+
+# a buffer at every port that switches in some mode; buffer_ports leaves out the inputs that the
+# main mode holds by case analysis, although the scan inputs and enables switch in shift
+buffer_ports
+foreach port [get_ports $held_inputs] {
+  insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects $port] \
+    -buffer_name port_buffer -net_name port_net
+}
+
+# slew, capacitance and fanout ahead of the tree
+repair_design
+
+# trees for sclk, through both clock gates to their registers and macros, and for hclk
+clock_tree_synthesis \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance
+
+# port budgets move to the tree's mean arrival, whose reference pins are picked on timed wires
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_modes
+
+# the netlist changes by sizing and buffering alone, so no gate is cloned
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+
+save_stage
