@@ -16,6 +16,8 @@ sim_run = $(SIM_RUN) $(addprefix -v ,$(2)) $(1) $(addprefix -f ,$(4)) --top $(3)
 # equivalence
 EQUIV_TOOL ?= eqcheck
 EQUIV_RUN = bash tools/equiv.sh
+# $(call equiv_netlists_run,GOLDEN,CANDIDATE,FOLDER)
+equiv_netlists_run = bash tools/equiv_netlists.sh $(1) $(2) $(3)
 EQUIV_WALL_S ?= 2400
 
 export SYNTH_EFFORT SYNTH_TOOL PNR_TOOL EQUIV_TOOL EQUIV_WALL_S

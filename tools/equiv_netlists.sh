@@ -1,0 +1,33 @@
+#!/bin/bash
+# proves a netlist of the flow equal to an earlier one with eqcheck, register by register, scan included
+set -euo pipefail
+
+golden=$(realpath "$1")
+candidate=$(realpath "$2")
+mkdir -p "$3"
+work=$(realpath "$3")
+rm -rf "$work/in" "$work/report.json" "$work/equiv.log"
+mkdir -p "$work/in"
+cp "$golden" "$work/in/golden.v"
+cp "$candidate" "$work/in/candidate.v"
+
+liberty=$(for lib in $SLOW_LIBS; do printf "'%s', " "$(realpath "$lib")"; done)
+
+# both netlists keep every register by name, so they are paired one to one in strict mode; antenna
+# diodes and fill have no function and are left out
+cat > "$work/job.yaml" <<JOB
+input_paths: ['in/golden.v', 'in/candidate.v']
+verilog_design1_top: '$DESIGN_TOP'
+verilog_design2_top: '$DESIGN_TOP'
+liberty_files: [${liberty%, }]
+registers: paired
+clock: ['sclk', 'hclk']
+ignored_cells: ['sg13g2_antennanp', 'sg13g2_fill_1', 'sg13g2_fill_2', 'sg13g2_fill_4', 'sg13g2_fill_8']
+threads: $THREADS
+budget_wall_s: $EQUIV_WALL_S
+report_json: 'report.json'
+log_file: 'equiv.log'
+JOB
+
+cd "$work"
+$EQUIV_TOOL --config job.yaml
