@@ -387,7 +387,7 @@ FORCE:
 # narrowed revision: the base's routed design re-placed and routed on an outline whose east edge
 # moves in; its stages run at a thread count of their own, which their keys hold, so that they
 # repeat exactly and never change the base's keys
-.PHONY: narrow narrow-reports
+.PHONY: narrow narrow-reports narrow-checks check-pins-narrow-fails
 NARROW_DIR = $(BUILD)/flow/narrow
 BASE_DIR = $(BUILD)/flow/base
 NARROW_THREADS = 4
@@ -422,3 +422,41 @@ $(NARROW_DIR)/10_finish.def: $(NARROW_DIR)/10_finish.odb
 
 narrow-reports: $(NARROW_DIR)/10_finish.odb
 	$(MAKE) VARIANT=narrow clock-tree route
+
+# the base's pin table, the reference of the narrowed pins
+NARROW_PIN_REFERENCE = $(NARROW_DIR)/base_pins.csv
+
+$(NARROW_PIN_REFERENCE): $(BASE_DIR)/final.odb scripts/check_pins.tcl
+	mkdir -p $(NARROW_DIR)
+	CHECK_DB=$< PIN_TABLE=$@ VARIANT=base $(PNR_RUN) scripts/check_pins.tcl 2>&1 | tee $(NARROW_DIR)/check_base_pins.log
+
+narrow-checks: $(NARROW_DIR)/10_finish.odb $(NARROW_PIN_REFERENCE)
+	$(MAKE) VARIANT=narrow check-pins PIN_REFERENCE=$(NARROW_PIN_REFERENCE)
+	$(MAKE) VARIANT=narrow check-floorplan-final check-clocks scan-sim SIM_DIR=$(NARROW_DIR)/sim
+
+# the comparison must reject an east pin that has moved in height
+check-pins-narrow-fails: $(NARROW_DIR)/10_finish.odb $(NARROW_PIN_REFERENCE)
+	mkdir -p $(CASE_DIR)/narrow
+	SOURCE_DB=$(NARROW_DIR)/final.odb BAD_DB=$(CASE_DIR)/narrow/moved_pin.odb $(PNR_RUN) tests/cases/moved_narrow_pin.tcl 2>&1 | tee $(CASE_DIR)/narrow/moved_pin.log
+	if CHECK_DB=$(CASE_DIR)/narrow/moved_pin.odb PIN_TABLE=$(CASE_DIR)/narrow/moved_pin.csv REFERENCE_TABLE=$(NARROW_PIN_REFERENCE) VARIANT=narrow \
+	  $(PNR_RUN) scripts/check_pins.tcl > $(CASE_DIR)/narrow/check_moved_pin.log 2>&1; then \
+	  echo "check_pins passed a moved pin"; exit 1; fi
+	grep '^FAIL' $(CASE_DIR)/narrow/check_moved_pin.log
+	grep -q '^FAIL pin ping_index\[3\] moved in y' $(CASE_DIR)/narrow/check_moved_pin.log
+	test "$$(grep -c '^FAIL' $(CASE_DIR)/narrow/check_moved_pin.log)" -eq 1
+	@echo "check_pins rejected the moved pin"
+
+# the narrowed netlist against the base's, register by register, scan included
+.PHONY: equiv-narrow equiv-narrow-fails
+equiv-narrow: $(NARROW_DIR)/10_finish.odb
+	$(call equiv_netlists_run,$(BASE_DIR)/final.v,$(NARROW_DIR)/final.v,$(NARROW_DIR)/equiv)
+
+# the proof must fail on a copy of the narrowed netlist with one NAND turned NOR
+equiv-narrow-fails: $(NARROW_DIR)/10_finish.odb
+	mkdir -p $(CASE_DIR)/narrow
+	sed -f tests/cases/changed_gate.sed $(NARROW_DIR)/final.v > $(CASE_DIR)/narrow/changed_gate.v
+	if cmp -s $(NARROW_DIR)/final.v $(CASE_DIR)/narrow/changed_gate.v; then echo "no gate was changed"; exit 1; fi
+	if $(call equiv_netlists_run,$(BASE_DIR)/final.v,$(CASE_DIR)/narrow/changed_gate.v,$(CASE_DIR)/narrow/equiv) \
+	  > $(CASE_DIR)/narrow/equiv_changed_gate.log 2>&1; then echo "the proof passed a changed gate"; exit 1; fi
+	grep 'Verdict: NOT-EQUIVALENT' $(CASE_DIR)/narrow/equiv_changed_gate.log
+	@echo "the proof found the changed gate"
