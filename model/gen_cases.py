@@ -3,11 +3,13 @@ from pathlib import Path
 
 import numpy as np
 
+import bfp_bound
 import dfb_model as dfb
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 FULL_SCALE = 32767
 NOMINAL_GAP = 79
+OVERFLOW_BEAM = 15
 
 
 # signals, arrays are (samples, beams) complex
@@ -163,6 +165,11 @@ def bfp():
 
     signal = tone(times, 20 + 13 * beams, amplitude, rng.uniform(0, 2 * np.pi, dfb.BEAMS))
     signal += noise(rng, hops, 30)
+
+    # beam 15 carries samples whose hop 63 keeps every stage's peak below 2^14, so that no stage up
+    # to 6 scales in hop 64, where the stage 6 sums overflow
+    re, im = bfp_bound.witness()
+    signal[:re.size, OVERFLOW_BEAM] = re + 1j * im
     return Stimulus().build(signal)
 
 
