@@ -309,6 +309,28 @@ four-state-fails:
 	grep '^FOUR-STATE FAIL' $(CASE_DIR)/no_det_out_reset.log
 	@echo "the four-state simulation found det_valid unknown"
 
+# the testbench's block floating point run, whose case overflows the FFT, in the simulator
+BENCH_FILES = tb/dfb_tb_pkg.sv tb/dfb_tb.sv
+
+.PHONY: bfp-sim bfp-sim-fails
+bfp-sim:
+	mkdir -p $(SIM_DIR)
+	$(call sim_run,$(RTL_FILES) $(BENCH_FILES) +test=bfp,$(SIM_LIBRARIES),dfb_tb) 2>&1 | tee $(SIM_DIR)/bfp.log
+	grep -q '^BENCH PASS' $(SIM_DIR)/bfp.log
+
+# the run must find STATUS.fft_overflow clear when a copy of the RTL drops the overflow event
+bfp-sim-fails:
+	rm -rf $(CASE_DIR)/no_overflow_event
+	mkdir -p $(CASE_DIR)/no_overflow_event/rtl
+	cp $(RTL_FILES) $(CASE_DIR)/no_overflow_event/rtl/
+	sed -f tests/cases/no_overflow_event.sed rtl/dfb.sv > $(CASE_DIR)/no_overflow_event/rtl/dfb.sv
+	if cmp -s rtl/dfb.sv $(CASE_DIR)/no_overflow_event/rtl/dfb.sv; then echo "no overflow event was dropped"; exit 1; fi
+	if $(call sim_run,$(addprefix $(CASE_DIR)/no_overflow_event/,$(RTL_FILES)) $(BENCH_FILES) +test=bfp,$(SIM_LIBRARIES),dfb_tb) \
+	  > $(CASE_DIR)/no_overflow_event.log 2>&1; then echo "the bfp run passed without the overflow event"; exit 1; fi
+	grep 'BENCH FAIL' $(CASE_DIR)/no_overflow_event.log
+	grep -q 'STATUS.fft_overflow 0 at the end, expected 1' $(CASE_DIR)/no_overflow_event.log
+	@echo "the bfp run found STATUS.fft_overflow clear"
+
 check-clocks: $(CLOCK_DB)
 	mkdir -p $(FLOW_DIR)/reports
 	CHECK_DB=$< MODE_SDC=$(firstword $(MODE_SDCS)) CLOCK_REPORT=$(FLOW_DIR)/reports/clocks.$(basename $(notdir $<)).rpt \
