@@ -331,6 +331,24 @@ bfp-sim-fails:
 	grep -q 'STATUS.fft_overflow 0 at the end, expected 1' $(CASE_DIR)/no_overflow_event.log
 	@echo "the bfp run found STATUS.fft_overflow clear"
 
+# commits racing a hop boundary, the extra bench that the coverage and mutant checks run
+COMMIT_BENCH_FILES = tb/dfb_tb_pkg.sv tb/dfb_commit_tb.sv
+
+.PHONY: commit-race-sim commit-race-sim-fails
+commit-race-sim:
+	mkdir -p $(SIM_DIR)
+	$(call sim_run,$(RTL_FILES) $(COMMIT_BENCH_FILES) +test=commit_race,$(SIM_LIBRARIES),dfb_commit_tb) 2>&1 | tee $(SIM_DIR)/commit_race.log
+	grep -q '^BENCH PASS' $(SIM_DIR)/commit_race.log
+
+# the run must fail on a copy of the RTL with mutant 106, whose grant stays open for the push after it
+commit-race-sim-fails:
+	python3 scripts/apply_mutant.py 106 $(CASE_DIR)/mutant_106
+	if $(call sim_run,$(addprefix $(CASE_DIR)/mutant_106/,$(RTL_FILES)) $(COMMIT_BENCH_FILES) +test=commit_race,$(SIM_LIBRARIES),dfb_commit_tb) \
+	  > $(CASE_DIR)/mutant_106.log 2>&1; then echo "the commit race run passed mutant 106"; exit 1; fi
+	grep 'BENCH FAIL' $(CASE_DIR)/mutant_106.log
+	grep -q 'yet the second commit took' $(CASE_DIR)/mutant_106.log
+	@echo "the commit race run caught mutant 106"
+
 check-clocks: $(CLOCK_DB)
 	mkdir -p $(FLOW_DIR)/reports
 	CHECK_DB=$< MODE_SDC=$(firstword $(MODE_SDCS)) CLOCK_REPORT=$(FLOW_DIR)/reports/clocks.$(basename $(notdir $<)).rpt \

@@ -41,6 +41,13 @@ built = "build/flow/$variant/power.toml"
 [decks]
 extra_rules = false
 
+# commits racing a hop boundary; the bench reads the grant and the push inside the design to order them
+[[extra_bench]]
+top = "dfb_commit_tb"
+files = ["tb/dfb_tb_pkg.sv", "tb/dfb_commit_tb.sv"]
+plusargs = ["+test=commit_race"]
+timescale = "1ns/1ps"
+
 # crossings between sclk and hclk
 [[crossing]]
 scheme = "synchroniser"
