@@ -346,7 +346,7 @@ commit-race-sim-fails:
 	if $(call sim_run,$(addprefix $(CASE_DIR)/mutant_106/,$(RTL_FILES)) $(COMMIT_BENCH_FILES) +test=commit_race,$(SIM_LIBRARIES),dfb_commit_tb) \
 	  > $(CASE_DIR)/mutant_106.log 2>&1; then echo "the commit race run passed mutant 106"; exit 1; fi
 	grep 'BENCH FAIL' $(CASE_DIR)/mutant_106.log
-	grep -q 'yet the second commit took' $(CASE_DIR)/mutant_106.log
+	grep -q 'took the committed set, yet the second commit took' $(CASE_DIR)/mutant_106.log
 	@echo "the commit race run caught mutant 106"
 
 check-clocks: $(CLOCK_DB)

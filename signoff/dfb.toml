@@ -41,7 +41,7 @@ built = "build/flow/$variant/power.toml"
 [decks]
 extra_rules = false
 
-# commits racing a hop boundary; the bench reads the grant and the push inside the design to order them
+# commits racing a hop boundary, ordered by the records of the hop that races
 [[extra_bench]]
 top = "dfb_commit_tb"
 files = ["tb/dfb_tb_pkg.sv", "tb/dfb_commit_tb.sv"]
