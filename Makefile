@@ -427,18 +427,19 @@ FORCE:
 # narrowed revision: the base's routed design re-placed and routed on an outline whose east edge
 # moves in; its stages run at a thread count of their own, which their keys hold, so that they
 # repeat exactly and never change the base's keys
-.PHONY: narrow narrow-reports narrow-checks check-pins-narrow-fails
+.PHONY: narrow narrow-reports narrow-picture narrow-checks check-pins-narrow-fails
 NARROW_DIR = $(BUILD)/flow/narrow
 BASE_DIR = $(BUILD)/flow/base
 NARROW_THREADS = 4
-NARROW_STAGES = 3_outline 4_grid 5_global_place 7_detail_place 8_clock_tree 9_route 10_finish
+NARROW_STAGES = 3_outline 4_grid 5_global_place 7_detail_place 8_clock_tree 9_route 9_eco 10_finish
 narrow_input_3_outline = $(BASE_DIR)/final.odb
 narrow_input_4_grid = $(NARROW_DIR)/3_outline.odb
 narrow_input_5_global_place = $(NARROW_DIR)/4_grid.odb
 narrow_input_7_detail_place = $(NARROW_DIR)/5_global_place.odb
 narrow_input_8_clock_tree = $(NARROW_DIR)/7_detail_place.odb
 narrow_input_9_route = $(NARROW_DIR)/8_clock_tree.odb
-narrow_input_10_finish = $(NARROW_DIR)/9_route.odb
+narrow_input_9_eco = $(NARROW_DIR)/9_route.odb
+narrow_input_10_finish = $(NARROW_DIR)/9_eco.odb
 # a stage of its own in flow/narrow, else the base's script
 narrow_script = $(firstword $(wildcard flow/narrow/$(1).tcl) flow/$(1).tcl)
 
@@ -460,8 +461,17 @@ narrow: $(NARROW_DIR)/10_finish.odb
 $(NARROW_DIR)/10_finish.def: $(NARROW_DIR)/10_finish.odb
 	@test -s $@
 
-narrow-reports: $(NARROW_DIR)/10_finish.odb
+# timing of the tree, the routes and the routed ECO
+narrow-reports: $(NARROW_DIR)/reports/eco.summary
 	$(MAKE) VARIANT=narrow clock-tree route
+
+$(NARROW_DIR)/reports/eco.summary: $(NARROW_DIR)/9_eco.odb flow/report_timing.tcl
+	REPORT_DB=$< REPORT_NAME=eco PARASITICS=extracted FLOW_DIR=$(NARROW_DIR) $(PNR_RUN) flow/report_timing.tcl 2>&1 | tee $(NARROW_DIR)/report_eco.log
+	@test -s $@
+
+# picture of the narrowed layout, drawn as the base's
+narrow-picture: doc/images/dfb_narrow_routed.png
+doc/images/dfb_narrow_routed.png: $(NARROW_DIR)/10_finish.def flow/picture.tcl
 
 # the base's pin table, the reference of the narrowed pins
 NARROW_PIN_REFERENCE = $(NARROW_DIR)/base_pins.csv

@@ -1,0 +1,27 @@
+source flow/narrow/load.tcl
+
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+set_routing_layers -signal $route_layers
+foreach layer [lsort [array names route_adjustment]] {
+  set_global_routing_layer_adjustment $layer $route_adjustment($layer)
+}
+
+# loads and slews with the sign-off's margin
+# the sign-off extracts the slow corner with the kit's maximum RC, about 11% above the nominal rules of
+# the flow, so a net that the route stage leaves just within its limit can break it there (a 1,500 um
+# detour round corner-turn bank 4 read 290 fF here and 317 fF at sign-off, against 300 fF)
+set eco_margin 12
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_modes
+global_route -start_incremental
+repair_design -cap_margin $eco_margin -slew_margin $eco_margin
+detailed_placement
+global_route -end_incremental
+
+lassign [split $signal_layers -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $report_dir/eco_drc.rpt -verbose 1
+check_antennas -report_file $report_dir/eco_antenna.rpt
+
+save_stage
