@@ -427,7 +427,7 @@ FORCE:
 # narrowed revision: the base's routed design re-placed and routed on an outline whose east edge
 # moves in; its stages run at a thread count of their own, which their keys hold, so that they
 # repeat exactly and never change the base's keys
-.PHONY: narrow narrow-reports narrow-picture narrow-checks check-pins-narrow-fails
+.PHONY: narrow narrow-reports narrow-picture narrow-checks check-pins-narrow-fails signoff-narrow
 NARROW_DIR = $(BUILD)/flow/narrow
 BASE_DIR = $(BUILD)/flow/base
 NARROW_THREADS = 4
@@ -510,3 +510,11 @@ equiv-narrow-fails: $(NARROW_DIR)/10_finish.odb
 	  > $(CASE_DIR)/narrow/equiv_changed_gate.log 2>&1; then echo "the proof passed a changed gate"; exit 1; fi
 	grep 'Verdict: NOT-EQUIVALENT' $(CASE_DIR)/narrow/equiv_changed_gate.log
 	@echo "the proof found the changed gate"
+
+# the whole sign-off of the narrowed revision, after the project's own checks
+signoff-narrow: $(NARROW_DIR)/10_finish.odb
+	$(MAKE) VARIANT=narrow gds power-sources
+	$(MAKE) narrow-checks equiv-narrow
+	signoff run signoff/dfb_narrow.toml -j $(THREADS) --out $(SIGNOFF_DIR)/narrow
+
+signoff: signoff-narrow
