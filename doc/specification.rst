@@ -387,6 +387,71 @@ exponent E is the number of stages that scale (0 to 8).
 The peaks are those of the data frames only; flush frames neither use nor
 change the stored values.
 
+The rule leaves one bit of headroom. A stage that does not scale had a
+corrected previous peak below 2^14, and its sums saturate only beyond
+32,767, so it overflows only if its peak more than doubles from one frame of
+the beam to the next. The two frames share 252 samples. The newer window
+drops four samples whose weights are at most ``h[3]`` (0.0013) and takes four
+new ones at positions 252 to 255 (weights at most 0.0024), and every shared
+sample moves four positions towards the start of the window, so that its
+weight changes from ``h[n]`` to ``h[n - 4]``. A stage-k sum over the shared
+samples also turns by a phase, which can bring a peak from the diagonal of
+the complex plane onto an axis and make its larger part 1.41 times larger.
+The weight changes add up over the 2^k samples of a stage-k sum, so the
+possible growth rises with the stage.
+
+``model/bfp_bound.py`` finds the largest growth with one linear program for
+every output of a stage. It takes samples 0 to 259 of a beam (the older
+window ends at 255, the newer at 259) within -32,768 to 32,767, keeps every
+part of every sum of stages 1 to k of the older window below 2^14, so that
+none of these stages scales in the newer frame, and maximizes one part of a
+stage-k sum of the newer window. Rounding is left out. It moves a stage-6 sum
+by less than 100 LSB. The results are those of run R10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Largest part in the newer frame
+     - Growth
+   * - 1
+     - 17,990
+     - 1.10
+   * - 2
+     - 19,173
+     - 1.17
+   * - 3
+     - 25,019
+     - 1.53
+   * - 4
+     - 26,969
+     - 1.65
+   * - 5
+     - 32,463
+     - 1.98
+   * - 6
+     - 35,331
+     - 2.16
+
+From stage 6 on the growth exceeds the headroom, so an FFT overflow can be
+reached from the ports. Beam 15 of the ``bfp`` test case is the solution for
+stage 6 output 96 with the older sums kept below 16,000, which covers the
+rounding. Hop 63, the beam's first frame, scales every stage, and its peaks
+make hop 64 scale stages 7 and 8 only (block exponent 2). The real part of
+that output then reaches 33,957 and saturates, the model reports the
+overflow, and the testbench reads ``STATUS.fft_overflow`` set at the end of
+the case.
+
+The bin power saturates only for an output of -32,768 in both parts. When
+stage 8 does not scale, this needs a stage-8 sum of at least 46,341 towards
+-(1 + j). With the older stage-8 peak below 2^14 and no earlier stage scaling,
+the same kind of program bounds that sum at 45,110 (run R10), as long as
+neither frame saturated at an earlier stage. Scaling earlier stages only
+lowers the bound in units of the output, because the samples keep their
+range. When stage 8 scales, both of its inputs must be -32,768 in both parts,
+a stage-7 output of magnitude 46,341, for which no bound was computed. No
+stimulus that saturates the bin power is known.
+
 Power, ridge and notch
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -639,3 +704,19 @@ The reference model (``model/``) implements this document at hop level in
 Python. It writes stimulus and expected records for the testbench into
 ``tests/cases/``. The testbench drives the ports only, compares every record
 with the model, and checks the port behaviour of the interface document.
+
+The sign-off runs the twelve runs of ``tb/dfb_tb.sv`` that ``design.json``
+lists. Its coverage and mutant checks also run ``tb/dfb_commit_tb.sv``, a
+second bench of the ports listed as ``[[extra_bench]]`` in
+``signoff/dfb.toml``, which does not count at a release. It commits
+unchanged settings while the pipeline is idle and ends the next hop 0 to 13
+cycles later, so that one attempt has the grant in the cycle before the
+hop's push. A racing commit clears the notch, so the hop reports bin 0 of its
+constant input only when it takes the committed set. When it does, the other
+set stays free and the next commit must be granted within 200 status reads.
+
+The ``bfp`` case overflows stage 6 of the FFT (see Block floating point
+rule), so its run checks the path from the butterfly through
+``status_sync`` to ``STATUS.fft_overflow`` and the bit's write-one-to-clear.
+The saturation of the bin power (``rtl/bin_power.sv`` line 42) is the only
+RTL branch that no run reaches.

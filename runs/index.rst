@@ -82,3 +82,12 @@ unless a record says otherwise.
      - n/a
      - n/a
      - not measured
+   * - :doc:`r10_bfp_headroom`
+     - f4135d8
+     - growth bound and FFT overflow case
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
