@@ -107,7 +107,7 @@ them, with a via bar from Metal1 to Metal5 the whole length of each rail,
 which closes Metal2 to Metal4. An earlier grid had a separate Metal5 mesh (a
 1.6 um VSS and VDD pair every 16 rows) tied to TopMetal1 alone, which carried
 almost none of the core's current and took about 7% of the Metal5 tracks that
-the corner-turn read buses use. It was removed (run R08).
+the corner-turn read buses use. It was removed (run R12).
 
 The drop budget is 3% of 1.2 V, 36 mV on each net. At a full load of 200 mW
 each net carries 167 mA, 44 nA/um2 on average over the 3.8 mm2 of logic. A
@@ -170,27 +170,60 @@ apart. On the placement of R06, buffers 160 um apart gave an ``sclk`` tree of
 3,522 buffers in up to 36 levels, against 2,364 in up to 21 at 300 um, and
 0.06 ns less setup slack after the tree.
 
+Figures of R12 from ``make check-clocks`` on the routed database, with
+extracted wires and without derates (levels are the buffers and inverters
+between a sink and its port or clock gate):
+
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Sinks
-     - Buffers
+   * - Branch
+     - Registers
      - Levels
-     - Latency at the slow corner (ns)
-   * - ``sclk``
-     - 11,667
-     - 3,706
-     - 13 to 19
-     - 1.23 to 1.99
+     - Register latency, slow corner (ns)
+     - Register latency, fast corner (ns)
+   * - ``sclk``, free
+     - 3,199
+     - 17
+     - 1.75 to 1.96
+     - 0.76 to 0.85
+   * - ``sclk`` behind the CFAR clock gate
+     - 3,818
+     - 8 below the gate, 17 in all
+     - 1.76 to 1.84
+     - 0.77 to 0.80
+   * - ``sclk`` behind the FFT clock gate
+     - 4,641
+     - 10 below the gate, 18 in all
+     - 1.69 to 1.79
+     - 0.77 to 0.81
    * - ``hclk``
      - 675
-     - 171
      - 6
-     - 0.64 to 0.65
+     - 0.58 to 0.61
+     - 0.26 to 0.27
 
-The tree is built without a bound on skew, and the ``sclk`` latencies spread
-by 0.77 ns.
+The ``sclk`` port lies on the south edge at x = 1,462 um. A trunk of five
+inverters (``sg13g2_inv_16``) climbs from it to the middle of the die at
+about (1,041, 608) um, where the branches part. The FFT clock gate stands
+8 levels from the port at (1,259, 1,398) um, and the CFAR clock gate 9 levels
+from it at (1,848, 442) um, because each gate is placed among the registers
+that it clocks. Below the gates, 4,641 FFT registers and 3,818 CFAR registers
+spread over most of the die, so each gated subtree needs 8 to 10 levels: five
+levels at a fanout of 8 for the sinks, and repeaters every 300 um at most for
+the distance. The free registers (corner turn, hop control, ridge tracker and
+output FIFO, 3,199 in all) need only five levels for their count, but the tree
+builder pads them to 17 levels to meet the latency of the gated branches, so
+that the three branches end within 0.3 ns of each other. The nine SRAM clock
+pins are reached 4 to 6 levels earlier than the registers (1.07 to 1.88 ns),
+which gives the SRAM read paths time.
+
+Only the five trunk inverters are shared between registers of different
+branches, so the 5% derate applies to about 12 levels of each launch and
+capture path. The setup and hold slack of R12 leave this margin in hand, so
+the tree is kept. Shortening the padding of the free branch is a candidate
+for later power recovery, since the clock tree takes 24.1 mW of the 128.9 mW of
+the workload (R12).
 
 Routing
 -------
@@ -206,7 +239,210 @@ break the Metal1 spacing rule M1.b.
 Results
 -------
 
-On the fixed outline:
+On the fixed outline, from the whole sign-off R12 (commit b7713a3, extracted
+wires, 5% derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS slow (ns)
+     - Setup WNS fast (ns)
+     - Hold WNS slow (ns)
+     - Hold WNS fast (ns)
+   * - func
+     - +0.404
+     - +2.709
+     - +0.268
+     - +0.078
+   * - shift
+     - +2.599
+     - +5.954
+     - +0.268
+     - +0.078
+
+TNS is 0 in every scene. The worst setup path runs inside the window unit,
+and the worst hold path ends at the address of the FFT stage 2 delay SRAM. The
+routed design has 78,345 cells besides fill (1,369,676 um2), a utilization of
+0.501 by ``scripts/check_floorplan.tcl``, no router violation and no antenna
+violation.
+
+Narrowed revision
+-----------------
+
+The narrowed revision is the base's routed netlist placed and routed again in
+a die whose east edge has moved in. The height, the west, north and south
+edges, the keep-out and every pin but the east ones stay as in the base.
+``make narrow`` builds it in ``build/flow/narrow/`` from
+``build/flow/base/final.odb``, after the base, at four threads of its own.
+The figures below are those of run R11 (``runs/r11_narrow_outline.rst``).
+
+.. figure:: images/dfb_narrow_routed.png
+
+   Narrowed layout, supply wires and fill hidden.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - ``3_outline``
+     - fill, antenna diodes, wires, the supply grid, every buffer and the
+       inverter pairs of the clock trees and of setup repair taken out;
+       registers and scan links compared with the base's; die, core, tracks
+       and rows of the narrowed outline; macros and east pins moved
+   * - ``4_grid``, ``5_global_place``
+     - the base's scripts
+   * - ``7_detail_place``
+     - slew and load repair, legalization
+   * - ``8_clock_tree``, ``9_route``
+     - as the base's, with no gate cloned in setup repair
+   * - ``9_eco``
+     - slew and load repair with 12% margin on the routed wires, detailed
+       route of the changes
+   * - ``10_finish``
+     - fill cells, supply connections and the final files
+
+The netlist may change by sizing and buffering alone. ``3_outline`` stores
+``set_opt_config -keep_logic 1`` in the database, so that no later step swaps
+pins, rebuilds logic or drops an inverter, and it stops if a register or a
+scan link differs from the base's. ``make equiv-narrow`` proves the routed
+netlist equal to the base's register by register, scan shift included, and
+``signoff/dfb_narrow.toml`` freezes the logic and the pin order against the
+base's routed DEF.
+
+The sign-off extracts the slow corner with the kit's maximum RC, about 11%
+above the nominal rules of the flow. In R11 one buffer that drives a
+1,500 um detour round corner-turn bank 4 read 290 fF in the flow and 317 fF
+at sign-off, against its limit of 300 fF, so ``9_eco`` repairs loads and
+slews with a margin of 12%. It resized that buffer and rerouted two nets.
+
+Outline
+~~~~~~~
+
+The die is narrowed by 0.107 of the base width (``narrowing`` in
+``flow/settings.tcl``), 2,560.80 x 0.893 = 2,286.79 um. Less the two core
+margins of 4.80 um, the core is rounded to 4,744 sites of 0.48 um, so it is
+2,277.12 um wide and the die 2,286.72 um, 274.08 um narrower than the base.
+The keep-out covers 145.20 by 146.22 um of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Narrowed revision
+   * - die (um)
+     - 2,286.72 x 1,829.52 (4,183,600 um2, 1.25:1)
+   * - core (um)
+     - 2,277.12 x 1,821.96
+   * - core less keep-out (um2)
+     - 4,127,590
+   * - cells besides fill
+     - 77,199 (1,366,171 um2)
+   * - macros (um2)
+     - 950,467
+   * - utilization, ``scripts/check_floorplan.tcl``
+     - 0.561
+
+Utilization counts cells and macros over the core less the keep-out, with
+fill excluded, as for the base. With the base's cell area the narrowed core
+would stand at 0.562.
+
+What moved
+~~~~~~~~~~
+
+The corner-turn column stays on the west edge. The other four macros keep
+their places relative to the line at 0.85 of the width, so they move
+232.80 um west, the 232.97 um shift of that line on the 0.48 um track pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Base x (um)
+     - Narrowed x (um)
+   * - ``u_fft.u_stage_2`` delay
+     - 538.02
+     - 305.22
+   * - ``u_fft.u_stage_1`` delay
+     - 1,382.34
+     - 1,149.54
+   * - ``u_cfar.u_buffer_1``
+     - 1,273.38
+     - 1,040.58
+   * - ``u_cfar.u_buffer_0``
+     - 1,750.02
+     - 1,517.22
+
+The stage-2 FFT delay now begins under the last four north pins
+(``scan_out[5]`` to ``scan_out[7]`` and ``test_mode``, x = 310 to 340 um).
+Their wires run west on Metal3 in the 7.5 um between the macro's top and the
+north edge to the port buffers beside it.
+
+Every cell is placed again, and the clock trees are built anew, with 2,593
+cells. At the slow corner ``make check-clocks`` has the ``sclk`` registers
+clocked 1.93 to 2.41 ns after the port, up to 20 levels deep, and the ``hclk``
+registers 0.65 to 0.67 ns after it, 7 levels deep.
+
+East pins
+~~~~~~~~~
+
+The east pins follow the east edge and keep their order and their heights.
+Centre of each pin, um from the die's southwest corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - y
+     - Base x
+     - Narrowed x
+   * - ``ping_index[0]``
+     - 299.880
+     - 2,560.440
+     - 2,286.360
+   * - ``ping_index[1]``
+     - 309.960
+     - 2,560.440
+     - 2,286.360
+   * - ``ping_index[2]``
+     - 320.040
+     - 2,560.440
+     - 2,286.360
+   * - ``ping_index[3]``
+     - 330.120
+     - 2,560.440
+     - 2,286.360
+   * - ``ping_index[4]``
+     - 340.200
+     - 2,560.440
+     - 2,286.360
+   * - ``ping_index[5]``
+     - 349.860
+     - 2,560.440
+     - 2,286.360
+   * - ``ping_index[6]``
+     - 359.940
+     - 2,560.440
+     - 2,286.360
+   * - ``ping_index[7]``
+     - 370.020
+     - 2,560.440
+     - 2,286.360
+   * - ``ping_start``
+     - 380.100
+     - 2,560.440
+     - 2,286.360
+
+``make check-pins VARIANT=narrow PIN_REFERENCE=build/flow/narrow/base_pins.csv``
+compares the narrowed pins with the base's table, and
+``make check-pins-narrow-fails`` shows it failing on an east pin raised by
+5 um.
+
+Results
+~~~~~~~
+
+Flow reports on extracted wires, hold at the fast corner:
 
 .. list-table::
    :header-rows: 1
@@ -217,29 +453,29 @@ On the fixed outline:
      - Setup WNS routed (ns)
      - Hold WNS routed (ns)
    * - func, slow
-     - +0.462
-     - +0.151
-     - +0.464
-     - +0.226
+     - +0.532
+     - +0.163
+     - +0.418
+     - +0.225
    * - func, fast
-     - +2.621
-     - +0.101
-     - +2.677
-     - +0.092
+     - +2.598
+     - +0.100
+     - +2.625
+     - +0.080
    * - shift, slow
-     - +2.153
-     - +0.151
-     - +2.621
-     - +0.226
+     - +1.771
+     - +0.163
+     - +2.068
+     - +0.225
    * - shift, fast
-     - +5.558
-     - +0.101
-     - +5.788
-     - +0.092
+     - +5.408
+     - +0.100
+     - +5.583
+     - +0.080
 
-TNS is 0 in every scene. The worst setup path runs from a corner-turn SRAM
-(clock to output 6.8 ns at the slow corner) through one buffer to its read
-capture register. The routed design has 78,368 cells besides fill
-(1,369,903 um2), a utilization of 0.502, no router violation and no antenna
-violation. The sign-off checks that were run, on the outline derived from the
-synthesized area, are recorded in ``runs/r06_first_route.rst``.
+TNS is 0 in every scene. The worst setup path ends in the product register
+of the stage-6 twiddle multiplier (``u_fft.u_twiddle_6.real_product``), and
+the worst hold path at a data input of corner-turn bank 3. The router left no
+violation and no antenna violation. The global route put 1,219 gcell edges
+over their reduced capacity, against 659 in the base, with free tracks on all
+of them. The design holds 4.23 m of signal wire.

@@ -91,3 +91,12 @@ unless a record says otherwise.
      - n/a
      - n/a
      - n/a
+   * - :doc:`r12_fixed_outline_signoff`
+     - b7713a3
+     - whole sign-off, fixed outline, no core Metal5 mesh
+     - +0.404
+     - 0
+     - +0.078 (fast corner)
+     - 0
+     - 0
+     - 1,369,676
