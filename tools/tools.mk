@@ -20,4 +20,9 @@ EQUIV_RUN = bash tools/equiv.sh
 equiv_netlists_run = bash tools/equiv_netlists.sh $(1) $(2) $(3)
 EQUIV_WALL_S ?= 2400
 
-export SYNTH_EFFORT SYNTH_TOOL PNR_TOOL EQUIV_TOOL EQUIV_WALL_S
+# equivalence of a mutant of the RTL with the frozen RTL
+# $(EQUIV_MUTANT_RUN) MUTANT, a name of scripts/apply_mutant.py
+EQUIV_MUTANT_RUN = bash tools/equiv_mutant.sh
+EQUIV_MUTANT_WALL_S ?= 1200
+
+export SYNTH_EFFORT SYNTH_TOOL PNR_TOOL EQUIV_TOOL EQUIV_WALL_S EQUIV_MUTANT_WALL_S
