@@ -388,6 +388,25 @@ check-pins-fails: $(PIN_DB)
 equiv: $(FLOW_DIR)/6_scan_stitch.odb
 	$(EQUIV_RUN) $(FLOW_DIR)/6_scan_stitch.v
 
+# equivalence with the frozen RTL of the surviving mutants that no test catches, each synthesized from a copy of rtl/
+EQUIV_MUTANT_DIR ?= $(BUILD)/verif/equiv_mutants
+SURVIVORS ?= 16 29 90 95 98 101 108
+export EQUIV_MUTANT_DIR
+
+.PHONY: equiv-mutant equiv-mutants equiv-mutants-fails
+equiv-mutant:
+	$(EQUIV_MUTANT_RUN) $(MUTANT)
+
+equiv-mutants:
+	failed=""; \
+	for number in $(SURVIVORS); do $(EQUIV_MUTANT_RUN) $$number || failed="$$failed $$number"; done; \
+	if [ -n "$$failed" ]; then echo "mutants not proved equivalent:$$failed"; exit 1; fi
+
+# the run must find a changed identifier word unequal
+equiv-mutants-fails:
+	if $(EQUIV_MUTANT_RUN) id_word; then echo "the changed identifier was proved equivalent"; exit 1; fi
+	grep -q 'not equivalent' $(EQUIV_MUTANT_DIR)/id_word/verdict
+
 # timing of the placed design, slow corner, each mode
 report-placed: $(FLOW_DIR)/7_detail_place.odb
 	for sdc in $(MODE_SDCS); do \

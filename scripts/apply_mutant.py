@@ -37,12 +37,22 @@ EDITS = {
            "      if (!first_1)\n        out_frame <= in_frame;")],
 }
 
+# an unchanged copy, whose proof shows what the equivalence run can decide, and a change that the ports
+# show at once, its bad input
+PLANTED = {
+    "unchanged": [],
+    "id_word": [("rtl/ahb_regs.sv",
+                 "localparam logic [31:0] BLOCK_ID = 32'h4446_4201;",
+                 "localparam logic [31:0] BLOCK_ID = 32'h4446_4301;")],
+}
+
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("number", type=int, choices=sorted(EDITS))
+    parser.add_argument("name", choices=[str(number) for number in EDITS] + list(PLANTED))
     parser.add_argument("folder", type=Path)
     arguments = parser.parse_args()
+    edits = PLANTED[arguments.name] if arguments.name in PLANTED else EDITS[int(arguments.name)]
 
     files = json.loads((ROOT / "design.json").read_text())["files"]
     target = arguments.folder
@@ -52,13 +62,13 @@ def main():
         (target / name).parent.mkdir(parents=True, exist_ok=True)
         shutil.copy(ROOT / name, target / name)
 
-    for name, text, replacement in EDITS[arguments.number]:
+    for name, text, replacement in edits:
         path = target / name
         source = path.read_text()
         if source.count(text) != 1:
-            sys.exit(f"mutant {arguments.number}: {name} holds the text {source.count(text)} times, not once")
+            sys.exit(f"mutant {arguments.name}: {name} holds the text {source.count(text)} times, not once")
         path.write_text(source.replace(text, replacement))
-        print(f"mutant {arguments.number}: {name} edited in {target}")
+        print(f"mutant {arguments.name}: {name} edited in {target}")
 
 
 if __name__ == "__main__":
