@@ -311,11 +311,11 @@ netlist equal to the base's register by register, scan shift included, and
 ``signoff/dfb_narrow.toml`` freezes the logic and the pin order against the
 base's routed DEF.
 
-The sign-off extracts the slow corner with the kit's maximum RC, about 11%
-above the nominal rules of the flow. In R11 one buffer that drives a
-1,500 um detour round corner-turn bank 4 read 290 fF in the flow and 317 fF
-at sign-off, against its limit of 300 fF, so ``9_eco`` repairs loads and
-slews with a margin of 12%. It resized that buffer and rerouted two nets.
+The sign-off times the slow corner with 1.12 times the capacitance of the
+kit's nominal extraction rules, which the flow uses. In R11 one buffer that
+drives a 1,500 um detour round corner-turn bank 4 read 290 fF in the flow and
+317 fF at sign-off, against its limit of 300 fF, so ``9_eco`` repairs loads
+and slews with a margin of 12%. It resized that buffer and rerouted two nets.
 
 Outline
 ~~~~~~~

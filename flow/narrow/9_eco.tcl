@@ -9,9 +9,9 @@ foreach layer [lsort [array names route_adjustment]] {
 }
 
 # loads and slews with the sign-off's margin
-# the sign-off extracts the slow corner with the kit's maximum RC, about 11% above the nominal rules of
-# the flow, so a net that the route stage leaves just within its limit can break it there (a 1,500 um
-# detour round corner-turn bank 4 read 290 fF here and 317 fF at sign-off, against 300 fF)
+# the sign-off times the slow corner with 1.12 times the capacitance of the nominal rules that the flow
+# extracts with, so a net that the route stage leaves just within its limit can break it there (a
+# 1,500 um detour round corner-turn bank 4 read 290 fF here and 317 fF at sign-off, against 300 fF)
 set eco_margin 12
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 read_modes
