@@ -14,7 +14,7 @@ The block is a rectangle about 1.4 times as wide as it is tall, 2,560.80 by
 1,829.52 um in the base revision. Its northwest corner holds a 150 by 150 um
 keep-out for the top's process monitor, free of cells, macros, pins and block
 wiring on every layer. The narrowed revision keeps the west edge and the
-height and moves the east edge in.
+height and moves the east edge in, to 2,286.72 by 1,829.52 um (run R11).
 
 Pins
 ----
@@ -67,51 +67,51 @@ East pins, centre of each pin (um from the die's southwest corner):
    * - ``ping_index[0]``
      - 2,560.440
      - 299.880
-     - not yet measured
-     - not yet measured
+     - 2,286.360
+     - 299.880
    * - ``ping_index[1]``
      - 2,560.440
      - 309.960
-     - not yet measured
-     - not yet measured
+     - 2,286.360
+     - 309.960
    * - ``ping_index[2]``
      - 2,560.440
      - 320.040
-     - not yet measured
-     - not yet measured
+     - 2,286.360
+     - 320.040
    * - ``ping_index[3]``
      - 2,560.440
      - 330.120
-     - not yet measured
-     - not yet measured
+     - 2,286.360
+     - 330.120
    * - ``ping_index[4]``
      - 2,560.440
      - 340.200
-     - not yet measured
-     - not yet measured
+     - 2,286.360
+     - 340.200
    * - ``ping_index[5]``
      - 2,560.440
      - 349.860
-     - not yet measured
-     - not yet measured
+     - 2,286.360
+     - 349.860
    * - ``ping_index[6]``
      - 2,560.440
      - 359.940
-     - not yet measured
-     - not yet measured
+     - 2,286.360
+     - 359.940
    * - ``ping_index[7]``
      - 2,560.440
      - 370.020
-     - not yet measured
-     - not yet measured
+     - 2,286.360
+     - 370.020
    * - ``ping_start``
      - 2,560.440
      - 380.100
-     - not yet measured
-     - not yet measured
+     - 2,286.360
+     - 380.100
 
-The narrowed columns are to be filled from the narrowed revision's own pin
-table once it is routed. Its heights must equal the base's.
+The narrowed columns are from the narrowed revision's own pin table, measured
+in run R11 (``runs/r11_narrow_outline.rst``). Its heights equal the base's.
 
 Supply
 ------

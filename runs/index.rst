@@ -91,6 +91,15 @@ unless a record says otherwise.
      - n/a
      - n/a
      - n/a
+   * - :doc:`r11_narrow_outline`
+     - 1d1b2ff
+     - whole sign-off, narrowed outline
+     - +0.366
+     - 0
+     - +0.068 (fast corner)
+     - 0
+     - 0
+     - 1,366,171
    * - :doc:`r12_fixed_outline_signoff`
      - b7713a3
      - whole sign-off, fixed outline, no core Metal5 mesh
