@@ -450,6 +450,8 @@ FORCE:
 NARROW_DIR = $(BUILD)/flow/narrow
 BASE_DIR = $(BUILD)/flow/base
 NARROW_THREADS = 4
+# FLOW_DIR is exported, so a make called from here would keep the base's unless it is named
+NARROW_VARIANT = VARIANT=narrow FLOW_DIR=$(NARROW_DIR)
 NARROW_STAGES = 3_outline 4_grid 5_global_place 7_detail_place 8_clock_tree 9_route 9_eco 10_finish
 narrow_input_3_outline = $(BASE_DIR)/final.odb
 narrow_input_4_grid = $(NARROW_DIR)/3_outline.odb
@@ -482,7 +484,7 @@ $(NARROW_DIR)/10_finish.def: $(NARROW_DIR)/10_finish.odb
 
 # timing of the tree, the routes and the routed ECO
 narrow-reports: $(NARROW_DIR)/reports/eco.summary
-	$(MAKE) VARIANT=narrow clock-tree route
+	$(MAKE) $(NARROW_VARIANT) clock-tree route
 
 $(NARROW_DIR)/reports/eco.summary: $(NARROW_DIR)/9_eco.odb flow/report_timing.tcl
 	REPORT_DB=$< REPORT_NAME=eco PARASITICS=extracted FLOW_DIR=$(NARROW_DIR) $(PNR_RUN) flow/report_timing.tcl 2>&1 | tee $(NARROW_DIR)/report_eco.log
@@ -500,8 +502,8 @@ $(NARROW_PIN_REFERENCE): $(BASE_DIR)/final.odb scripts/check_pins.tcl
 	CHECK_DB=$< PIN_TABLE=$@ VARIANT=base $(PNR_RUN) scripts/check_pins.tcl 2>&1 | tee $(NARROW_DIR)/check_base_pins.log
 
 narrow-checks: $(NARROW_DIR)/10_finish.odb $(NARROW_PIN_REFERENCE)
-	$(MAKE) VARIANT=narrow check-pins PIN_REFERENCE=$(NARROW_PIN_REFERENCE)
-	$(MAKE) VARIANT=narrow check-floorplan-final check-clocks scan-sim SIM_DIR=$(NARROW_DIR)/sim
+	$(MAKE) $(NARROW_VARIANT) check-pins PIN_REFERENCE=$(NARROW_PIN_REFERENCE)
+	$(MAKE) $(NARROW_VARIANT) check-floorplan-final check-clocks scan-sim four-state SIM_DIR=$(NARROW_DIR)/sim
 
 # the comparison must reject an east pin that has moved in height
 check-pins-narrow-fails: $(NARROW_DIR)/10_finish.odb $(NARROW_PIN_REFERENCE)
@@ -532,7 +534,7 @@ equiv-narrow-fails: $(NARROW_DIR)/10_finish.odb
 
 # the whole sign-off of the narrowed revision, after the project's own checks
 signoff-narrow: $(NARROW_DIR)/10_finish.odb
-	$(MAKE) VARIANT=narrow gds power-sources
+	$(MAKE) $(NARROW_VARIANT) gds power-sources
 	$(MAKE) narrow-checks equiv-narrow
 	signoff run signoff/dfb_narrow.toml -j $(THREADS) --out $(SIGNOFF_DIR)/narrow
 
