@@ -503,7 +503,7 @@ $(NARROW_PIN_REFERENCE): $(BASE_DIR)/final.odb scripts/check_pins.tcl
 
 narrow-checks: $(NARROW_DIR)/10_finish.odb $(NARROW_PIN_REFERENCE)
 	$(MAKE) $(NARROW_VARIANT) check-pins PIN_REFERENCE=$(NARROW_PIN_REFERENCE)
-	$(MAKE) $(NARROW_VARIANT) check-floorplan-final check-clocks scan-sim four-state SIM_DIR=$(NARROW_DIR)/sim
+	$(MAKE) $(NARROW_VARIANT) check-clocks scan-sim four-state check-floorplan-final SIM_DIR=$(NARROW_DIR)/sim
 
 # the comparison must reject an east pin that has moved in height
 check-pins-narrow-fails: $(NARROW_DIR)/10_finish.odb $(NARROW_PIN_REFERENCE)
