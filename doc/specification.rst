@@ -708,15 +708,54 @@ with the model, and checks the port behaviour of the interface document.
 The sign-off runs the twelve runs of ``tb/dfb_tb.sv`` that ``design.json``
 lists. Its coverage and mutant checks also run ``tb/dfb_commit_tb.sv``, a
 second bench of the ports listed as ``[[extra_bench]]`` in
-``signoff/dfb.toml``, which does not count at a release. It commits
-unchanged settings while the pipeline is idle and ends the next hop 0 to 13
-cycles later, so that one attempt has the grant in the cycle before the
-hop's push. A racing commit clears the notch, so the hop reports bin 0 of its
-constant input only when it takes the committed set. When it does, the other
-set stays free and the next commit must be granted within 200 status reads.
+``signoff/dfb.toml``, which does not count at a release. While the pipeline
+is idle it commits settings that clear the notch, and ends the next hop 0 to
+13 cycles later, so that one attempt has the grant in the cycle before the
+hop's push. The hop reports bin 0 of its constant input only when it takes
+the committed set. When it does, the other set stays free and the next
+commit must be granted within 200 status reads.
 
 The ``bfp`` case overflows stage 6 of the FFT (see Block floating point
 rule), so its run checks the path from the butterfly through
 ``status_sync`` to ``STATUS.fft_overflow`` and the bit's write-one-to-clear.
 The saturation of the bin power (``rtl/bin_power.sv`` line 42) is the only
 RTL branch that no run reaches.
+
+The mutant check of the sign-off left eight survivors of its draw (run R08).
+The commit race bench catches mutant 106. The others change registers that
+no output reads in the cycles concerned, and the equivalence run against the
+frozen RTL (``make equiv-mutant``) does not prove them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Result
+   * - 16
+     - ``enable`` of the stage-2 delay macro stuck at 1
+     - not equivalent at the macro's ``A_MEN`` from the sclk reset to the
+       FFT's first clock, while read and write are low, so that the macro
+       does nothing
+   * - 29
+     - ``lead`` of the stage-2 twiddle multiplier without reset
+     - no answer in 871 s
+   * - 90
+     - ``best_bin`` of the ridge unit loaded while ``step`` is low
+     - no answer in 862 s
+   * - 95
+     - ``done_beam`` of stage 6 loaded every tick
+     - no answer in 862 s
+   * - 98
+     - last bins of the CFAR captured also on a frame's first sample
+     - no answer in 817 s
+   * - 101
+     - ``tag_beam`` of the stage-2 twiddle multiplier loaded on every tick
+       but its own
+     - no answer in 834 s
+   * - 106
+     - ``load_taken`` of ``hop_ctrl`` stuck at 0
+     - caught by ``tb/dfb_commit_tb.sv`` (``+test=commit_race``)
+   * - 108
+     - ``out_frame`` of the bin power loaded on every step but the first
+     - no answer in 1008 s

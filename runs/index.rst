@@ -73,6 +73,15 @@ unless a record says otherwise.
      - 0
      - 0
      - 1,363,318
+   * - :doc:`r08_mutants`
+     - aabb468 and 24e4399
+     - mutant check, equivalence of the survivors
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - :doc:`r09_views_base`
      - cae71e7
      - views of the routed base
