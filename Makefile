@@ -466,7 +466,7 @@ narrow_script = $(firstword $(wildcard flow/narrow/$(1).tcl) flow/$(1).tcl)
 
 define narrow_stage
 $(NARROW_DIR)/keys/$(1).key: $(narrow_input_$(1)) FORCE
-	$$(call key,$(call narrow_script,$(1)) flow/narrow/load.tcl $(FLOW_COMMON) $(narrow_input_$(1)),$(NARROW_THREADS) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS))
+	$$(call key,$(call narrow_script,$(1)) flow/narrow/load.tcl $(PNR_KEEP_LOGIC) $(FLOW_COMMON) $(narrow_input_$(1)),$(NARROW_THREADS) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS))
 
 $(NARROW_DIR)/$(1).odb: private THREADS = $(NARROW_THREADS)
 $(NARROW_DIR)/$(1).odb: $(NARROW_DIR)/keys/$(1).key

@@ -1,7 +1,8 @@
 source flow/narrow/load.tcl
 
-# the netlist may change by sizing and buffering alone, and the setting stays in the database for the later stages
-set_opt_config -keep_logic 1
+# the netlist may change by sizing and buffering alone, by a setting of the place-and-route tool that
+# stays in the database for the later stages
+source $::env(PNR_KEEP_LOGIC)
 
 proc pins_of {inst direction} {
   lmap pin [$inst getITerms] {
