@@ -30,4 +30,11 @@ log_file: 'equiv.log'
 JOB
 
 cd "$work"
-$EQUIV_TOOL --config job.yaml
+status=0
+$EQUIV_TOOL --config job.yaml || status=$?
+case $status in
+  0) echo "equiv_netlists: $2 equals $1" ;;
+  1) echo "equiv_netlists: $2 differs from $1" ;;
+  *) echo "equiv_netlists: no answer for $2 (exit $status)" ;;
+esac
+exit $status
