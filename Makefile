@@ -529,7 +529,7 @@ equiv-narrow-fails: $(NARROW_DIR)/10_finish.odb
 	if cmp -s $(NARROW_DIR)/final.v $(CASE_DIR)/narrow/changed_gate.v; then echo "no gate was changed"; exit 1; fi
 	if $(call equiv_netlists_run,$(BASE_DIR)/final.v,$(CASE_DIR)/narrow/changed_gate.v,$(CASE_DIR)/narrow/equiv) \
 	  > $(CASE_DIR)/narrow/equiv_changed_gate.log 2>&1; then echo "the proof passed a changed gate"; exit 1; fi
-	grep 'Verdict: NOT-EQUIVALENT' $(CASE_DIR)/narrow/equiv_changed_gate.log
+	grep '^equiv_netlists: .* differs from' $(CASE_DIR)/narrow/equiv_changed_gate.log
 	@echo "the proof found the changed gate"
 
 # the whole sign-off of the narrowed revision, after the project's own checks

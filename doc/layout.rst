@@ -304,9 +304,9 @@ The figures below are those of run R11 (``runs/r11_narrow_outline.rst``).
      - fill cells, supply connections and the final files
 
 The netlist may change by sizing and buffering alone. ``3_outline`` stores
-``set_opt_config -keep_logic 1`` in the database, so that no later step swaps
-pins, rebuilds logic or drops an inverter, and it stops if a register or a
-scan link differs from the base's. ``make equiv-narrow`` proves the routed
+the place-and-route tool's setting for that in the database (from
+``tools/``), so that no later step swaps pins, rebuilds logic or drops an
+inverter, and it stops if a register or a scan link differs from the base's. ``make equiv-narrow`` proves the routed
 netlist equal to the base's register by register, scan shift included, and
 ``signoff/dfb_narrow.toml`` freezes the logic and the pin order against the
 base's routed DEF.
