@@ -11,7 +11,9 @@ targets followed, each called with ``VARIANT=narrow`` where it applies. Then
 ``signoff run signoff/dfb_narrow.toml -j 8 --out build/signoff/narrow`` ran
 from 13:05 for 45 minutes on the final files (``final.def`` sha256
 f8424de3...). The base's files were held out of make's reach (``-o``) while the
-base was being rebuilt in the same tree.
+base was being rebuilt in the same tree. A second ``make narrow`` at e9942e3,
+with the setting that holds the logic moved to ``tools/``, rebuilt every stage
+in 6.9 minutes and gave the same ``final.def`` and ``final.odb`` bit for bit.
 
 Outline and utilization
 -----------------------
