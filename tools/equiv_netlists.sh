@@ -13,8 +13,8 @@ cp "$candidate" "$work/in/candidate.v"
 
 liberty=$(for lib in $SLOW_LIBS; do printf "'%s', " "$(realpath "$lib")"; done)
 
-# both netlists keep every register by name, so they are paired one to one in strict mode; antenna
-# diodes and fill have no function and are left out
+# both netlists keep every register by name, so they are paired one to one in strict mode, and antenna
+# diodes and fill, which have no function, are left out
 cat > "$work/job.yaml" <<JOB
 input_paths: ['in/golden.v', 'in/candidate.v']
 verilog_design1_top: '$DESIGN_TOP'
