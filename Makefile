@@ -443,9 +443,9 @@ clean:
 
 FORCE:
 
-# narrowed revision: the base's routed design re-placed and routed on an outline whose east edge
-# moves in; its stages run at a thread count of their own, which their keys hold, so that they
-# repeat exactly and never change the base's keys
+# narrowed revision, the base's routed design placed and routed again on an outline whose east edge
+# moves in. Its stages run at a thread count of their own, which their keys hold, so that they
+# repeat exactly and leave the base's keys alone.
 .PHONY: narrow narrow-reports narrow-picture narrow-checks check-pins-narrow-fails signoff-narrow
 NARROW_DIR = $(BUILD)/flow/narrow
 BASE_DIR = $(BUILD)/flow/base
