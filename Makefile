@@ -429,11 +429,13 @@ ci-function:
 ci-early: $(FLOW_DIR)/6_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_scan_stitch.def -j $(THREADS) --out $(SIGNOFF_DIR)/early
 
-# the whole sign-off: the project's own checks on the final layout, then the sign-off command
+# the whole sign-off: the project's own checks on the final layout, then the sign-off command;
+# SIGNOFF_FLAGS passes --record or --release to both revisions' runs
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: gds power-sources views
 	$(MAKE) check-floorplan-final check-pins check-clocks scan-sim four-state
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # continuous integration, the README's test command
 ci: ci-function ci-flow ci-early
@@ -535,7 +537,8 @@ equiv-narrow-fails: $(NARROW_DIR)/10_finish.odb
 # the whole sign-off of the narrowed revision, after the project's own checks
 signoff-narrow: $(NARROW_DIR)/10_finish.odb
 	$(MAKE) $(NARROW_VARIANT) gds power-sources
+	$(MAKE) $(NARROW_VARIANT) views
 	$(MAKE) narrow-checks equiv-narrow
-	signoff run signoff/dfb_narrow.toml -j $(THREADS) --out $(SIGNOFF_DIR)/narrow
+	signoff run signoff/dfb_narrow.toml -j $(THREADS) --out $(SIGNOFF_DIR)/narrow $(SIGNOFF_FLAGS)
 
 signoff: signoff-narrow
