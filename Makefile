@@ -54,7 +54,7 @@ define key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place report-placed ci ci-function ci-early ci-flow check-flow check-floorplan check-floorplan-fails equiv validate clean FORCE
+.PHONY: all synth floorplan place report-placed ci ci-function ci-early ci-flow check-flow check-floorplan check-floorplan-fails check-floorplan-final check-floorplan-final-fails equiv validate clean FORCE
 
 all: place
 
@@ -252,6 +252,18 @@ check-floorplan-fails: $(FLOW_DIR)/6_scan_stitch.odb
 	done
 	@echo "check_floorplan rejected the bad floorplan"
 
+# the check must reject a routed database with a wire in the keep-out and one above Metal5
+check-floorplan-final-fails: $(FLOW_DIR)/final.odb
+	mkdir -p $(CASE_DIR)
+	BAD_DB=$(CASE_DIR)/bad_routing.odb SOURCE_DB=$< $(PNR_RUN) tests/cases/bad_routing.tcl 2>&1 | tee $(CASE_DIR)/bad_routing.log
+	if CHECK_DB=$(CASE_DIR)/bad_routing.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(CASE_DIR)/check_bad_routing.log 2>&1; then \
+	  echo "check_floorplan passed a bad routing"; exit 1; fi
+	grep '^FAIL' $(CASE_DIR)/check_bad_routing.log
+	for fault in 'keep-out holds a wire' 'is routed on TopMetal2'; do \
+	  grep -q "^FAIL.*$$fault" $(CASE_DIR)/check_bad_routing.log || { echo "check_floorplan missed: $$fault"; exit 1; }; \
+	done
+	@echo "check_floorplan rejected the bad routing"
+
 # scan shift and four-state simulation, clock tree and pin checks
 .PHONY: scan-sim scan-sim-fails four-state four-state-fails check-clocks check-clocks-fails check-pins check-pins-fails
 
@@ -434,7 +446,7 @@ ci-early: $(FLOW_DIR)/6_scan_stitch.odb
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: gds power-sources views
-	$(MAKE) check-floorplan-final check-pins check-clocks scan-sim four-state
+	$(MAKE) check-floorplan-final check-floorplan-final-fails check-pins check-clocks scan-sim four-state
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # continuous integration, the README's test command

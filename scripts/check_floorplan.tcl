@@ -101,9 +101,16 @@ puts [format "utilization %.3f (cells %.0f um2, macros %.0f um2, core less keep-
 if {round(100 * $utilization) > round(100 * $utilization_target) || $utilization < $utilization_floor} {
   fail [format "utilization %.3f is outside %.2f to %.2f" $utilization $utilization_floor $utilization_target]
 }
-set ratio [expr {[$die dx] / double([$die dy])}]
-if {$ratio < 1.3 || $ratio > 1.5} {
-  fail [format "outline is %.2f:1, not about 1.4:1" $ratio]
+# the base outline is about 1.4:1, and the narrowed one keeps its height and west edge
+set base_die_width [expr {round(($base_core_width + 2 * $core_margin_x) * $units)}]
+set base_die_height [expr {round(($base_core_height + 2 * $core_margin_y) * $units)}]
+if {$variant eq "base"} {
+  set ratio [expr {[$die dx] / double([$die dy])}]
+  if {$ratio < 1.3 || $ratio > 1.5} {
+    fail [format "outline is %.2f:1, not about 1.4:1" $ratio]
+  }
+} elseif {[$die dy] != $base_die_height || $die_left != 0} {
+  fail "outline is [um [$die dx]] x [um [$die dy]] um, not the base's height from the base's west edge"
 }
 
 # keep-out
@@ -130,10 +137,6 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL" && [overlaps [$wire getBBox] {*}$keepout]} {
-    fail "keep-out may hold a wire of [$net getName]"
-  }
 }
 set blocked_layers {}
 foreach obstruction [$block getObstructions] {
@@ -149,7 +152,8 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 # pins by edge
-set narrow_width [expr {$die_width * (1 - $narrowing_target)}]
+# north and south pins are measured against the base width in every revision
+set narrow_width [expr {$base_die_width * (1 - $narrowing_target)}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -190,10 +194,10 @@ foreach bterm [$block getBTerms] {
     continue
   }
   if {$edge in {north south}} {
-    if {$x > $pin_limit_target * $die_width} {
+    if {$x > $pin_limit_target * $base_die_width} {
       fail "pin $name at x [um $x] is east of $pin_limit_target of the width"
     }
-    if {$x > 0.9 * $die_width || $x > 0.9 * $narrow_width} {
+    if {$x > 0.9 * $die_width || $x > 0.9 * $base_die_width || $x > 0.9 * $narrow_width} {
       fail "pin $name at x [um $x] is in the eastern tenth of an outline"
     }
   }
@@ -274,12 +278,28 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} continue
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  # next returns the opcode as a number, so it is compared with the constant
-  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+  set last ""
+  set layer_fault 0
+  set keepout_fault 0
+  lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
+  # next returns the opcode as a number, so it is compared with the constants
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     set layer [$decoder getLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+    if {!$layer_fault && $layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
       fail "net [$net getName] is routed on [$layer getName]"
-      break
+      set layer_fault 1
+    }
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last ""
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      set segment [expr {$last eq "" ? [concat $point $point] : [concat $last $point]}]
+      lassign $segment x1 y1 x2 y2
+      if {!$keepout_fault && min($x1, $x2) <= $keepout_x2 && max($x1, $x2) >= $keepout_x1 && min($y1, $y2) <= $keepout_y2 && max($y1, $y2) >= $keepout_y1} {
+        fail "keep-out holds a wire of [$net getName]"
+        set keepout_fault 1
+      }
+      set last $point
     }
   }
 }
