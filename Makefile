@@ -48,10 +48,11 @@ export SYNTH_SDC SDC_HELPER_DIR CLOCK_GATE_CELL DONT_USE MODE_SDCS
 
 # a key file is rewritten only when the content of its inputs or settings changes,
 # so a stage reruns on a real change and never on a touched date
+# (a temporary name of its own lets both revisions' sign-off runs go side by side)
 define key
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1) | sed 's/ .*//'; echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1) | sed 's/ .*//'; echo '$(2)'; } | sha256sum > $@.new.$$PPID
+	@if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv $@.new.$$PPID $@; fi
 endef
 
 .PHONY: all synth floorplan place report-placed ci ci-function ci-early ci-flow check-flow check-floorplan check-floorplan-fails check-floorplan-final check-floorplan-final-fails equiv validate clean FORCE
@@ -444,8 +445,10 @@ ci-early: $(FLOW_DIR)/6_scan_stitch.odb
 # the whole sign-off: the project's own checks on the final layout, then the sign-off command;
 # SIGNOFF_FLAGS passes --record or --release to both revisions' runs
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
-signoff: gds power-sources views
+.PHONY: signoff signoff-base
+signoff: signoff-base
+
+signoff-base: gds power-sources views
 	$(MAKE) check-floorplan-final check-floorplan-final-fails check-pins check-clocks scan-sim four-state
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
