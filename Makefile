@@ -448,7 +448,8 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-base
 signoff: signoff-base
 
-signoff-base: gds power-sources views
+signoff-base: gds power-sources
+	$(MAKE) views
 	$(MAKE) check-floorplan-final check-floorplan-final-fails check-pins check-clocks scan-sim four-state
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
