@@ -463,11 +463,12 @@ FORCE:
 
 # narrowed revision, the base's routed design placed and routed again on an outline whose east edge
 # moves in. Its stages run at a thread count of their own, which their keys hold, so that they
-# repeat exactly and leave the base's keys alone.
+# repeat exactly and leave the base's keys alone. The count overrides a THREADS given to make,
+# which would otherwise set it.
 .PHONY: narrow narrow-reports narrow-picture narrow-checks check-pins-narrow-fails signoff-narrow
 NARROW_DIR = $(BUILD)/flow/narrow
 BASE_DIR = $(BUILD)/flow/base
-NARROW_THREADS = 4
+NARROW_THREADS = 8
 # FLOW_DIR is exported, so a make called from here would keep the base's unless it is named
 NARROW_VARIANT = VARIANT=narrow FLOW_DIR=$(NARROW_DIR)
 NARROW_STAGES = 3_outline 4_grid 5_global_place 7_detail_place 8_clock_tree 9_route 9_eco 10_finish
@@ -486,7 +487,7 @@ define narrow_stage
 $(NARROW_DIR)/keys/$(1).key: $(narrow_input_$(1)) FORCE
 	$$(call key,$(call narrow_script,$(1)) flow/narrow/load.tcl $(PNR_KEEP_LOGIC) $(FLOW_COMMON) $(narrow_input_$(1)),$(NARROW_THREADS) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS))
 
-$(NARROW_DIR)/$(1).odb: private THREADS = $(NARROW_THREADS)
+$(NARROW_DIR)/$(1).odb: private override THREADS = $(NARROW_THREADS)
 $(NARROW_DIR)/$(1).odb: $(NARROW_DIR)/keys/$(1).key
 	STAGE=$(1) STAGE_INPUT=$(narrow_input_$(1)) FLOW_DIR=$(NARROW_DIR) VARIANT=narrow \
 	  $$(PNR_RUN) $(call narrow_script,$(1)) 2>&1 | tee $(NARROW_DIR)/$(1).log
