@@ -16,13 +16,31 @@ for lib in $SLOW_LIBS; do
   libs+=(--lib "$(realpath "$lib")")
 done
 
+# the whole design, or one module of it with its parameters as the design sets them
+top=${EQUIV_MUTANT_UNIT:-$DESIGN_TOP}
+parameters=${EQUIV_MUTANT_PARAMETERS:-$DESIGN_PARAMETERS}
+options=()
+for parameter in $parameters; do
+  options+=(-G "$parameter")
+done
+if [ "$top" = "$DESIGN_TOP" ]; then
+  clocks="['sclk', 'hclk']"
+  resets="{sresetn: 0, hresetn: 0}"
+  constants="constants: {scan_en: 0, test_mode: 0}"
+else
+  clocks="['clk']"
+  resets="{reset_n: 0}"
+  constants=""
+fi
+
 # reference of the frozen RTL
-$SYNTH_TOOL ref --top "$DESIGN_TOP" "${libs[@]}" --findings "$work/in/ref.findings" -o "$work/in/ref.v" $RTL_FILES \
-  > "$work/ref.log" 2>&1
+$SYNTH_TOOL ref --top "$top" "${libs[@]}" "${options[@]}" --findings "$work/in/ref.findings" -o "$work/in/ref.v" \
+  $RTL_FILES > "$work/ref.log" 2>&1
 
 # netlist of the mutant, with the project's synthesis script
 mutant_files=$(for file in $RTL_FILES; do printf '%s ' "$work/src/$file"; done)
-SYNTH_DIR="$work/synth" RTL_FILES="$mutant_files" $SYNTH_TOOL tools/synth.tcl > "$work/synth.log" 2>&1
+SYNTH_DIR="$work/synth" RTL_FILES="$mutant_files" DESIGN_TOP="$top" DESIGN_PARAMETERS="$parameters" \
+  $SYNTH_TOOL tools/synth.tcl > "$work/synth.log" 2>&1
 cp "$work/synth/synth.v" "$work/in/net.v"
 cp -r "$work/synth/stages" "$work/in/stages"
 
@@ -36,17 +54,18 @@ cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: '$DESIGN_TOP'
-verilog_design2_top: '$DESIGN_TOP'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [${liberty%, }]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
-clock: ['sclk', 'hclk']
-reset: {sresetn: 0, hresetn: 0}
+clock: $clocks
+reset: $resets
 reset_cycles: 2
 control_rule: off
-constants: {scan_en: 0, test_mode: 0}
+unset_registers: ${EQUIV_MUTANT_UNSET:-fixed}
+$constants
 hints: ['in/stages']
 threads: $THREADS
 budget_wall_s: $EQUIV_MUTANT_WALL_S
