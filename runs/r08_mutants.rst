@@ -78,6 +78,14 @@ tool's wall time and the reason, from each run's ``report.json``::
   101        INCONCLUSIVE     834 s    no relation between the registers was found
   108        INCONCLUSIVE    1008 s    no relation between the registers was found
 
+Mutants 95 and 101 change only ``fft256``, and their effect ends inside it,
+so both were also compared at that module (``EQUIV_MUTANT_UNIT=fft256
+EQUIV_MUTANT_PARAMETERS=COEF_WIDTH=14``, 2 threads, 900 s), where an
+unchanged copy is proved in 22 s. With ``unset_registers`` at ``fixed`` the
+runs gave no answer after 837 s each, the tool suggesting
+``chosen_after_reset`` for the registers that the reset leaves unset, and
+with ``chosen_after_reset`` after 849 and 846 s.
+
 Mutant 16 holds the macro's ``A_MEN`` high from the sclk reset to the FFT's
 first clock, where the frozen RTL holds it low. Read and write are low then,
 and the kit's model accesses the macro only with one of them high, so no
