@@ -62,29 +62,43 @@ differs, and passes because the equivalence run finds ``ahb_hrdata[8]``
 unequal.
 
 The unchanged copy is proved in 37 s, so the run can decide the design as a
-whole. For the survivors it found a difference only for mutant 16, and no
-relation between the registers for the others within the budget. The runs
+whole. For the survivors it found a difference only for mutant 16, and did
+not decide the others within the budget. The runs
 used 2 threads and ``EQUIV_MUTANT_WALL_S=900``, except those of mutant 108
-and of the unchanged copy, which used 4 threads and 1200 s. The verdict, the
-tool's wall time and the reason, from each run's ``report.json``::
+and of the unchanged copy, which used 4 threads and 1200 s. The tool's own
+verdict lines are kept in ``tools/mutant_equivalence.txt``.
 
-  unchanged  EQUIVALENT        36.5 s
-  id_word    NOT-EQUIVALENT   231.7 s  ahb_hrdata[8]
-  16         NOT-EQUIVALENT   326.1 s  the designs differ at u_fft.u_stage_2.g_delay_sram.u_delay.g_64.u_delay_64.u_macro in frame 1
-  29         INCONCLUSIVE     871 s    no relation between the registers was found
-  90         INCONCLUSIVE     862 s    no relation between the registers was found
-  95         INCONCLUSIVE     862 s    no relation between the registers was found
-  98         INCONCLUSIVE     817 s    no relation between the registers was found
-  101        INCONCLUSIVE     834 s    no relation between the registers was found
-  108        INCONCLUSIVE    1008 s    no relation between the registers was found
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Result
+     - Tool time (s)
+   * - unchanged
+     - proved equivalent
+     - 37
+   * - ``id_word``
+     - not equivalent at ``ahb_hrdata[8]``
+     - 232
+   * - 16
+     - not equivalent at the stage-2 delay macro, in the first cycle
+     - 326
+   * - 29, 90, 95, 98, 101
+     - no answer
+     - 817 to 871
+   * - 108
+     - no answer
+     - 1,008
 
 Mutants 95 and 101 change only ``fft256``, and their effect ends inside it,
 so both were also compared at that module (``EQUIV_MUTANT_UNIT=fft256
 EQUIV_MUTANT_PARAMETERS=COEF_WIDTH=14``, 2 threads, 900 s), where an
-unchanged copy is proved in 22 s. With ``unset_registers`` at ``fixed`` the
-runs gave no answer after 837 s each, the tool suggesting
-``chosen_after_reset`` for the registers that the reset leaves unset, and
-with ``chosen_after_reset`` after 849 and 846 s.
+unchanged copy is proved in 22 s. They gave no answer after 837 s each, and
+again after 846 and 849 s with ``EQUIV_MUTANT_UNSET`` set as the tool
+suggested for the registers that the reset leaves unset. A run of the
+synthesized unchanged ``fft256`` against mutant 95's netlist found that its
+``done_beam`` registers differ while no port showed it, and gave no answer
+within 600 s.
 
 Mutant 16 holds the macro's ``A_MEN`` high from the sclk reset to the FFT's
 first clock, where the frozen RTL holds it low. Read and write are low then,
