@@ -46,6 +46,10 @@ simulator (``make bfp-sim``, 5 s)::
   STATUS.fft_overflow set by the case, kept by other writes and cleared by a written one
   417 records taken, 0 cut by sclk resets, 75 hops, STATUS 0000000b
 
+The sign-off's gatesim check (``build/signoff/verif_gatesim``, 706 s, 4 jobs)
+passed every run, ``bfp`` among them, on the synthesized and the final
+netlist from three random starts and from all ones.
+
 ``make bfp-sim-fails`` runs the same case on a copy of the RTL in which
 ``u_status_sync`` never sees the event, and passes because the run fails::
 
