@@ -240,7 +240,8 @@ Results
 -------
 
 On the fixed outline, from the whole sign-off R12 (commit b7713a3, extracted
-wires, 5% derates):
+wires, 5% derates), which the recorded run R13 (commit 982e9b7) repeated in
+every figure:
 
 .. list-table::
    :header-rows: 1

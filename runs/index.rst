@@ -118,3 +118,12 @@ unless a record says otherwise.
      - 0
      - 0
      - 1,369,676
+   * - :doc:`r13_recorded_signoff`
+     - 982e9b7
+     - recorded whole sign-off, base and narrowed, SIGNOFF PASS
+     - +0.404, +0.366
+     - 0
+     - +0.078, +0.068 (fast corner)
+     - 0
+     - 0
+     - 1,369,676, 1,366,171
