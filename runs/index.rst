@@ -127,3 +127,12 @@ unless a record says otherwise.
      - 0
      - 0
      - 1,369,676, 1,366,171
+   * - :doc:`r14_release`
+     - cac0d1d
+     - release runs, base and narrowed, SIGNOFF PASS
+     - +0.404, +0.366
+     - 0
+     - +0.078, +0.068 (fast corner)
+     - 0
+     - 0
+     - 1,369,676, 1,366,171
