@@ -160,3 +160,71 @@ Second review
        range 0 and the new ping, so a strobe in the boundary cycle applies
        from the next hop.
      - ``ping``
+
+Review of the first full pass
+-----------------------------
+
+A third set of findings came from reading the landed layout, records and
+documents after the first whole sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - The core's Metal5 mesh was tied to TopMetal1 alone, so it carried
+       almost none of the rails' current while it took about 7% of the
+       Metal5 tracks that the corner-turn read buses need.
+     - medium
+     - The core mesh is removed, and Metal5 carries the SRAM grid alone.
+     - R12 (drop, global-route overflow and Metal5 wire before and after)
+   * - 17
+     - The floorplan check did not finish on the routed database.
+     - medium
+     - The wire loop compares the decoder's numeric opcode, chains are
+       followed through buffers and inverter pairs, and the keep-out is
+       judged on wire segments. The check runs on the routed database in
+       ``make signoff``.
+     - R12, R13; ``check-floorplan-final-fails``
+   * - 18
+     - No stimulus had reached FFT overflow or bin-power saturation.
+     - medium
+     - The growth of a stage's peak between hops is bounded in the
+       specification (Block floating point rule). Stage 6 can grow 2.16
+       times, so the ``bfp`` case overflows and the status path is tested
+       from the ports. Bin-power saturation stays open.
+     - ``bfp``; R10
+   * - 19
+     - Eight surviving mutants were judged equivalent by reasoning only.
+     - medium
+     - A commit-race bench catches mutant 106. The equivalence runs leave
+       16 unequal at an SRAM pin and 29, 90, 95, 98, 101 and 108
+       undecided, so seven stay open.
+     - R08; ``commit_race``
+   * - 20
+     - The planned size of 31,000 cells was low, and 62,000 was called a
+       ceiling that the design exceeds.
+     - low
+     - The planned size is about 66,000 cells, from the first synthesis,
+       and 62,000 is the basis of the size check.
+     - R01; specification (Area and outline)
+   * - 21
+     - The layout pictures were drawn with an open tool without a recorded
+       failure of the place-and-route tool.
+     - low
+     - The place-and-route tool's ``save_image`` writes nothing, which
+       ``tools/README.rst`` records.
+     - ``tools/README.rst`` (Pictures)
+   * - 22
+     - The sclk tree is 17 to 18 levels deep, and the 5% derate applies to
+       every part of it that two registers do not share.
+     - low
+     - The structure is reported by the clock check and explained in
+       ``doc/layout.rst``. The tree is kept, since the slack holds the
+       margin.
+     - R12, R13 (``make check-clocks``)
