@@ -8,6 +8,8 @@ PNR_TOOL ?= laypnr
 PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 # the tool's own setting that holds a netlist's logic, for stages that may only size and buffer
 PNR_KEEP_LOGIC = tools/keep_logic.tcl
+# the tool's own clock tree options, for the clock tree stages
+PNR_TREE_OPTIONS = tools/tree_options.tcl
 
 # simulation in four states, macros functional, cell timing off
 # $(call sim_run,SOURCES,LIBRARIES,TOP[,ARGUMENT FILES])
@@ -27,4 +29,4 @@ EQUIV_WALL_S ?= 2400
 EQUIV_MUTANT_RUN = bash tools/equiv_mutant.sh
 EQUIV_MUTANT_WALL_S ?= 1200
 
-export SYNTH_EFFORT SYNTH_TOOL PNR_TOOL PNR_KEEP_LOGIC EQUIV_TOOL EQUIV_WALL_S EQUIV_MUTANT_WALL_S
+export SYNTH_EFFORT SYNTH_TOOL PNR_TOOL PNR_KEEP_LOGIC PNR_TREE_OPTIONS EQUIV_TOOL EQUIV_WALL_S EQUIV_MUTANT_WALL_S
