@@ -88,9 +88,12 @@ stage_input_8_clock_tree = $(FLOW_DIR)/7_detail_place.odb
 stage_input_9_route = $(FLOW_DIR)/8_clock_tree.odb
 stage_input_10_finish = $(FLOW_DIR)/9_route.odb
 
+# the tool's own settings that a stage sources
+stage_tools_8_clock_tree = $(PNR_TREE_OPTIONS)
+
 $(foreach stage,$(STAGES),$(eval $(FLOW_DIR)/$(stage).key: $(stage_input_$(stage)) FORCE))
 $(FLOW_DIR)/%.key:
-	$(call key,flow/$*.tcl $(FLOW_COMMON) $(stage_input_$*),$(THREADS) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS))
+	$(call key,flow/$*.tcl $(FLOW_COMMON) $(stage_input_$*) $(stage_tools_$*),$(THREADS) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS))
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.key
 	STAGE=$* $(PNR_RUN) flow/$*.tcl 2>&1 | tee $(FLOW_DIR)/$*.log
@@ -485,7 +488,7 @@ narrow_script = $(firstword $(wildcard flow/narrow/$(1).tcl) flow/$(1).tcl)
 
 define narrow_stage
 $(NARROW_DIR)/keys/$(1).key: $(narrow_input_$(1)) FORCE
-	$$(call key,$(call narrow_script,$(1)) flow/narrow/load.tcl $(PNR_KEEP_LOGIC) $(FLOW_COMMON) $(narrow_input_$(1)),$(NARROW_THREADS) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS))
+	$$(call key,$(call narrow_script,$(1)) flow/narrow/load.tcl $(PNR_KEEP_LOGIC) $(stage_tools_$(1)) $(FLOW_COMMON) $(narrow_input_$(1)),$(NARROW_THREADS) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS))
 
 $(NARROW_DIR)/$(1).odb: private override THREADS = $(NARROW_THREADS)
 $(NARROW_DIR)/$(1).odb: $(NARROW_DIR)/keys/$(1).key

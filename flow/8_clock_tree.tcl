@@ -15,10 +15,12 @@ foreach port [get_ports $held_inputs] {
 repair_design
 
 # trees for sclk, through both clock gates to their registers and macros, and for hclk
+source $::env(PNR_TREE_OPTIONS)
 clock_tree_synthesis \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance
+  -distance_between_buffers $cts_buffer_distance \
+  {*}[tree_tool_options $cts_sink_slew]
 
 # port budgets move to the tree's mean arrival, whose reference pins are picked on timed wires
 estimate_parasitics -placement

@@ -95,8 +95,13 @@ set port_buffer_cell sg13g2_buf_2
 set clock_tree_stage 8
 # the cells' fanout limit of 8 holds on clock nets too
 set cts_cluster_size 8
-set cts_cluster_diameter 60.0
-set cts_buffer_distance 300.0
+# leaves fill to eight only with a slew aim above the library's default (84 ps) and clusters wider
+# than 60 um; 150 ps at the slow corner is about 100 ps at the typical one, where the limit is 150
+set cts_cluster_diameter 120.0
+set cts_sink_slew 0.150
+# buf_16 cells 800 um apart take the gates to level 3 and 4 and the free branch to 10 levels,
+# against 8, 9 and 17 at 300 um
+set cts_buffer_distance 800.0
 set setup_margin 0.05
 # the SRAM inputs ask the longest hold times of the block (about 1 ns at the slow corner), so hold is
 # repaired with margin
