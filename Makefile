@@ -55,7 +55,7 @@ define key
 	@if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv $@.new.$$PPID $@; fi
 endef
 
-.PHONY: all synth floorplan place report-placed ci ci-function ci-early ci-flow check-flow check-floorplan check-floorplan-fails check-floorplan-final check-floorplan-final-fails equiv validate clean FORCE
+.PHONY: all synth floorplan place report-placed ci ci-function ci-early ci-flow check-flow check-floorplan check-floorplan-fails check-floorplan-final check-floorplan-final-fails check-floorplan-utilization-fails equiv validate clean FORCE
 
 all: place
 
@@ -220,6 +220,80 @@ check-views-fails: $(VIEWS)
 	done
 	@echo "check_views rejected the bad views"
 
+# the views read at the chip: the abstract routed to the pins of a top that holds one instance, and
+# the functional models timed at the top's ports against the port budgets, one session a corner;
+# VIEW_DIR names the views to read, so that any revision's or release's can be read
+.PHONY: chip-read chip-top chip-read-lef chip-read-timing chip-read-corner chip-read-fails
+CHIP_READ_DIR = $(BUILD)/chip_read/$(VARIANT)
+CHIP_LIMITS = signoff/dfb.limits.toml
+CHIP_CONFIG = $(if $(filter narrow,$(VARIANT)),signoff/dfb_narrow.toml,$(SIGNOFF_CONFIG))
+CHIP_VIEWS = $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).spef $(VIEW_DIR)/$(DESIGN_TOP)_func_$(corner).lib)
+CHIP_TOP = $(CHIP_READ_DIR)/chip_top.v
+CHIP_DRIVERS = $(CHIP_READ_DIR)/drivers.sdc
+CHIP_ENV = DESIGN_TOP=$(DESIGN_TOP) VIEW_DIR=$(VIEW_DIR) CHIP_TOP=$(CHIP_TOP) CHIP_DRIVERS=$(CHIP_DRIVERS)
+
+# both readings run, and the target fails if either does
+chip-read:
+	status=0; \
+	$(MAKE) chip-read-lef || status=1; \
+	$(MAKE) chip-read-timing || status=1; \
+	exit $$status
+
+chip-top:
+	for view in $(CHIP_VIEWS); do test -s $$view || { echo "$$view is missing or empty"; exit 1; }; done
+	mkdir -p $(CHIP_READ_DIR)
+	python3 scripts/chip_top.py verilog --views $(VIEW_DIR) --design $(DESIGN_TOP) --output $(CHIP_TOP)
+	python3 scripts/chip_top.py drivers --limits $(CHIP_LIMITS) --output $(CHIP_DRIVERS)
+
+chip-read-lef: chip-top
+	rm -rf $(CHIP_READ_DIR)/lef
+	$(CHIP_ENV) CHIP_READ_DIR=$(CHIP_READ_DIR)/lef TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	  $(PNR_RUN) flow/chip_read_lef.tcl 2>&1 | tee $(CHIP_READ_DIR)/chip_read_lef.log
+
+# a session that stops leaves no report, which the check counts as a fault
+chip-read-timing: chip-top
+	rm -f $(CHIP_READ_DIR)/timing_*.rpt $(CHIP_READ_DIR)/reference_*.txt $(CHIP_READ_DIR)/chip_top_func_*.sdc
+	status=0; \
+	for corner in $(VIEW_CORNERS); do $(MAKE) chip-read-corner CHIP_CORNER=$$corner || status=1; done; \
+	python3 scripts/chip_read_check.py --limits $(CHIP_LIMITS) --config $(CHIP_CONFIG) --sdc $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc \
+	  --reports $(CHIP_READ_DIR) --design $(DESIGN_TOP) --corners $(VIEW_CORNERS) --summary $(CHIP_READ_DIR)/chip_read_timing.summary \
+	  2>&1 | tee $(CHIP_READ_DIR)/chip_read_timing.log || status=1; \
+	exit $$status
+
+# the flat session of a corner gives the clock arrival at the budgets' reference pins, by which
+# the delivered port delays are moved to the top's ports for the model's session
+chip-read-corner:
+	$(CHIP_ENV) CHIP_TIMING=flat CHIP_CORNER=$(CHIP_CORNER) CHIP_LIBS="$(corner_libs_$(CHIP_CORNER))" \
+	  CHIP_REPORT=$(CHIP_READ_DIR)/timing_flat_$(CHIP_CORNER).rpt \
+	  $(PNR_RUN) flow/chip_read_timing.tcl > $(CHIP_READ_DIR)/timing_flat_$(CHIP_CORNER).log 2>&1
+	grep '^reference' $(CHIP_READ_DIR)/timing_flat_$(CHIP_CORNER).rpt > $(CHIP_READ_DIR)/reference_$(CHIP_CORNER).txt
+	python3 scripts/chip_top.py sdc --views $(VIEW_DIR) --design $(DESIGN_TOP) --reference $(CHIP_READ_DIR)/reference_$(CHIP_CORNER).txt \
+	  --output $(CHIP_READ_DIR)/chip_top_func_$(CHIP_CORNER).sdc
+	$(CHIP_ENV) CHIP_TIMING=model CHIP_CORNER=$(CHIP_CORNER) \
+	  CHIP_LIBS="$(firstword $(corner_libs_$(CHIP_CORNER))) $(VIEW_DIR)/$(DESIGN_TOP)_func_$(CHIP_CORNER).lib" \
+	  CHIP_SDC=$(CHIP_READ_DIR)/chip_top_func_$(CHIP_CORNER).sdc CHIP_REPORT=$(CHIP_READ_DIR)/timing_model_$(CHIP_CORNER).rpt \
+	  $(PNR_RUN) flow/chip_read_timing.tcl > $(CHIP_READ_DIR)/timing_model_$(CHIP_CORNER).log 2>&1
+	tail -n 1 $(CHIP_READ_DIR)/timing_flat_$(CHIP_CORNER).log $(CHIP_READ_DIR)/timing_model_$(CHIP_CORNER).log
+
+# both readings must reject views with a pin lost from the abstract and one moved into it, an output
+# 9 ns later in every model and an input without arcs in the fast model
+CHIP_CASE_DIR = $(CASE_DIR)/chip_read
+
+chip-read-fails:
+	for view in $(CHIP_VIEWS); do test -s $$view || { echo "$$view is missing or empty"; exit 1; }; done
+	python3 tests/cases/chip_read_bad_views.py $(VIEW_DIR) $(CHIP_CASE_DIR)/views --design $(DESIGN_TOP)
+	if $(MAKE) chip-read VIEW_DIR=$(CHIP_CASE_DIR)/views CHIP_READ_DIR=$(CHIP_CASE_DIR)/reports > $(CHIP_CASE_DIR)/chip_read.log 2>&1; then \
+	  echo "the chip reading passed the bad views"; exit 1; fi
+	grep '^FAIL' $(CHIP_CASE_DIR)/chip_read.log
+	for fault in 'ping_index\[3\] of dfb.v has no pin in dfb.lef' 'pin beam_ready: the router left a' \
+	  'det_valid (det_\* output) misses its setup budget by [0-9.]* ns at the slow corner' \
+	  'det_valid (det_\* output) misses its setup budget by [0-9.]* ns at the fast corner' \
+	  'ping_start (ping_\* input) has no arc in dfb_func_fast.lib'; do \
+	  grep -q "^FAIL.*$$fault" $(CHIP_CASE_DIR)/chip_read.log || { echo "the chip reading missed: $$fault"; exit 1; }; \
+	done
+	@echo "the chip reading rejected the bad views"
+
 # pictures of the placed design and, once there is one, the routed one
 OPENROAD ?= openroad
 PICTURES = doc/images/dfb_placed.png $(if $(wildcard $(FLOW_DIR)/final.def),doc/images/dfb_routed.png)
@@ -268,8 +342,18 @@ check-floorplan-final-fails: $(FLOW_DIR)/final.odb
 	done
 	@echo "check_floorplan rejected the bad routing"
 
+# the check must reject a routed design below its revision's utilization
+check-floorplan-utilization-fails: $(FLOW_DIR)/final.odb
+	mkdir -p $(CASE_DIR)/$(VARIANT)
+	BAD_DB=$(CASE_DIR)/$(VARIANT)/sparse_outline.odb SOURCE_DB=$< $(PNR_RUN) tests/cases/sparse_outline.tcl 2>&1 | tee $(CASE_DIR)/$(VARIANT)/sparse_outline.log
+	if CHECK_DB=$(CASE_DIR)/$(VARIANT)/sparse_outline.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(CASE_DIR)/$(VARIANT)/check_sparse_outline.log 2>&1; then \
+	  echo "check_floorplan passed a sparse outline"; exit 1; fi
+	grep '^utilization\|^FAIL' $(CASE_DIR)/$(VARIANT)/check_sparse_outline.log
+	grep -q "^FAIL utilization 0.[0-9]* is not the $(VARIANT) revision's" $(CASE_DIR)/$(VARIANT)/check_sparse_outline.log
+	@echo "check_floorplan rejected the sparse outline"
+
 # scan shift and four-state simulation, clock tree and pin checks
-.PHONY: scan-sim scan-sim-fails four-state four-state-fails check-clocks check-clocks-fails check-pins check-pins-fails
+.PHONY: scan-sim scan-sim-fails four-state four-state-fails check-clocks check-clocks-fails check-clocks-sram-fails check-pins check-pins-fails
 
 # the latest of the named flow files that exists, else the last one named
 latest = $(firstword $(foreach file,$(1),$(wildcard $(FLOW_DIR)/$(file))) $(FLOW_DIR)/$(lastword $(1)))
@@ -370,6 +454,17 @@ check-clocks: $(CLOCK_DB)
 	CHECK_DB=$< MODE_SDC=$(firstword $(MODE_SDCS)) CLOCK_REPORT=$(FLOW_DIR)/reports/clocks.$(basename $(notdir $<)).rpt \
 	  $(PNR_RUN) scripts/check_clocks.tcl 2>&1 | tee $(FLOW_DIR)/check_clocks.log
 
+# structure of the trees, hold and tie cells, and the tree's power at the typical corner
+.PHONY: report-clock-tree
+CLOCK_PARASITICS = $(if $(filter %final.odb,$(CLOCK_DB)),extracted,estimated)
+report-clock-tree: $(CLOCK_DB)
+	mkdir -p $(FLOW_DIR)/reports
+	CHECK_DB=$< CLOCK_REPORT=$(FLOW_DIR)/reports/tree.$(basename $(notdir $<)).rpt \
+	  $(PNR_RUN) scripts/report_clock_tree.tcl 2>&1 | tee $(FLOW_DIR)/report_clock_tree.log
+	REPORT_DB=$< PARASITICS=$(CLOCK_PARASITICS) TYP_LIBS="$(TYP_LIBS)" MODE_SDC=$(firstword $(MODE_SDCS)) \
+	  POWER_REPORT=$(FLOW_DIR)/reports/clock_power.$(basename $(notdir $<)).rpt \
+	  $(PNR_RUN) flow/report_clock_power.tcl 2>&1 | tee $(FLOW_DIR)/report_clock_power.log
+
 # the check must reject a database placed without a tree
 check-clocks-fails: $(FLOW_DIR)/7_detail_place.odb
 	mkdir -p $(CASE_DIR)
@@ -379,6 +474,17 @@ check-clocks-fails: $(FLOW_DIR)/7_detail_place.odb
 	grep '^FAIL' $(CASE_DIR)/check_clocks_untreed.log
 	grep -q '^FAIL clock branch hclk has sinks on its root net' $(CASE_DIR)/check_clocks_untreed.log
 	@echo "check_clocks rejected the database without a clock tree"
+
+# the check must reject an SRAM clocked after the registers of its branch
+check-clocks-sram-fails: $(CLOCK_DB)
+	mkdir -p $(CASE_DIR)/$(VARIANT)
+	SOURCE_DB=$< BAD_DB=$(CASE_DIR)/$(VARIANT)/late_sram_clock.odb $(PNR_RUN) tests/cases/late_sram_clock.tcl 2>&1 | tee $(CASE_DIR)/$(VARIANT)/late_sram_clock.log
+	if CHECK_DB=$(CASE_DIR)/$(VARIANT)/late_sram_clock.odb MODE_SDC=$(firstword $(MODE_SDCS)) CLOCK_REPORT=$(CASE_DIR)/$(VARIANT)/clocks.late_sram_clock.rpt \
+	  $(PNR_RUN) scripts/check_clocks.tcl > $(CASE_DIR)/$(VARIANT)/check_clocks_late_sram.log 2>&1; then \
+	  echo "check_clocks passed an SRAM clocked after its registers"; exit 1; fi
+	grep '^FAIL' $(CASE_DIR)/$(VARIANT)/check_clocks_late_sram.log
+	grep -q '^FAIL clock branch sclk (slow): an SRAM clock pin at .* after the latest register' $(CASE_DIR)/$(VARIANT)/check_clocks_late_sram.log
+	@echo "check_clocks rejected the late SRAM clock"
 
 # PIN_REFERENCE names the table of an earlier revision to compare with, and with PIN_DB empty
 # the two tables alone are compared
@@ -453,7 +559,7 @@ signoff: signoff-base
 
 signoff-base: gds power-sources
 	$(MAKE) views
-	$(MAKE) check-floorplan-final check-floorplan-final-fails check-pins check-clocks scan-sim four-state
+	$(MAKE) check-floorplan-final check-floorplan-final-fails check-floorplan-utilization-fails check-pins check-clocks check-clocks-sram-fails report-clock-tree scan-sim four-state
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # continuous integration, the README's test command
@@ -525,7 +631,7 @@ $(NARROW_PIN_REFERENCE): $(BASE_DIR)/final.odb scripts/check_pins.tcl
 
 narrow-checks: $(NARROW_DIR)/10_finish.odb $(NARROW_PIN_REFERENCE)
 	$(MAKE) $(NARROW_VARIANT) check-pins PIN_REFERENCE=$(NARROW_PIN_REFERENCE)
-	$(MAKE) $(NARROW_VARIANT) check-clocks scan-sim four-state check-floorplan-final SIM_DIR=$(NARROW_DIR)/sim
+	$(MAKE) $(NARROW_VARIANT) check-clocks report-clock-tree scan-sim four-state check-floorplan-final check-floorplan-utilization-fails SIM_DIR=$(NARROW_DIR)/sim
 
 # the comparison must reject an east pin that has moved in height
 check-pins-narrow-fails: $(NARROW_DIR)/10_finish.odb $(NARROW_PIN_REFERENCE)
@@ -553,6 +659,15 @@ equiv-narrow-fails: $(NARROW_DIR)/10_finish.odb
 	  > $(CASE_DIR)/narrow/equiv_changed_gate.log 2>&1; then echo "the proof passed a changed gate"; exit 1; fi
 	grep '^equiv_netlists: .* differs from' $(CASE_DIR)/narrow/equiv_changed_gate.log
 	@echo "the proof found the changed gate"
+
+# the routed base netlist against that of an earlier release, register by register, scan included;
+# RELEASE_NETLIST is the final.v of a build of that release's tag (git worktree add ... v1.0; make gds)
+.PHONY: equiv-release
+RELEASE_NETLIST ?=
+equiv-release: $(BASE_DIR)/final.v
+	@test -s "$(RELEASE_NETLIST)" || { echo "RELEASE_NETLIST names no netlist: build the earlier release from its tag"; exit 1; }
+	sha256sum $(RELEASE_NETLIST) $(BASE_DIR)/final.v
+	$(call equiv_netlists_run,$(RELEASE_NETLIST),$(BASE_DIR)/final.v,$(BASE_DIR)/equiv_release)
 
 # the whole sign-off of the narrowed revision, after the project's own checks
 signoff-narrow: $(NARROW_DIR)/10_finish.odb

@@ -201,6 +201,17 @@ foreach corner $corners {
           lappend delays($kind) $delay
         }
       }
+      # the SRAM read paths use the time by which the macros are clocked ahead of the registers
+      if {[llength $delays(macro)] && [llength $delays(register)]} {
+        lassign [summary $delays(register)] count register_min register_mean register_max
+        lassign [summary $delays(macro)] count macro_min macro_mean macro_max
+        if {$macro_max > $register_max} {
+          fail "clock branch $branch ($corner): an SRAM clock pin at $macro_max ns, after the latest register at $register_max ns"
+        }
+        if {$macro_mean >= $register_min} {
+          fail "clock branch $branch ($corner): SRAM clock pins at $macro_mean ns on average, not ahead of the earliest register at $register_min ns"
+        }
+      }
       set all [concat $delays(register) $delays(macro)]
       lappend clock_delays {*}$all
       lappend lines [format "%-34s %-5s %6s %6s %6s %6s  %6s %6s %6s %6s  %6s %6s  %s" $branch $corner \

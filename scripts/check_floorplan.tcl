@@ -97,8 +97,20 @@ set keepout_in_core [expr {max(0, min([lindex $keepout 2], [$core xMax]) - max([
 set free_area [expr {[$core dx] * double([$core dy]) - $keepout_in_core}]
 set utilization [expr {($cell_area + $macro_area) / $free_area}]
 puts [format "utilization %.3f (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" $utilization [expr {$cell_area / $units / $units}] [expr {$macro_area / $units / $units}] [expr {$free_area / $units / $units}]]
-# the specification gives utilization in whole percent, so the figure is compared rounded to one
-if {round(100 * $utilization) > round(100 * $utilization_target) || $utilization < $utilization_floor} {
+# the specification gives utilization in whole percent, so the figure is compared rounded to one.
+# A routed design must be at its target; a placed one, before the tree and repair, may be below it.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  if {round(100 * $utilization) != round(100 * $utilization_target)} {
+    fail [format "utilization %.3f is not the %s revision's %d%%" $utilization $variant [expr {round(100 * $utilization_target)}]]
+  }
+} elseif {round(100 * $utilization) > round(100 * $utilization_target) || $utilization < $utilization_floor} {
   fail [format "utilization %.3f is outside %.2f to %.2f" $utilization $utilization_floor $utilization_target]
 }
 # the base outline is about 1.4:1, and the narrowed one keeps its height and west edge
