@@ -253,13 +253,12 @@ chip-read-lef: chip-top
 
 # a session that stops leaves no report, which the check counts as a fault
 chip-read-timing: chip-top
-	rm -f $(CHIP_READ_DIR)/timing_*.rpt $(CHIP_READ_DIR)/reference_*.txt $(CHIP_READ_DIR)/chip_top_func_*.sdc
-	status=0; \
-	for corner in $(VIEW_CORNERS); do $(MAKE) chip-read-corner CHIP_CORNER=$$corner || status=1; done; \
+	rm -f $(CHIP_READ_DIR)/timing_*.rpt $(CHIP_READ_DIR)/reference_*.txt $(CHIP_READ_DIR)/chip_top_func_*.sdc $(CHIP_READ_DIR)/stopped
+	for corner in $(VIEW_CORNERS); do $(MAKE) chip-read-corner CHIP_CORNER=$$corner || echo $$corner >> $(CHIP_READ_DIR)/stopped; done
 	python3 scripts/chip_read_check.py --limits $(CHIP_LIMITS) --config $(CHIP_CONFIG) --sdc $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc \
 	  --reports $(CHIP_READ_DIR) --design $(DESIGN_TOP) --corners $(VIEW_CORNERS) --summary $(CHIP_READ_DIR)/chip_read_timing.summary \
-	  2>&1 | tee $(CHIP_READ_DIR)/chip_read_timing.log || status=1; \
-	exit $$status
+	  2>&1 | tee $(CHIP_READ_DIR)/chip_read_timing.log
+	@if [ -s $(CHIP_READ_DIR)/stopped ]; then echo "the timing sessions stopped at: $$(cat $(CHIP_READ_DIR)/stopped)"; exit 1; fi
 
 # the flat session of a corner gives the clock arrival at the budgets' reference pins, by which
 # the delivered port delays are moved to the top's ports for the model's session
@@ -288,6 +287,7 @@ chip-read-fails:
 	grep '^FAIL' $(CHIP_CASE_DIR)/chip_read.log
 	for fault in 'ping_index\[3\] of dfb.v has no pin in dfb.lef' 'pin beam_ready: the router left a' \
 	  'det_valid (det_\* output) misses its setup budget by [0-9.]* ns at the slow corner' \
+	  'det_valid (det_\* output) misses its setup budget by [0-9.]* ns at the typ corner' \
 	  'det_valid (det_\* output) misses its setup budget by [0-9.]* ns at the fast corner' \
 	  'ping_start (ping_\* input) has no arc in dfb_func_fast.lib'; do \
 	  grep -q "^FAIL.*$$fault" $(CHIP_CASE_DIR)/chip_read.log || { echo "the chip reading missed: $$fault"; exit 1; }; \
