@@ -313,6 +313,126 @@ conditions, each SPEF is the block's, and the constraints source nothing and
 name only what the netlist holds. ``make views`` runs it last, and
 ``make check-views-fails`` shows that it rejects a bad copy of the views.
 
+Reading the views at the chip
+-----------------------------
+
+``make chip-read VARIANT=<variant> VIEW_DIR=<views>`` reads a set of views
+as the chip would and writes its reports to ``build/chip_read/<variant>/``.
+The router places the block as a fixed macro in a top die with a margin of
+40.32 um, carries each signal pin straight out to a top pin on the nearest
+die edge and routes the nets on Metal2 to Metal5. The reading fails on a port
+of ``dfb.v`` without a pin in ``dfb.lef``, on a pin outside those layers, on a
+net whose wire does not join its two pins and on any violation that the router
+leaves. It counts the supply straps without routing them.
+
+The timing tool then times each corner's functional model as the one cell of
+that top, in a session of its own, against the port budgets of
+``signoff/dfb.limits.toml``. The delivered port delays count from the clock's
+arrival at a reference register inside the block, which the model does not
+show, so the chip must move each input delay later and each output delay
+earlier by that arrival, the late one for setup and the early one for hold.
+The reading takes the arrival from a flat session of the same views at the
+same corner. The clocks must stay propagated, as the delivered constraints
+set them, because with ideal clocks the timer moves the block's clock pin by
+the model's insertion delay and counts it twice. The reading fails on a
+missed budget, on a port of a budget without its arcs, other than the unread
+AHB-Lite inputs and constant outputs that ``signoff/dfb.toml`` lists, and on a
+report that is missing, short or unreadable. ``make chip-read-fails`` shows
+both readings rejecting a bad copy of the views.
+
+Clock arrival at the reference registers of the release 1.0 views, late /
+early (run R19):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - base, ``sclk``
+     - 1.869 / 1.691
+     - 1.199 / 1.085
+     - 0.816 / 0.738
+   * - base, ``hclk``
+     - 0.621 / 0.562
+     - 0.407 / 0.368
+     - 0.281 / 0.254
+   * - narrowed, ``sclk``
+     - 2.125 / 1.922
+     - 1.369 / 1.239
+     - 0.945 / 0.855
+   * - narrowed, ``hclk``
+     - 0.691 / 0.625
+     - 0.448 / 0.405
+     - 0.308 / 0.278
+
+In run R19 every signal pin of both revisions was routed with no violation,
+and every budget was met at every corner. Worst slack of each port group,
+setup at the slow corner and hold at the fast one, where each is smallest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Budget (ns)
+     - Setup, base (ns)
+     - Setup, narrowed (ns)
+     - Hold, base (ns)
+     - Hold, narrowed (ns)
+   * - ``beam_*`` inputs
+     - 0.0 to 3.3
+     - +1.017
+     - +1.090
+     - +0.136
+     - +0.150
+   * - ``beam_*`` outputs
+     - 0.0 to 3.3
+     - +2.284
+     - +1.927
+     - +0.637
+     - +0.729
+   * - ``ping_*`` inputs
+     - 0.0 to 3.7
+     - +2.271
+     - +2.916
+     - +0.139
+     - +0.146
+   * - ``det_*`` inputs
+     - 0.0 to 4.1
+     - +1.160
+     - +1.059
+     - +0.120
+     - +0.138
+   * - ``det_*`` outputs
+     - 0.0 to 4.1
+     - +2.687
+     - +2.582
+     - +0.127
+     - +0.087
+   * - ``ahb_*`` inputs
+     - 0.0 to 10.0
+     - +6.987
+     - +6.930
+     - +0.127
+     - +0.113
+   * - ``ahb_*`` outputs
+     - 0.0 to 10.0
+     - +4.928
+     - +4.187
+     - +0.225
+     - +0.247
+   * - ``hresetn``
+     - 0.0 to 10.0
+     - +7.389
+     - +8.004
+     - +0.181
+     - +0.129
+
+The base figures are from views built again from the release's routed
+database, because the copy of the base views kept with the release is that of
+run R09.
+
 Flat timing
 -----------
 

@@ -136,3 +136,12 @@ unless a record says otherwise.
      - 0
      - 0
      - 1,369,676, 1,366,171
+   * - :doc:`r19_chip_read`
+     - d1c95f4, views of cac0d1d
+     - views read at the chip, base and narrowed, port budgets met
+     - +1.017, +1.059 (port budgets)
+     - 0
+     - +0.120, +0.087 (port budgets, fast corner)
+     - n/a
+     - 0 router violations at the top
+     - n/a
