@@ -1,5 +1,32 @@
 source flow/load.tcl
 
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+# loads and slews with the sign-off's margin
+# the sign-off times the slow corner with 1.12 times the capacitance of the nominal rules that the flow
+# extracts with, and it sees the wire resistance of long nets that the extracted slew misses (a buf_1
+# driving a 2,708 um detour round the corner-turn column read 0.31 ns here and 2.56 ns there, against
+# 2.507 ns, in R16), so nets over 1 mm are buffered and the hold that these buffers take is repaired
+set eco_margin 12
+set eco_wire_length 1000
+set_routing_layers -signal $route_layers
+foreach layer [lsort [array names route_adjustment]] {
+  set_global_routing_layer_adjustment $layer $route_adjustment($layer)
+}
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_modes
+global_route -start_incremental
+repair_design -cap_margin $eco_margin -slew_margin $eco_margin -max_wire_length $eco_wire_length
+repair_timing -hold -hold_margin $routed_hold_margin
+detailed_placement
+global_route -end_incremental
+
+lassign [split $signal_layers -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $report_dir/eco_drc.rpt -verbose 1
+check_antennas -report_file $report_dir/eco_antenna.rpt
+
+# fill
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

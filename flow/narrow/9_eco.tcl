@@ -13,10 +13,15 @@ foreach layer [lsort [array names route_adjustment]] {
 # extracts with, so a net that the route stage leaves just within its limit can break it there (a
 # 1,500 um detour round corner-turn bank 4 read 290 fF here and 317 fF at sign-off, against 300 fF)
 set eco_margin 12
+# the extracted slew misses the wire resistance of long nets, which the sign-off sees (a buf_1
+# driving a 2,708 um net of the base read 0.31 ns here and 2.56 ns there, in R16), so nets over 1 mm are buffered
+# and the hold that these buffers take is repaired
+set eco_wire_length 1000
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 read_modes
 global_route -start_incremental
-repair_design -cap_margin $eco_margin -slew_margin $eco_margin
+repair_design -cap_margin $eco_margin -slew_margin $eco_margin -max_wire_length $eco_wire_length
+repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 global_route -end_incremental
 
