@@ -10,6 +10,12 @@ synth = "build/synth/synth.v"
 def = "build/flow/$variant/final.def"
 gds = "build/flow/$variant/final.gds"
 
+# the placed design before the tree, which every later stage changes by buffering and sizing alone
+[frozen]
+start = "build/flow/base/7_detail_place.def"
+keep = ["logic", "pin_order"]
+reason = "the clock tree, timing repair and routing keep the placed netlist's logic and every pin's edge and place in the order along it"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -99,3 +105,19 @@ reason = "a detection has a power above its threshold, which is never negative, 
 module = "reset_sync"
 text = ["assign reset_n_out = test_mode ? reset_n_in : released;"]
 reason = "test_mode is high only in scan shift, which the scan shift simulation of the netlist runs"
+
+# clock tree power of release 1.1, and slack no more than 0.05 ns below release 1.0's
+[[goal]]
+figure = "clock_power_mw"
+max = 21.0
+
+[[goal]]
+figure = "power_mw"
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.354
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.028

@@ -110,3 +110,19 @@ reason = "test_mode is high only in scan shift, which the scan shift simulation 
 [[goal]]
 figure = "die_area_um2"
 max = 4184000
+
+# clock tree power of release 1.1, and slack no more than 0.05 ns below release 1.0's
+[[goal]]
+figure = "clock_power_mw"
+max = 21.0
+
+[[goal]]
+figure = "power_mw"
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.316
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.018
