@@ -228,3 +228,109 @@ documents after the first whole sign-off.
        ``doc/layout.rst``. The tree is kept, since the slack holds the
        margin.
      - R12, R13 (``make check-clocks``)
+
+Review of release 1.0
+---------------------
+
+These findings came from reading release 1.0 (commit cac0d1d) and its
+records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - The port budgets count from the mean sclk arrival at the port
+       registers, 1.879 ns in the base and 2.144 ns in the narrowed
+       revision at the slow corner (R13), and the integration notes gave
+       neither figure.
+     - medium
+     - ``doc/integration.rst`` gives the arrival for each revision and
+       corner from the sign-off of release 1.1.
+     - R17
+   * - 24
+     - The views were checked only against each other and the routed
+       database.
+     - medium
+     - The LEF is read by the router as a macro in a top of one instance,
+       and the Liberty by the timing tool with the delivered constraints,
+       with the port arcs against the port budgets.
+     - R19; ``make chip-read``, ``chip-read-fails``
+   * - 25
+     - The hold cells and the tie cells were counted nowhere.
+     - low
+     - ``make report-clock-tree`` counts both by the pins that they serve.
+       The base's 10,826 reset pins of registers without a reset hang on
+       one tie cell through 1,965 buffers.
+     - R15, R16
+   * - 26
+     - The floorplan check passed any utilization from 0.40 up to the
+       target, so a narrowed outline at 52% would have passed.
+     - medium
+     - A routed revision must be at its target in whole percent (50 and
+       56). A placed design, before the tree and repair, is still held to
+       the range.
+     - ``check-floorplan-utilization-fails`` (a narrowed layout at 53%)
+
+Review of the clock tree plan
+-----------------------------
+
+The plan of the clock tree work was read against the requirements, the plan
+and release 1.0 before it started, and changed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - Register clock gating by synthesis would give each small group of
+       registers a gate of one size with no tree of its own (slew and
+       fanout limits on its clock pins), would save little on a workload
+       that runs at full rate, and would change the frozen netlist.
+     - medium
+     - Dropped. The tree is rebuilt by buffering and sizing alone.
+     - R16 (``frozen`` and the proof against release 1.0)
+   * - 28
+     - The flow's vectorless estimate at the slow corner (183 mW against
+       the sign-off's 127.8 mW) is no measure of a tree's power.
+     - medium
+     - Every trial is judged at the typical corner with the clocks at the
+       workload's rate (``flow/report_clock_power.tcl``, calibrated on
+       release 1.0), and each routed candidate by the sign-off's power
+       check.
+     - R15, R16
+   * - 29
+     - A tree that clocked the SRAMs with the registers would cost hold
+       cells at 612 macro inputs, and both outlines sit within about 0.5%
+       of their utilization targets.
+     - medium
+     - The clock check fails an SRAM clocked after its branch's registers
+       or not ahead of them on average. Every record carries the
+       utilization.
+     - ``check-clocks-sram-fails``; R16, R17
+   * - 30
+     - Goals on the slack must bind the worst setup and hold figures, and a
+       missed goal must hold the release back.
+     - medium
+     - The sign-off configurations carry goals on ``setup_slack_ns``,
+       ``hold_slack_ns`` and ``clock_power_mw`` for each revision, so a
+       miss leaves the sign-off open.
+     - R17, R18
+   * - 31
+     - A rebuilt tree must keep the netlist that the chip holds.
+     - high
+     - The base's configuration has a ``[frozen]`` table against its own
+       placed database before the tree, whose hash equals release 1.0's,
+       and the routed base netlist is proved equal to 1.0's register by
+       register.
+     - R16; ``make equiv-release``
