@@ -14,16 +14,24 @@ set_routing_layers -signal $route_layers
 foreach layer [lsort [array names route_adjustment]] {
   set_global_routing_layer_adjustment $layer $route_adjustment($layer)
 }
-extract_parasitics -ext_model_file $extraction_rules -for_timing
-read_modes
-global_route -start_incremental
-repair_design -cap_margin $eco_margin -slew_margin $eco_margin -max_wire_length $eco_wire_length
-repair_timing -hold -hold_margin $routed_hold_margin
-detailed_placement
-global_route -end_incremental
 
-lassign [split $signal_layers -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $report_dir/eco_drc.rpt -verbose 1
+proc repair_routed {args} {
+  global extraction_rules eco_margin routed_hold_margin signal_layers report_dir
+  extract_parasitics -ext_model_file $extraction_rules -for_timing
+  read_modes
+  global_route -start_incremental
+  repair_design -cap_margin $eco_margin -slew_margin $eco_margin {*}$args
+  repair_timing -hold -hold_margin $routed_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  lassign [split $signal_layers -] bottom top
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $report_dir/eco_drc.rpt -verbose 1
+}
+repair_routed -max_wire_length $eco_wire_length
+
+# the buffers of the first round are sized on estimated wires, so their routed loads are checked once
+# more (one of them drove 317 fF at the sign-off of the narrowed revision in R16, against 300 fF)
+repair_routed
 check_antennas -report_file $report_dir/eco_antenna.rpt
 
 # fill

@@ -17,16 +17,24 @@ set eco_margin 12
 # driving a 2,708 um net of the base read 0.31 ns here and 2.56 ns there, in R16), so nets over 1 mm are buffered
 # and the hold that these buffers take is repaired
 set eco_wire_length 1000
-extract_parasitics -ext_model_file $extraction_rules -for_timing
-read_modes
-global_route -start_incremental
-repair_design -cap_margin $eco_margin -slew_margin $eco_margin -max_wire_length $eco_wire_length
-repair_timing -hold -hold_margin $routed_hold_margin
-detailed_placement
-global_route -end_incremental
 
-lassign [split $signal_layers -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $report_dir/eco_drc.rpt -verbose 1
+proc repair_routed {args} {
+  global extraction_rules eco_margin routed_hold_margin signal_layers report_dir
+  extract_parasitics -ext_model_file $extraction_rules -for_timing
+  read_modes
+  global_route -start_incremental
+  repair_design -cap_margin $eco_margin -slew_margin $eco_margin {*}$args
+  repair_timing -hold -hold_margin $routed_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  lassign [split $signal_layers -] bottom top
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $report_dir/eco_drc.rpt -verbose 1
+}
+repair_routed -max_wire_length $eco_wire_length
+
+# the buffers of the first round are sized on estimated wires, so their routed loads are checked once
+# more (one of them drove 317 fF at the sign-off of the narrowed revision in R16, against 300 fF)
+repair_routed
 check_antennas -report_file $report_dir/eco_antenna.rpt
 
 save_stage
