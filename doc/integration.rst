@@ -188,6 +188,40 @@ scan 10 ns on the 40 ns shift clocks. Every input is assumed to be driven by
 an ``sg13g2_buf_4`` and every output to see 10 fF. ``sresetn`` has a bound of
 8 ns from the pin and no hold check.
 
+The budgets therefore move with the clock tree. The chip's clock must reach
+the block's clock pins early enough that the mean arrival at the port
+registers below falls where the chip's own registers expect it. Mean clock
+arrival at the port registers of release 1.1, from the sign-off of run R17
+(extracted wires, 5% derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - base, ``sclk``
+     - 1.886
+     - 1.195
+     - 0.803
+   * - base, ``hclk``
+     - 0.731
+     - 0.464
+     - 0.313
+   * - narrowed, ``sclk``
+     - 1.912
+     - 1.208
+     - 0.802
+   * - narrowed, ``hclk``
+     - 0.770
+     - 0.486
+     - 0.324
+
+In release 1.0 the ``sclk`` figure at the slow corner was 1.879 ns in the base
+and 2.144 ns in the narrowed revision (R13). The two revisions of release 1.1
+differ by 26 ps there, so a chip can take either with one clock budget.
+
 Scan and test mode
 ------------------
 

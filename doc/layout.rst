@@ -164,66 +164,72 @@ tracks on all of them, and the detailed route stayed clean.
 Clock tree
 ----------
 
-The cells' fanout limit of 8 holds on the clock nets too, so the leaf clusters
-have 8 sinks at most, within 60 um. The tree's buffers stand at most 300 um
-apart. On the placement of R06, buffers 160 um apart gave an ``sclk`` tree of
-3,522 buffers in up to 36 levels, against 2,364 in up to 21 at 300 um, and
-0.06 ns less setup slack after the tree.
+The cells' fanout limit of 8 holds on the clock nets too, so the leaves drive
+eight sinks at most. The tree builder aims the leaves at a slew of 150 ps at
+the register clock pins at the slow corner, about 100 ps at the typical one,
+where the sign-off's limit is 150 ps. With the library's default aim of 84 ps
+a ``sg13g2_buf_2`` leaf reached only four registers, and the tree of release
+1.0 had 3,706 sclk cells. Clusters span up to 120 um, so that leaves fill to
+eight where registers are sparse, and the tree's buffers stand up to 800 um
+apart, which removes the repeater levels that 300 um needed between the clock
+gates and their far registers (R15, R16).
 
-Figures of R12 from ``make check-clocks`` on the routed database, with
-extracted wires and without derates (levels are the buffers and inverters
-between a sink and its port or clock gate):
+Figures of R16 from ``make check-clocks`` and ``make report-clock-tree`` on
+the routed databases, with extracted wires and without derates (levels count
+the tree cells between a sink and its port or clock gate):
 
 .. list-table::
    :header-rows: 1
 
    * - Branch
      - Registers
-     - Levels
-     - Register latency, slow corner (ns)
-     - Register latency, fast corner (ns)
+     - Tree cells, base
+     - Levels, base
+     - Register latency, base, slow / fast (ns)
+     - Register latency, narrowed, slow / fast (ns)
    * - ``sclk``, free
      - 3,199
-     - 17
-     - 1.75 to 1.96
-     - 0.76 to 0.85
+     - 523 and a trunk of 16
+     - 6 to 10
+     - 1.668 to 1.863 / 0.740 to 0.825
+     - 1.758 to 1.971 / 0.755 to 0.933
    * - ``sclk`` behind the CFAR clock gate
      - 3,818
-     - 8 below the gate, 17 in all
-     - 1.76 to 1.84
-     - 0.77 to 0.80
+     - 583
+     - 4 to the gate, 1 to 6 below it
+     - 1.747 to 1.826 / 0.775 to 0.805
+     - 1.766 to 1.847 / 0.760 to 0.786
    * - ``sclk`` behind the FFT clock gate
      - 4,641
-     - 10 below the gate, 18 in all
-     - 1.69 to 1.79
-     - 0.77 to 0.81
+     - 706
+     - 3 to the gate, 1 to 6 below it
+     - 1.758 to 1.853 / 0.761 to 0.810
+     - 1.763 to 1.870 / 0.759 to 0.813
    * - ``hclk``
      - 675
-     - 6
-     - 0.58 to 0.61
-     - 0.26 to 0.27
+     - 103
+     - 4
+     - 0.684 to 0.706 / 0.298 to 0.306
+     - 0.712 to 0.733 / 0.309 to 0.317
 
-The ``sclk`` port lies on the south edge at x = 1,462 um. A trunk of five
-inverters (``sg13g2_inv_16``) climbs from it to the middle of the die at
-about (1,041, 608) um, where the branches part. The FFT clock gate stands
-8 levels from the port at (1,259, 1,398) um, and the CFAR clock gate 9 levels
-from it at (1,848, 442) um, because each gate is placed among the registers
-that it clocks. Below the gates, 4,641 FFT registers and 3,818 CFAR registers
-spread over most of the die, so each gated subtree needs 8 to 10 levels: five
-levels at a fanout of 8 for the sinks, and repeaters every 300 um at most for
-the distance. The free registers (corner turn, hop control, ridge tracker and
-output FIFO, 3,199 in all) need only five levels for their count, but the tree
-builder pads them to 17 levels to meet the latency of the gated branches, so
-that the three branches end within 0.3 ns of each other. The nine SRAM clock
-pins are reached 4 to 6 levels earlier than the registers (1.07 to 1.88 ns),
-which gives the SRAM read paths time.
+The sclk tree holds 1,833 cells in the base and 1,843 in the narrowed
+revision, all of them buffers: 1,619 leaves at a mean fanout of 7.6, a trunk
+of ``sg13g2_buf_16`` cells from the south-edge port, and ``buf_4`` to
+``buf_16`` cells at the branch points. The builder places the two clock
+gates itself, 250 to 270 um from the centroids of their registers in the
+base. The nine SRAM clock pins are reached ahead of the registers (1.10 to
+1.72 ns at the slow corner in the base, 1.06 to 1.81 ns in the narrowed
+revision), which gives the SRAM read paths time and spares hold cells at
+their inputs; ``make check-clocks`` fails a tree that clocks an SRAM after
+its branch's registers, or not ahead of them on average.
 
-Only the five trunk inverters are shared between registers of different
-branches, so the 5% derate applies to about 12 levels of each launch and
-capture path. The setup and hold slack of R12 leave this margin in hand, so
-the tree is kept. Shortening the padding of the free branch is a candidate
-for later power recovery, since the clock tree takes 24.1 mW of the 128.9 mW of
-the workload (R12).
+On the workload run the tree cells take 17.6 mW in the base (A2 of R16,
+before the routed ECO), against 24.1 mW in release 1.0. Hold repair added
+410 cells in the base and 306 in the narrowed revision, against 355 and 402
+before; in the base they take 0.05 mW. A launch or capture path now crosses at
+most 10 tree levels below the port, against 17 or 18 in release 1.0, so less
+of the 5% derate falls on the parts of the tree that two registers do not
+share.
 
 Routing
 -------

@@ -136,6 +136,24 @@ unless a record says otherwise.
      - 0
      - 0
      - 1,369,676, 1,366,171
+   * - :doc:`r15_clock_tree_start`
+     - cac0d1d
+     - clock trees of release 1.0 read, base and narrowed
+     - +0.404, +0.366 (R13)
+     - 0
+     - +0.078, +0.068 (R13)
+     - 0
+     - 0
+     - 1,369,676, 1,366,171
+   * - :doc:`r16_clock_tree_recovery`
+     - 76fa59d to e197c52
+     - tree trials, routed candidates and ECO, base and narrowed
+     - +0.547, +0.484
+     - 0
+     - +0.083, +0.089 (fast corner)
+     - 615, 1,828 gcell edges at the first global route
+     - 0
+     - 1,355,431, 1,356,768
    * - :doc:`r19_chip_read`
      - d1c95f4, views of cac0d1d
      - views read at the chip, base and narrowed, port budgets met
