@@ -159,24 +159,33 @@ Clocks and resets
 
 The clock trees are built inside the block, so the chip sees each clock's
 insertion delay in the models' arcs and needs no latency of its own for the
-block's registers. The models give the shortest periods that the block's
-internal paths allow:
+block's registers. The functional models of release 1.1 give the shortest
+periods that the block's internal paths allow (``minimum_period`` of each
+clock pin, views of run R17):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``sclk`` minimum period (ns)
-     - ``hclk`` minimum period (ns)
+     - ``sclk``, base (ns)
+     - ``sclk``, narrowed (ns)
+     - ``hclk``, base (ns)
+     - ``hclk``, narrowed (ns)
    * - slow
-     - 7.674
-     - 6.507
+     - 7.521
+     - 7.535
+     - 7.067
+     - 6.492
    * - typical
-     - 4.924
-     - 4.227
+     - 4.839
+     - 4.838
+     - 4.571
+     - 4.217
    * - fast
-     - 3.318
-     - 2.919
+     - 3.270
+     - 3.268
+     - 3.148
+     - 2.906
 
 Port budgets
 ------------
@@ -374,7 +383,7 @@ AHB-Lite inputs and constant outputs that ``signoff/dfb.toml`` lists, and on a
 report that is missing, short or unreadable. ``make chip-read-fails`` shows
 both readings rejecting a bad copy of the views.
 
-Clock arrival at the reference registers of the release 1.0 views, late /
+Clock arrival at the reference registers of the release 1.1 views, late /
 early (run R19):
 
 .. list-table::
@@ -385,25 +394,26 @@ early (run R19):
      - Typical (ns)
      - Fast (ns)
    * - base, ``sclk``
-     - 1.869 / 1.691
-     - 1.199 / 1.085
-     - 0.816 / 0.738
+     - 1.877 / 1.699
+     - 1.212 / 1.096
+     - 0.829 / 0.750
    * - base, ``hclk``
-     - 0.621 / 0.562
-     - 0.407 / 0.368
-     - 0.281 / 0.254
+     - 0.729 / 0.659
+     - 0.468 / 0.424
+     - 0.318 / 0.288
    * - narrowed, ``sclk``
-     - 2.125 / 1.922
-     - 1.369 / 1.239
-     - 0.945 / 0.855
+     - 1.900 / 1.719
+     - 1.221 / 1.105
+     - 0.814 / 0.737
    * - narrowed, ``hclk``
-     - 0.691 / 0.625
-     - 0.448 / 0.405
-     - 0.308 / 0.278
+     - 0.760 / 0.687
+     - 0.487 / 0.441
+     - 0.326 / 0.295
 
-In run R19 every signal pin of both revisions was routed with no violation,
-and every budget was met at every corner. Worst slack of each port group,
-setup at the slow corner and hold at the fast one, where each is smallest:
+In run R19 every signal pin of both revisions of release 1.1 was routed with
+no violation, and every budget was met at every corner. Worst slack of each
+port group, setup at the slow corner and hold at the fast one, where each is
+smallest (the readings of the release 1.0 views are in the same record):
 
 .. list-table::
    :header-rows: 1
@@ -416,56 +426,52 @@ setup at the slow corner and hold at the fast one, where each is smallest:
      - Hold, narrowed (ns)
    * - ``beam_*`` inputs
      - 0.0 to 3.3
-     - +1.017
-     - +1.090
-     - +0.136
-     - +0.150
+     - +0.949
+     - +0.635
+     - +0.147
+     - +0.192
    * - ``beam_*`` outputs
      - 0.0 to 3.3
-     - +2.284
-     - +1.927
+     - +2.253
+     - +1.836
      - +0.637
-     - +0.729
+     - +0.793
    * - ``ping_*`` inputs
      - 0.0 to 3.7
-     - +2.271
-     - +2.916
-     - +0.139
-     - +0.146
+     - +2.213
+     - +2.523
+     - +0.263
+     - +0.195
    * - ``det_*`` inputs
      - 0.0 to 4.1
-     - +1.160
-     - +1.059
-     - +0.120
-     - +0.138
+     - +1.151
+     - +0.784
+     - +0.170
+     - +0.170
    * - ``det_*`` outputs
      - 0.0 to 4.1
-     - +2.687
-     - +2.582
-     - +0.127
-     - +0.087
+     - +2.814
+     - +2.493
+     - +0.100
+     - +0.120
    * - ``ahb_*`` inputs
      - 0.0 to 10.0
-     - +6.987
-     - +6.930
-     - +0.127
-     - +0.113
+     - +6.667
+     - +7.085
+     - +0.114
+     - +0.101
    * - ``ahb_*`` outputs
      - 0.0 to 10.0
-     - +4.928
-     - +4.187
-     - +0.225
-     - +0.247
+     - +3.915
+     - +4.614
+     - +0.228
+     - +0.249
    * - ``hresetn``
      - 0.0 to 10.0
-     - +7.389
-     - +8.004
-     - +0.181
-     - +0.129
-
-The base figures are from views built again from the release's routed
-database, because the copy of the base views kept with the release is that of
-run R09.
+     - +7.183
+     - +7.414
+     - +0.152
+     - +0.191
 
 Flat timing
 -----------

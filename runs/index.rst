@@ -154,6 +154,15 @@ unless a record says otherwise.
      - 615, 1,828 gcell edges at the first global route
      - 0
      - 1,355,431, 1,356,768
+   * - :doc:`r17_recorded_signoff`
+     - e197c52
+     - recorded whole sign-off of release 1.1, base and narrowed, SIGNOFF PASS
+     - +0.547, +0.484
+     - 0
+     - +0.083, +0.089 (fast corner)
+     - 0
+     - 0
+     - 1,355,431, 1,356,768
    * - :doc:`r19_chip_read`
      - d1c95f4, views of cac0d1d
      - views read at the chip, base and narrowed, port budgets met

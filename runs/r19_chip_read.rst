@@ -337,6 +337,114 @@ In a first trial a pin moved inside the abstract stopped the global route
 with congestion before the reading could name it, so the global route now
 lets congestion through and the detailed route's violation names the pin.
 
+Release 1.1 views
+-----------------
+
+The views of release 1.1, built by the recorded sign-off R17 from a clean
+checkout of commit e197c52, were read in the same way with the scripts of
+that commit::
+
+  make chip-read VARIANT=base VIEW_DIR=build/chip_read/v1.1/base_views CHIP_READ_DIR=build/chip_read/v1.1/base THREADS=4
+  make chip-read VARIANT=narrow VIEW_DIR=build/chip_read/v1.1/narrow_views CHIP_READ_DIR=build/chip_read/v1.1/narrow THREADS=4
+
+Both readings passed for both revisions: 225 of 225 nets joined with 9,072 um
+of wire and 0 router violations, 67 and 68 TopMetal1 straps (base) and 60 and
+61 (narrowed), and every port budget met at the three corners::
+
+  chip_read_check: every port budget of mode func is met by the models at slow typ fast
+
+Worst slack of each port group, setup at the slow corner and hold at the fast
+one (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Budget (ns)
+     - Setup, base
+     - Setup, narrowed
+     - Hold, base
+     - Hold, narrowed
+   * - ``beam_*`` inputs
+     - 0.0 to 3.3
+     - +0.949
+     - +0.635
+     - +0.147
+     - +0.192
+   * - ``beam_*`` outputs
+     - 0.0 to 3.3
+     - +2.253
+     - +1.836
+     - +0.637
+     - +0.793
+   * - ``ping_*`` inputs
+     - 0.0 to 3.7
+     - +2.213
+     - +2.523
+     - +0.263
+     - +0.195
+   * - ``det_*`` inputs
+     - 0.0 to 4.1
+     - +1.151
+     - +0.784
+     - +0.170
+     - +0.170
+   * - ``det_*`` outputs
+     - 0.0 to 4.1
+     - +2.814
+     - +2.493
+     - +0.100
+     - +0.120
+   * - ``ahb_*`` inputs
+     - 0.0 to 10.0
+     - +6.667
+     - +7.085
+     - +0.114
+     - +0.101
+   * - ``ahb_*`` outputs
+     - 0.0 to 10.0
+     - +3.915
+     - +4.614
+     - +0.228
+     - +0.249
+   * - ``hresetn``
+     - 0.0 to 10.0
+     - +7.183
+     - +7.414
+     - +0.152
+     - +0.191
+
+Clock arrival at the reference registers of the 1.1 views, late / early
+(ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, clock
+     - Slow
+     - Typical
+     - Fast
+   * - base, ``sclk``
+     - 1.877 / 1.699
+     - 1.212 / 1.096
+     - 0.829 / 0.750
+   * - base, ``hclk``
+     - 0.729 / 0.659
+     - 0.468 / 0.424
+     - 0.318 / 0.288
+   * - narrowed, ``sclk``
+     - 1.900 / 1.719
+     - 1.221 / 1.105
+     - 0.814 / 0.737
+   * - narrowed, ``hclk``
+     - 0.760 / 0.687
+     - 0.487 / 0.441
+     - 0.326 / 0.295
+
+The narrowed revision's beam inputs have 0.455 ns less setup slack than with
+the 1.0 views (+0.635 against +1.090 ns), and still meet their budget. The
+cause was not traced.
+
 Not checked
 -----------
 
