@@ -131,9 +131,9 @@ routed DEF). A sparser chip grid must be checked at the top level.
 
 The specification's limit of 3% static drop per rail is the block's share.
 The chip's own drop in its TopMetal2 straps and bumps comes on top of it. With
-the feed points at the crossings the sign-off check measured 0.050% on ``VDD``
-and 0.046% on ``VSS`` at 128.9 mW in the base revision, and 0.050% on both at
-129.3 mW in the narrowed one (run R13).
+the feed points at the crossings the sign-off check measured 0.049% on ``VDD``
+and 0.050% on ``VSS`` at 121.7 mW in the base revision, and 0.045% on both at
+123.0 mW in the narrowed one (run R17).
 
 Clocks and resets
 -----------------

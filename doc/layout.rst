@@ -223,10 +223,10 @@ revision), which gives the SRAM read paths time and spares hold cells at
 their inputs; ``make check-clocks`` fails a tree that clocks an SRAM after
 its branch's registers, or not ahead of them on average.
 
-On the workload run the tree cells take 17.6 mW in the base (A2 of R16,
-before the routed ECO), against 24.1 mW in release 1.0. Hold repair added
-410 cells in the base and 306 in the narrowed revision, against 355 and 402
-before; in the base they take 0.05 mW. A launch or capture path now crosses at
+On the workload run the tree cells take 17.6 mW in the base and 18.3 mW in
+the narrowed revision, against 24.1 and 24.0 mW in release 1.0 (R17). Hold
+repair added 410 cells in the base and 306 in the narrowed revision, against
+355 and 402 before; in the base they take about 0.05 mW (R16). A launch or capture path now crosses at
 most 10 tree levels below the port, against 17 or 18 in release 1.0, so less
 of the 5% derate falls on the parts of the tree that two registers do not
 share.
@@ -245,9 +245,8 @@ break the Metal1 spacing rule M1.b.
 Results
 -------
 
-On the fixed outline, from the whole sign-off R12 (commit b7713a3, extracted
-wires, 5% derates), which the recorded run R13 (commit 982e9b7) repeated in
-every figure:
+Release 1.1, from the whole sign-off R17 (commit e197c52, extracted wires, 5%
+derates):
 
 .. list-table::
    :header-rows: 1
@@ -258,21 +257,20 @@ every figure:
      - Hold WNS slow (ns)
      - Hold WNS fast (ns)
    * - func
-     - +0.404
-     - +2.709
-     - +0.268
-     - +0.078
+     - +0.547
+     - +2.738
+     - +0.252
+     - +0.083
    * - shift
-     - +2.599
-     - +5.954
-     - +0.268
-     - +0.078
+     - +1.396
+     - +5.600
+     - +0.252
+     - +0.083
 
-TNS is 0 in every scene. The worst setup path runs inside the window unit,
-and the worst hold path ends at the address of the FFT stage 2 delay SRAM. The
-routed design has 78,345 cells besides fill (1,369,676 um2), a utilization of
-0.501 by ``scripts/check_floorplan.tcl``, no router violation and no antenna
-violation.
+TNS is 0 in every scene. The routed design has 77,300 cells besides fill
+(1,355,431 um2), a utilization of 0.498 by ``scripts/check_floorplan.tcl``, no
+router violation and no antenna violation. Release 1.0 had +0.404 ns of
+setup and +0.078 ns of hold, 78,345 cells and a utilization of 0.501 (R13).
 
 Narrowed revision
 -----------------
@@ -281,8 +279,10 @@ The narrowed revision is the base's routed netlist placed and routed again in
 a die whose east edge has moved in. The height, the west, north and south
 edges, the keep-out and every pin but the east ones stay as in the base.
 ``make narrow`` builds it in ``build/flow/narrow/`` from
-``build/flow/base/final.odb``, after the base, at four threads of its own.
-The figures below are those of run R11 (``runs/r11_narrow_outline.rst``).
+``build/flow/base/final.odb``, after the base, at eight threads of its own.
+The outline and the moves below are those of run R11
+(``runs/r11_narrow_outline.rst``), the trees and results those of release 1.1
+(R16, R17).
 
 .. figure:: images/dfb_narrow_routed.png
 
@@ -305,8 +305,9 @@ The figures below are those of run R11 (``runs/r11_narrow_outline.rst``).
    * - ``8_clock_tree``, ``9_route``
      - as the base's, with no gate cloned in setup repair
    * - ``9_eco``
-     - slew and load repair with 12% margin on the routed wires, detailed
-       route of the changes
+     - slew and load repair with 12% margin on the routed wires, nets over
+       1,000 um buffered and hold repaired, in two rounds, with a detailed
+       route of the changes after each
    * - ``10_finish``
      - fill cells, supply connections and the final files
 
@@ -323,6 +324,10 @@ kit's nominal extraction rules, which the flow uses. In R11 one buffer that
 drives a 1,500 um detour round corner-turn bank 4 read 290 fF in the flow and
 317 fF at sign-off, against its limit of 300 fF, so ``9_eco`` repairs loads
 and slews with a margin of 12%. It resized that buffer and rerouted two nets.
+The flow's extraction also misses the wire resistance of long nets, so the ECO
+buffers every net over 1,000 um and then checks the routed loads of its own
+buffers in a second round (R16). The base's ``10_finish`` runs the same ECO
+ahead of fill.
 
 Outline
 ~~~~~~~
@@ -345,15 +350,15 @@ The keep-out covers 145.20 by 146.22 um of the core.
    * - core less keep-out (um2)
      - 4,127,590
    * - cells besides fill
-     - 77,199 (1,366,171 um2)
+     - 77,313 (1,356,768 um2)
    * - macros (um2)
      - 950,467
    * - utilization, ``scripts/check_floorplan.tcl``
-     - 0.561
+     - 0.559
 
 Utilization counts cells and macros over the core less the keep-out, with
-fill excluded, as for the base. With the base's cell area the narrowed core
-would stand at 0.562.
+fill excluded, as for the base. Release 1.0 stood at 0.561 with 77,199 cells
+(1,366,171 um2), before the smaller clock tree.
 
 What moved
 ~~~~~~~~~~
@@ -386,10 +391,11 @@ The stage-2 FFT delay now begins under the last four north pins
 Their wires run west on Metal3 in the 7.5 um between the macro's top and the
 north edge to the port buffers beside it.
 
-Every cell is placed again, and the clock trees are built anew, with 2,593
-cells. At the slow corner ``make check-clocks`` has the ``sclk`` registers
-clocked 1.93 to 2.41 ns after the port, up to 20 levels deep, and the ``hclk``
-registers 0.65 to 0.67 ns after it, 7 levels deep.
+Every cell is placed again, and the clock trees are built anew, with 1,952
+cells (2,593 in release 1.0). At the slow corner ``make check-clocks`` has the
+``sclk`` registers clocked 1.76 to 1.97 ns after the port, up to 10 levels
+deep, and the ``hclk`` registers 0.71 to 0.73 ns after it, 4 levels deep
+(R16).
 
 East pins
 ~~~~~~~~~
@@ -449,40 +455,29 @@ compares the narrowed pins with the base's table, and
 Results
 ~~~~~~~
 
-Flow reports on extracted wires, hold at the fast corner:
+Release 1.1, from the whole sign-off R17 (extracted wires, 5% derates):
 
 .. list-table::
    :header-rows: 1
 
-   * - Scene
-     - Setup WNS after the tree (ns)
-     - Hold WNS after the tree (ns)
-     - Setup WNS routed (ns)
-     - Hold WNS routed (ns)
-   * - func, slow
-     - +0.532
-     - +0.163
-     - +0.418
-     - +0.225
-   * - func, fast
-     - +2.598
-     - +0.100
-     - +2.625
-     - +0.080
-   * - shift, slow
-     - +1.771
-     - +0.163
-     - +2.068
-     - +0.225
-   * - shift, fast
-     - +5.408
-     - +0.100
-     - +5.583
-     - +0.080
+   * - Mode
+     - Setup WNS slow (ns)
+     - Setup WNS fast (ns)
+     - Hold WNS slow (ns)
+     - Hold WNS fast (ns)
+   * - func
+     - +0.484
+     - +2.552
+     - +0.259
+     - +0.089
+   * - shift
+     - +2.071
+     - +5.859
+     - +0.259
+     - +0.089
 
-TNS is 0 in every scene. The worst setup path ends in the product register
-of the stage-6 twiddle multiplier (``u_fft.u_twiddle_6.real_product``), and
-the worst hold path at a data input of corner-turn bank 3. The router left no
-violation and no antenna violation. The global route put 1,219 gcell edges
-over their reduced capacity, against 659 in the base, with free tracks on all
-of them. The design holds 4.23 m of signal wire.
+TNS is 0 in every scene, and the router left no violation and no antenna
+violation. The first global route put 1,828 gcell edges over their reduced
+capacity, against 615 in the base, with free tracks on all of them. The
+design holds 4.21 m of signal wire. Release 1.0 had +0.366 ns of setup and
++0.068 ns of hold (R13).
