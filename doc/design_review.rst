@@ -225,9 +225,9 @@ documents after the first whole sign-off.
        every part of it that two registers do not share.
      - low
      - The structure is reported by the clock check and explained in
-       ``doc/layout.rst``. The tree is kept, since the slack holds the
-       margin.
-     - R12, R13 (``make check-clocks``)
+       ``doc/layout.rst``. Release 1.0 kept the tree, since the slack held
+       the margin. Release 1.1 rebuilds it with 10 levels at most.
+     - R12, R13 (``make check-clocks``); R16
 
 Review of release 1.0
 ---------------------
