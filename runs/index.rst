@@ -163,6 +163,15 @@ unless a record says otherwise.
      - 0
      - 0
      - 1,355,431, 1,356,768
+   * - :doc:`r18_release`
+     - 7154ba2
+     - release runs of release 1.1, base and narrowed, SIGNOFF PASS
+     - +0.547, +0.484
+     - 0
+     - +0.083, +0.089 (fast corner)
+     - 0
+     - 0
+     - 1,355,431, 1,356,768
    * - :doc:`r19_chip_read`
      - d1c95f4, views of cac0d1d
      - views read at the chip, base and narrowed, port budgets met
