@@ -220,24 +220,30 @@ check-views-fails: $(VIEWS)
 	done
 	@echo "check_views rejected the bad views"
 
-# the views read at the chip: the abstract routed to the pins of a top that holds one instance, and
-# the functional models timed at the top's ports against the port budgets, one session a corner;
+# the views read at the chip: the abstract routed to the pins of a top that holds one instance, the
+# models of both modes timed at the top's ports against the port budgets, one session a corner, and
+# the GDS held to the layers, outline, pins and kit cells that a chip's merge takes;
 # VIEW_DIR names the views to read, so that any revision's or release's can be read
-.PHONY: chip-read chip-top chip-read-lef chip-read-timing chip-read-corner chip-read-fails
+.PHONY: chip-read chip-top chip-read-lef chip-read-timing chip-read-corner chip-read-gds chip-read-fails
 CHIP_READ_DIR = $(BUILD)/chip_read/$(VARIANT)
 CHIP_LIMITS = signoff/dfb.limits.toml
 CHIP_CONFIG = $(if $(filter narrow,$(VARIANT)),signoff/dfb_narrow.toml,$(SIGNOFF_CONFIG))
-CHIP_VIEWS = $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).spef $(VIEW_DIR)/$(DESIGN_TOP)_func_$(corner).lib)
+CHIP_DEF = $(FLOW_DIR)/final.def
+CHIP_KIT_GDS = $(GDS_FILES)
+CHIP_VIEWS = $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v $(VIEW_DIR)/$(DESIGN_TOP).gds \
+  $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).spef $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib))
 CHIP_TOP = $(CHIP_READ_DIR)/chip_top.v
 CHIP_DRIVERS = $(CHIP_READ_DIR)/drivers.sdc
 CHIP_ENV = DESIGN_TOP=$(DESIGN_TOP) VIEW_DIR=$(VIEW_DIR) CHIP_TOP=$(CHIP_TOP) CHIP_DRIVERS=$(CHIP_DRIVERS)
+PYTHON_EXE ?= python3
 
-# both readings run, and the target fails if either does
+# every reading runs, and the target fails if any does
 chip-read:
 	status=0; \
 	$(MAKE) chip-read-lef || status=1; \
 	$(MAKE) chip-read-timing || status=1; \
+	$(MAKE) chip-read-gds || status=1; \
 	exit $$status
 
 chip-top:
@@ -253,35 +259,51 @@ chip-read-lef: chip-top
 
 # a session that stops leaves no report, which the check counts as a fault
 chip-read-timing: chip-top
-	rm -f $(CHIP_READ_DIR)/timing_*.rpt $(CHIP_READ_DIR)/reference_*.txt $(CHIP_READ_DIR)/chip_top_func_*.sdc $(CHIP_READ_DIR)/stopped
-	for corner in $(VIEW_CORNERS); do $(MAKE) chip-read-corner CHIP_CORNER=$$corner || echo $$corner >> $(CHIP_READ_DIR)/stopped; done
-	python3 scripts/chip_read_check.py --limits $(CHIP_LIMITS) --config $(CHIP_CONFIG) --sdc $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc \
-	  --reports $(CHIP_READ_DIR) --design $(DESIGN_TOP) --corners $(VIEW_CORNERS) --summary $(CHIP_READ_DIR)/chip_read_timing.summary \
-	  2>&1 | tee $(CHIP_READ_DIR)/chip_read_timing.log
+	rm -f $(CHIP_READ_DIR)/timing_*.rpt $(CHIP_READ_DIR)/reference_*.txt $(CHIP_READ_DIR)/chip_top_*.sdc $(CHIP_READ_DIR)/stopped
+	for mode in $(MODES); do for corner in $(VIEW_CORNERS); do \
+	  $(MAKE) chip-read-corner CHIP_MODE=$$mode CHIP_CORNER=$$corner || echo "$$mode $$corner" >> $(CHIP_READ_DIR)/stopped; \
+	done; done
+	( status=0; for mode in $(MODES); do \
+	  python3 scripts/chip_read_check.py --limits $(CHIP_LIMITS) --config $(CHIP_CONFIG) --sdc $(VIEW_DIR)/$(DESIGN_TOP)_$$mode.sdc \
+	    --reports $(CHIP_READ_DIR) --design $(DESIGN_TOP) --mode $$mode --corners $(VIEW_CORNERS) \
+	    --summary $(CHIP_READ_DIR)/chip_read_timing_$$mode.summary || status=1; \
+	done; exit $$status ) 2>&1 | tee $(CHIP_READ_DIR)/chip_read_timing.log
 	@if [ -s $(CHIP_READ_DIR)/stopped ]; then echo "the timing sessions stopped at: $$(cat $(CHIP_READ_DIR)/stopped)"; exit 1; fi
 
 # the flat session of a corner gives the clock arrival at the budgets' reference pins, by which
-# the delivered port delays are moved to the top's ports for the model's session
+# the mode's delivered port delays are moved to the top's ports for the model's session
 chip-read-corner:
-	$(CHIP_ENV) CHIP_TIMING=flat CHIP_CORNER=$(CHIP_CORNER) CHIP_LIBS="$(corner_libs_$(CHIP_CORNER))" \
-	  CHIP_REPORT=$(CHIP_READ_DIR)/timing_flat_$(CHIP_CORNER).rpt \
-	  $(PNR_RUN) flow/chip_read_timing.tcl > $(CHIP_READ_DIR)/timing_flat_$(CHIP_CORNER).log 2>&1
-	grep '^reference' $(CHIP_READ_DIR)/timing_flat_$(CHIP_CORNER).rpt > $(CHIP_READ_DIR)/reference_$(CHIP_CORNER).txt
-	python3 scripts/chip_top.py sdc --views $(VIEW_DIR) --design $(DESIGN_TOP) --reference $(CHIP_READ_DIR)/reference_$(CHIP_CORNER).txt \
-	  --output $(CHIP_READ_DIR)/chip_top_func_$(CHIP_CORNER).sdc
-	$(CHIP_ENV) CHIP_TIMING=model CHIP_CORNER=$(CHIP_CORNER) \
-	  CHIP_LIBS="$(firstword $(corner_libs_$(CHIP_CORNER))) $(VIEW_DIR)/$(DESIGN_TOP)_func_$(CHIP_CORNER).lib" \
-	  CHIP_SDC=$(CHIP_READ_DIR)/chip_top_func_$(CHIP_CORNER).sdc CHIP_REPORT=$(CHIP_READ_DIR)/timing_model_$(CHIP_CORNER).rpt \
-	  $(PNR_RUN) flow/chip_read_timing.tcl > $(CHIP_READ_DIR)/timing_model_$(CHIP_CORNER).log 2>&1
-	tail -n 1 $(CHIP_READ_DIR)/timing_flat_$(CHIP_CORNER).log $(CHIP_READ_DIR)/timing_model_$(CHIP_CORNER).log
+	$(CHIP_ENV) CHIP_TIMING=flat CHIP_MODE=$(CHIP_MODE) CHIP_CORNER=$(CHIP_CORNER) CHIP_LIBS="$(corner_libs_$(CHIP_CORNER))" \
+	  CHIP_REPORT=$(CHIP_READ_DIR)/timing_flat_$(CHIP_MODE)_$(CHIP_CORNER).rpt \
+	  $(PNR_RUN) flow/chip_read_timing.tcl > $(CHIP_READ_DIR)/timing_flat_$(CHIP_MODE)_$(CHIP_CORNER).log 2>&1
+	grep '^reference' $(CHIP_READ_DIR)/timing_flat_$(CHIP_MODE)_$(CHIP_CORNER).rpt > $(CHIP_READ_DIR)/reference_$(CHIP_MODE)_$(CHIP_CORNER).txt
+	python3 scripts/chip_top.py sdc --views $(VIEW_DIR) --design $(DESIGN_TOP) --mode $(CHIP_MODE) \
+	  --reference $(CHIP_READ_DIR)/reference_$(CHIP_MODE)_$(CHIP_CORNER).txt --output $(CHIP_READ_DIR)/chip_top_$(CHIP_MODE)_$(CHIP_CORNER).sdc
+	$(CHIP_ENV) CHIP_TIMING=model CHIP_MODE=$(CHIP_MODE) CHIP_CORNER=$(CHIP_CORNER) \
+	  CHIP_LIBS="$(firstword $(corner_libs_$(CHIP_CORNER))) $(VIEW_DIR)/$(DESIGN_TOP)_$(CHIP_MODE)_$(CHIP_CORNER).lib" \
+	  CHIP_SDC=$(CHIP_READ_DIR)/chip_top_$(CHIP_MODE)_$(CHIP_CORNER).sdc CHIP_REPORT=$(CHIP_READ_DIR)/timing_model_$(CHIP_MODE)_$(CHIP_CORNER).rpt \
+	  $(PNR_RUN) flow/chip_read_timing.tcl > $(CHIP_READ_DIR)/timing_model_$(CHIP_MODE)_$(CHIP_CORNER).log 2>&1
+	tail -n 1 $(CHIP_READ_DIR)/timing_flat_$(CHIP_MODE)_$(CHIP_CORNER).log $(CHIP_READ_DIR)/timing_model_$(CHIP_MODE)_$(CHIP_CORNER).log
 
-# both readings must reject views with a pin lost from the abstract and one moved into it, an output
-# 9 ns later in every model and an input without arcs in the fast model
+# the GDS against the abstract, the DEF's die, the kit's layer map and the cell layouts that the stream merges
+chip-read-gds:
+	for view in $(VIEW_DIR)/$(DESIGN_TOP).gds $(VIEW_DIR)/$(DESIGN_TOP).lef $(CHIP_DEF) $(LAYER_MAP) $(CHIP_KIT_GDS); do \
+	  test -s $$view || { echo "$$view is missing or empty"; exit 1; }; done
+	mkdir -p $(CHIP_READ_DIR)
+	$(PYTHON_EXE) scripts/chip_read_gds.py --gds $(VIEW_DIR)/$(DESIGN_TOP).gds --lef $(VIEW_DIR)/$(DESIGN_TOP).lef --def $(CHIP_DEF) \
+	  --design $(DESIGN_TOP) --layer-map $(LAYER_MAP) --kit-gds $(CHIP_KIT_GDS) --summary $(CHIP_READ_DIR)/chip_read_gds.summary \
+	  2>&1 | tee $(CHIP_READ_DIR)/chip_read_gds.log
+
+# the readings must reject views with a pin lost from the abstract and one moved into it, an output
+# 9 ns later in every functional model, an input without arcs in the fast one, a scan output 32 ns later
+# in every shift model, and a GDS with TopMetal2 and Activ shapes, a shape past the outline, a pin
+# unlabelled and one moved, and a standard cell renamed and one altered
 CHIP_CASE_DIR = $(CASE_DIR)/chip_read
 
 chip-read-fails:
 	for view in $(CHIP_VIEWS); do test -s $$view || { echo "$$view is missing or empty"; exit 1; }; done
 	python3 tests/cases/chip_read_bad_views.py $(VIEW_DIR) $(CHIP_CASE_DIR)/views --design $(DESIGN_TOP)
+	$(PYTHON_EXE) tests/cases/chip_read_bad_gds.py $(VIEW_DIR)/$(DESIGN_TOP).gds $(CHIP_CASE_DIR)/views/$(DESIGN_TOP).gds --design $(DESIGN_TOP)
 	if $(MAKE) chip-read VIEW_DIR=$(CHIP_CASE_DIR)/views CHIP_READ_DIR=$(CHIP_CASE_DIR)/reports > $(CHIP_CASE_DIR)/chip_read.log 2>&1; then \
 	  echo "the chip reading passed the bad views"; exit 1; fi
 	grep '^FAIL' $(CHIP_CASE_DIR)/chip_read.log
@@ -289,7 +311,15 @@ chip-read-fails:
 	  'det_valid (det_\* output) misses its setup budget by [0-9.]* ns at the slow corner' \
 	  'det_valid (det_\* output) misses its setup budget by [0-9.]* ns at the typ corner' \
 	  'det_valid (det_\* output) misses its setup budget by [0-9.]* ns at the fast corner' \
-	  'ping_start (ping_\* input) has no arc in dfb_func_fast.lib'; do \
+	  'ping_start (ping_\* input) has no arc in dfb_func_fast.lib' \
+	  'scan_out\[2\] (scan_out\* output) misses its setup budget by [0-9.]* ns at the slow corner' \
+	  'scan_out\[2\] (scan_out\* output) misses its setup budget by [0-9.]* ns at the typ corner' \
+	  'scan_out\[2\] (scan_out\* output) misses its setup budget by [0-9.]* ns at the fast corner' \
+	  '1 shapes on TopMetal2 (134/0) in cell dfb' '1 shapes of the block on GDS layer 1/0 in cell dfb' \
+	  'dfb.gds extends over .*, dfb.lef gives SIZE' 'dfb.gds extends over .*, the DEF.s DIEAREA' \
+	  'pin det_ready: dfb.gds has no label det_ready' 'pin scan_out\[3\]: dfb.gds has no pin shape on Metal2' \
+	  'pin scan_out\[3\]: dfb.gds has no label scan_out\[3\]' \
+	  'cell sg13g2_inv_1_dfb of dfb.gds is no cell of the kit.s GDS' 'cell sg13g2_nand2_1 of dfb.gds differs from the kit.s standard cell'; do \
 	  grep -q "^FAIL.*$$fault" $(CHIP_CASE_DIR)/chip_read.log || { echo "the chip reading missed: $$fault"; exit 1; }; \
 	done
 	@echo "the chip reading rejected the bad views"

@@ -1,13 +1,14 @@
 set design_top $::env(DESIGN_TOP)
 set view_dir $::env(VIEW_DIR)
 set corner $::env(CHIP_CORNER)
+set mode $::env(CHIP_MODE)
 set reading $::env(CHIP_TIMING)
 set report_file $::env(CHIP_REPORT)
 set_thread_count $::env(THREADS)
 
-# flat: the block's netlist on the corner's SPEF under the delivered constraints, which gives the
-# clock arrival at the budgets' reference pins and the block's own port slack;
-# model: the corner's model as one cell of a top under the constraints moved to the top's ports
+# flat: the block's netlist on the corner's SPEF under the mode's delivered constraints, which gives
+# the clock arrival at the budgets' reference pins and the block's own port slack;
+# model: the mode's model at the corner as one cell of a top under the constraints moved to the top's ports
 foreach lib $::env(CHIP_LIBS) {
   read_liberty $lib
 }
@@ -15,7 +16,7 @@ if {$reading eq "flat"} {
   read_verilog $view_dir/$design_top.v
   link_design $design_top
   read_spef $view_dir/${design_top}_$corner.spef
-  read_sdc $view_dir/${design_top}_func.sdc
+  read_sdc $view_dir/${design_top}_$mode.sdc
   set prefix ""
 } elseif {$reading eq "model"} {
   read_verilog $::env(CHIP_TOP)
@@ -51,11 +52,11 @@ proc worst_end {port delay} {
 }
 
 set report [open $report_file.tmp w]
-puts $report "reading $reading corner $corner"
+puts $report "reading $reading mode $mode corner $corner"
 
 # reference pins of the port budgets
 if {$reading eq "flat"} {
-  set source [open $view_dir/${design_top}_func.sdc]
+  set source [open $view_dir/${design_top}_$mode.sdc]
   set text [read $source]
   close $source
   set references [lsort -unique [regexp -all -inline {\-clock \[get_clocks \{[^\}]+\}\] [^\n]*?-reference_pin \[get_pins \{[^\}]+\}\]} $text]]
@@ -65,7 +66,7 @@ if {$reading eq "flat"} {
     dict set pins $pin $clock
   }
   if {![dict size $pins]} {
-    error "chip_read_timing: ${design_top}_func.sdc has no port delay on a reference pin"
+    error "chip_read_timing: ${design_top}_$mode.sdc has no port delay on a reference pin"
   }
   dict for {pin clock} $pins {
     set late [get_property [get_pins $pin] arrival_max_rise]
@@ -128,4 +129,4 @@ foreach name [lsort -dictionary [dict keys $ports]] {
 puts $report "ports [dict size $ports] timed $timed"
 close $report
 file rename -force $report_file.tmp $report_file
-puts "chip_read_timing: $reading reading at the $corner corner, $timed of [dict size $ports] ports timed, $report_file"
+puts "chip_read_timing: $reading reading of mode $mode at the $corner corner, $timed of [dict size $ports] ports timed, $report_file"

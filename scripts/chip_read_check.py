@@ -32,6 +32,29 @@ def budgets(limits, mode):
     return groups
 
 
+def periods(limits, mode):
+    """Clock periods of the mode by name, "*" standing for any clock without its own entry."""
+    found = {}
+    for clock in limits.get("timing", {}).get("clock", []):
+        if mode in clock.get("modes", [mode]) and "period_ns" in clock:
+            found.setdefault(clock["name"], float(clock["period_ns"]))
+    return found
+
+
+def delivered_clocks(path):
+    """Clocks of the delivered constraints: name -> period in ns."""
+    clocks = {}
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("create_clock"):
+                match = re.match(r"^create_clock\s+-name\s+(\S+)\s+-period\s+([-\d.]+)\s", line)
+                if not match:
+                    fail(f"{os.path.basename(path)}: cannot read the clock {line.strip()!r}")
+                    continue
+                clocks[match.group(1)] = float(match.group(2))
+    return clocks
+
+
 def group_of(groups, name, direction):
     for group in groups:
         if group["direction"] == direction and fnmatch.fnmatchcase(name, group["name"]):
@@ -59,7 +82,7 @@ def delivered_delays(path):
     return delays
 
 
-def read_report(path, reading, corner):
+def read_report(path, reading, mode, corner):
     """Port lines of a timing report: port -> {direction, clock, values}, None if unusable."""
     name = os.path.basename(path)
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
@@ -75,8 +98,8 @@ def read_report(path, reading, corner):
         fields = line.split()
         if not fields:
             continue
-        if fields[0] == "reading" and len(fields) == 4 and fields[2] == "corner":
-            header = (fields[1], fields[3])
+        if fields[0] == "reading" and len(fields) == 6 and fields[2] == "mode" and fields[4] == "corner":
+            header = (fields[1], fields[3], fields[5])
         elif fields[0] == "reference" and len(fields) == 5:
             references += 1
         elif fields[0] == "port" and len(fields) >= 4 and fields[2] in ("input", "output"):
@@ -102,8 +125,8 @@ def read_report(path, reading, corner):
             trailer = (int(fields[1]), int(fields[3]))
         else:
             fail(f"{name} line {number} cannot be read: {line}")
-    if header != (reading, corner):
-        fail(f"{name} is not the {reading} reading at the {corner} corner (it says {header})")
+    if header != (reading, mode, corner):
+        fail(f"{name} is not the {reading} reading of mode {mode} at the {corner} corner (it says {header})")
         return None
     if trailer is None:
         fail(f"{name} ends before its port count: the session did not finish")
@@ -118,6 +141,15 @@ def read_report(path, reading, corner):
     if reading == "flat" and not references:
         fail(f"{name} has no reference pin")
     return ports
+
+
+def buses(names):
+    """Names with the bits of each bus folded into one entry."""
+    widths = {}
+    for name in names:
+        base = re.sub(r"\[\d+\]$", "", name)
+        widths.setdefault(base, []).append(name)
+    return ", ".join(base if bits == [base] else f"{base} ({len(bits)} bits)" for base, bits in widths.items())
 
 
 def worst(rows, key, pick):
@@ -147,7 +179,8 @@ def main():
     arguments = parser.parse_args()
 
     with open(arguments.limits, "rb") as stream:
-        groups = budgets(tomllib.load(stream), arguments.mode)
+        limits = tomllib.load(stream)
+    groups = budgets(limits, arguments.mode)
     if not groups:
         fail(f"{arguments.limits} has no port budget in mode {arguments.mode}")
     with open(arguments.config, "rb") as stream:
@@ -162,11 +195,23 @@ def main():
     delays = delivered_delays(arguments.sdc)
     sdc_name = os.path.basename(arguments.sdc)
 
-    summary = []
+    # the budgets hold only at the specification's periods
+    limit_periods = periods(limits, arguments.mode)
+    clocks = delivered_clocks(arguments.sdc)
+    if not clocks:
+        fail(f"{sdc_name} creates no clock")
+    for clock, period in sorted(clocks.items()):
+        limit = limit_periods.get(clock, limit_periods.get("*"))
+        if limit is None:
+            fail(f"{arguments.limits} gives clock {clock} of {sdc_name} no period in mode {arguments.mode}")
+        elif abs(period - limit) > 5e-4:
+            fail(f"{sdc_name} clocks {clock} at {period:.3f} ns, the specification at {limit:.3f} ns in mode {arguments.mode}")
+
+    summary = [f"clocks of {sdc_name}: " + ", ".join(f"{clock} {period:.3f} ns" for clock, period in sorted(clocks.items())), ""]
     for corner in arguments.corners:
         library = f"{arguments.design}_{arguments.mode}_{corner}.lib"
-        model = read_report(os.path.join(arguments.reports, f"timing_model_{corner}.rpt"), "model", corner)
-        flat = read_report(os.path.join(arguments.reports, f"timing_flat_{corner}.rpt"), "flat", corner)
+        model = read_report(os.path.join(arguments.reports, f"timing_model_{arguments.mode}_{corner}.rpt"), "model", arguments.mode, corner)
+        flat = read_report(os.path.join(arguments.reports, f"timing_flat_{arguments.mode}_{corner}.rpt"), "flat", arguments.mode, corner)
         if model is None or flat is None:
             continue
         if set(model) != set(flat):
@@ -206,7 +251,7 @@ def main():
                 if values[f"{check}_slack"] < 0:
                     fail(f"{name} ({group['name']} {entry['direction']}) misses its {check} budget by {-values[f'{check}_slack']:.3f} ns at the {corner} corner")
 
-        summary.append(f"corner {corner}: {library} at the top, against {os.path.basename(arguments.limits)} (slack in ns, the flat netlist's in brackets)")
+        summary.append(f"mode {arguments.mode}, corner {corner}: {library} at the top, against {os.path.basename(arguments.limits)} (slack in ns, the flat netlist's in brackets)")
         summary.append(f"{'group':<9} {'direction':<9} {'budget':<12} {'ports':>5} {'no arc':>6}  {'setup arc':>9} {'hold arc':>9}  {'setup slack':<30} {'hold slack'}")
         for group in groups:
             timed = [row for row in rows[id(group)] if not row["allowed"]]
@@ -231,7 +276,7 @@ def main():
             summary.append(f"{group['name']:<9} {group['direction']:<9} {budget:<12} {len(rows[id(group)]):>5} {spared:>6}  "
                            f"{text(setup_arc):>9} {text(hold_arc):>9}  {setup:<30} {hold}")
         if unbudgeted:
-            summary.append(f"without a {arguments.mode} budget: {len(unbudgeted)} ports ({' '.join(unbudgeted)})")
+            summary.append(f"without a {arguments.mode} budget: {len(unbudgeted)} ports: {buses(unbudgeted)}")
         summary.append("")
     for direction, reason in sorted(reasons.items()):
         summary.append(f"no arc allowed for the {direction}s of {os.path.basename(arguments.config)}'s list: {reason}")

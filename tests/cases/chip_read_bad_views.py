@@ -107,8 +107,13 @@ def main():
             text = without_arcs(text, "ping_start")
         changed[name] = text
 
-    # the rest are links to the views read
-    needed = [f"{design}.v", f"{design}_func.sdc"] + [f"{design}_{corner}.spef" for corner in CORNERS]
+    # scan_out[2] 32 ns later in every shift model, past its 10 ns budget in the 40 ns shift clock
+    for corner in CORNERS:
+        name = f"{design}_shift_{corner}.lib"
+        changed[name] = later(open(os.path.join(source, name)).read(), "scan_out[2]", 32.0)
+
+    # the rest are links to the views read; the GDS is left to chip_read_bad_gds.py
+    needed = [f"{design}.v", f"{design}_func.sdc", f"{design}_shift.sdc"] + [f"{design}_{corner}.spef" for corner in CORNERS]
     for name in needed:
         if not os.path.isfile(os.path.join(source, name)):
             sys.exit(f"chip_read_bad_views: {name} is missing from {source}")
