@@ -565,6 +565,33 @@ report-placed: $(FLOW_DIR)/7_detail_place.odb
 	  REPORT_DB=$< MODE_SDC=$$sdc $(PNR_RUN) flow/report_placed.tcl 2>&1 | tee $(FLOW_DIR)/report_placed.$$(basename $$sdc .sdc).log; \
 	done
 
+# worst paths of a signed-off revision on the sign-off's own extracted wires, setup at the slow
+# corner and hold at the fast one, one session a mode and corner
+.PHONY: report-paths
+PATHS_SIGNOFF ?= $(SIGNOFF_DIR)/$(if $(filter narrow,$(VARIANT)),narrow,dfb-base)
+PATHS_DIR = $(FLOW_DIR)/reports/paths
+PATHS_SLOW = slow_1p08V_125C
+PATHS_FAST = fast_1p32V_m40C
+paths_groups_func = beam input {beam_*} beam output {beam_*} ping input {ping_*} det input {det_*} det output {det_*} \
+  ahb input {ahb_*} ahb output {ahb_*} hresetn input hresetn
+paths_groups_shift = scan_in input {scan_in*} scan_out output {scan_out*}
+
+paths_session = PATHS_DB=$(ROUTED_DB) PATHS_LIBS="$(2)" PATHS_SPEF=$(PATHS_SIGNOFF)/parasitics/$(3).spef \
+  PATHS_SDC=constraints/$(1).sdc PATHS_SIDE=$(4) PATHS_REPORT=$(PATHS_DIR)/$(1)_$(4).rpt PATHS_PORT_GROUPS="$(paths_groups_$(1))" \
+  $(PNR_RUN) flow/report_paths.tcl > $(PATHS_DIR)/$(1)_$(4).log 2>&1
+
+report-paths: $(ROUTED_DB)
+	for spef in $(PATHS_SIGNOFF)/parasitics/$(PATHS_SLOW).spef $(PATHS_SIGNOFF)/parasitics/$(PATHS_FAST).spef; do \
+	  test -s $$spef || { echo "$$spef is missing: run the sign-off of the $(VARIANT) revision first"; exit 1; }; done
+	mkdir -p $(PATHS_DIR)
+	rm -f $(PATHS_DIR)/*.rpt
+	$(call paths_session,func,$(SLOW_LIBS),$(PATHS_SLOW),max)
+	$(call paths_session,func,$(FAST_LIBS),$(PATHS_FAST),min)
+	$(call paths_session,shift,$(SLOW_LIBS),$(PATHS_SLOW),max)
+	$(call paths_session,shift,$(FAST_LIBS),$(PATHS_FAST),min)
+	python3 scripts/path_table.py --reports $(PATHS_DIR) --signoff $(PATHS_SIGNOFF) --output $(PATHS_DIR)/paths.rst \
+	  2>&1 | tee $(PATHS_DIR)/path_table.log
+
 ci-flow: check-flow check-floorplan check-floorplan-fails equiv
 
 validate:
