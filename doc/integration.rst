@@ -368,23 +368,41 @@ of ``dfb.v`` without a pin in ``dfb.lef``, on a pin outside those layers, on a
 net whose wire does not join its two pins and on any violation that the router
 leaves. It counts the supply straps without routing them.
 
-The timing tool then times each corner's functional model as the one cell of
-that top, in a session of its own, against the port budgets of
-``signoff/dfb.limits.toml``. The delivered port delays count from the clock's
-arrival at a reference register inside the block, which the model does not
-show, so the chip must move each input delay later and each output delay
-earlier by that arrival, the late one for setup and the early one for hold.
+The timing tool then times the functional and the shift model of each corner
+as the one cell of that top, each in a session of its own, against the port
+budgets of ``signoff/dfb.limits.toml`` for that mode (in shift the scan inputs
+and outputs, 10 ns on the 40 ns shift clocks). The delivered port delays count
+from the clock's arrival at a reference register inside the block, which the
+model does not show, so the chip must move each input delay later and each
+output delay earlier by that arrival, the late one for setup and the early one
+for hold.
 The reading takes the arrival from a flat session of the same views at the
 same corner. The clocks must stay propagated, as the delivered constraints
 set them, because with ideal clocks the timer moves the block's clock pin by
 the model's insertion delay and counts it twice. The reading fails on a
-missed budget, on a port of a budget without its arcs, other than the unread
-AHB-Lite inputs and constant outputs that ``signoff/dfb.toml`` lists, and on a
-report that is missing, short or unreadable. ``make chip-read-fails`` shows
-both readings rejecting a bad copy of the views.
+missed budget, on a clock whose period is not that of the limits, on a port of
+a budget without its arcs, other than the unread AHB-Lite inputs and constant
+outputs that ``signoff/dfb.toml`` lists, and on a report that is missing,
+short or unreadable.
 
-Clock arrival at the reference registers of the release 1.1 views, late /
-early (run R19):
+Last, the GDS is read as a chip's merge takes it, against the abstract, the
+routed DEF's die (``CHIP_DEF``, by default the revision's ``final.def``) and
+the kit's layer map. The block's own shapes, in its top cell and in the cells
+of its vias, must stand on Metal1 to Metal5, their vias, TopVia1 and TopMetal1
+(GDS layers 8, 10, 30, 50 and 67, vias 19, 29, 49 and 66, and 125 and 126),
+besides the die area marker (189/4), and no cell may hold anything on TopVia2
+or TopMetal2 (133 and 134). The layout must extend exactly over the abstract's
+size and the DEF's die. Every rectangle of every pin of ``dfb.lef`` must be
+covered by a pin shape and a drawn shape of its layer, with a label of the
+pin's name on that layer's text datatype inside it. The GDS holds the full
+layouts of the cells and SRAMs, which the chip merges with its own copies of
+the same names, so every other cell must bear the name of a cell in the GDS
+files that the stream merges and equal that cell shape for shape, with its
+children compared by their layouts. ``make chip-read-fails`` shows every
+reading rejecting a bad copy of the views.
+
+Clock arrival at the reference registers of the release 1.1 views in the
+functional mode, late / early (run R19):
 
 .. list-table::
    :header-rows: 1
@@ -472,6 +490,41 @@ smallest (the readings of the release 1.0 views are in the same record):
      - +7.414
      - +0.152
      - +0.191
+
+In run R22 the shift models of both revisions of release 1.1 met the scan
+budgets at every corner (setup at the slow corner and hold at the fast one
+below, where each is smallest), and both GDS files passed the reading with all
+225 signal pins and both supply pins drawn and labelled:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Budget (ns)
+     - Setup, base (ns)
+     - Setup, narrowed (ns)
+     - Hold, base (ns)
+     - Hold, narrowed (ns)
+   * - ``scan_in*`` inputs
+     - 0.0 to 10.0
+     - +27.533
+     - +27.322
+     - +0.142
+     - +0.098
+   * - ``scan_out*`` outputs
+     - 0.0 to 10.0
+     - +26.011
+     - +25.690
+     - +0.728
+     - +0.663
+
+``scan_en`` and ``test_mode`` are held high by case analysis in shift and
+have no budget, so no reading times them. The GDS reading compares the cells
+with the files that the stream merges, which take the platform's copy of a
+view where it has one. The platform's copies of the 512x64 and 64x64 SRAMs
+lack the boundary rectangle (189/4) of the macro's own cell that the kit's own
+files have, and differ in nothing else, so a chip that merges the kit's own
+files gains or loses that marker only.
 
 Flat timing
 -----------

@@ -181,3 +181,12 @@ unless a record says otherwise.
      - n/a
      - 0 router violations at the top
      - n/a
+   * - :doc:`r22_chip_read_complete`
+     - 2b46aa9, views of e197c52
+     - views read at the chip with shift models and GDS, base and narrowed, every reading passed
+     - +0.949, +0.635 (port budgets; shift +26.011, +25.690)
+     - 0
+     - +0.100, +0.098 (port budgets, fast corner; narrowed in shift)
+     - n/a
+     - 0 router violations, GDS on Metal1 to TopMetal1
+     - n/a
