@@ -567,7 +567,7 @@ report-placed: $(FLOW_DIR)/7_detail_place.odb
 
 # worst paths of a signed-off revision on the sign-off's own extracted wires, setup at the slow
 # corner and hold at the fast one, one session a mode and corner
-.PHONY: report-paths
+.PHONY: report-paths paths-picture
 PATHS_SIGNOFF ?= $(SIGNOFF_DIR)/$(if $(filter narrow,$(VARIANT)),narrow,dfb-base)
 PATHS_DIR = $(FLOW_DIR)/reports/paths
 PATHS_SLOW = slow_1p08V_125C
@@ -590,7 +590,13 @@ report-paths: $(ROUTED_DB)
 	$(call paths_session,shift,$(SLOW_LIBS),$(PATHS_SLOW),max)
 	$(call paths_session,shift,$(FAST_LIBS),$(PATHS_FAST),min)
 	python3 scripts/path_table.py --reports $(PATHS_DIR) --signoff $(PATHS_SIGNOFF) --output $(PATHS_DIR)/paths.rst \
-	  2>&1 | tee $(PATHS_DIR)/path_table.log
+	  --pins $(PATHS_DIR)/worst_pins.txt 2>&1 | tee $(PATHS_DIR)/path_table.log
+	@grep -q '^path_table: ' $(PATHS_DIR)/path_table.log
+
+# the routed base with its two worst setup paths drawn over it
+paths-picture: doc/images/dfb_paths.png
+doc/images/dfb_paths.png: $(PATHS_DIR)/worst_pins.txt $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds scripts/picture_paths.py
+	$(PYTHON_EXE) scripts/picture_paths.py --def $(FLOW_DIR)/final.def --gds $(FLOW_DIR)/final.gds --pins $< --output $@
 
 ci-flow: check-flow check-floorplan check-floorplan-fails equiv
 
