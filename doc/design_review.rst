@@ -334,3 +334,56 @@ and release 1.0 before it started, and changed as follows.
        and the routed base netlist is proved equal to 1.0's register by
        register.
      - R16; ``make equiv-release``
+
+Review of the hand-off plan
+---------------------------
+
+The plan of the hand-off work of release 1.2 was read against the
+requirements, the plan and release 1.1 before it started, and changed as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 32
+     - Rebuilding the reset tie saves about 4,500 um2 at best under the
+       fanout limit of 8 (1,354 tie cells of 7.26 um2 in place of 1,979
+       buffers), and one tie cell for each of the 10,826 pins would add
+       about 64,600 um2 and break both utilization targets.
+     - low
+     - Dropped. The layout stays, and the README gives the 4,500 um2.
+     - README (open items), ``make report-clock-tree``
+   * - 33
+     - A cell-area goal derived from the change that it judges, with a
+       margin below the 1,337 um2 by which two layouts of one netlist
+       differ, measures nothing.
+     - low
+     - Dropped. The goals stay those of release 1.1.
+     - ``signoff/dfb.toml``, ``signoff/dfb_narrow.toml``
+   * - 34
+     - Distinct top cell names for the two revisions would break the
+       benches, the gate-level runs and the netlist proofs, which all
+       instantiate ``dfb``.
+     - medium
+     - Dropped. Both revisions keep the top ``dfb``. The chip carries one
+       instance, and the revisions differ by die width.
+     - ``make chip-read`` on both revisions' views
+   * - 35
+     - An extra bench counts for neither coverage nor mutants at a release.
+     - medium
+     - New tests go into the main bench.
+     - ``tb/dfb_tb.sv``; the release run
+   * - 36
+     - The stage loader takes the first database of the stage number
+       before it, so a new layout stage would be skipped silently by the
+       next one.
+     - medium
+     - No stage is added. The narrowed tree's skew bound stands inside its
+       clock tree stage.
+     - ``flow/narrow/8_clock_tree.tcl``
