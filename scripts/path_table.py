@@ -44,6 +44,7 @@ def parse_path(lines, where):
     edge_time = 0.0
     cell = wire = 0.0
     levels = 0
+    pins = []
     data_started = False
     for line in lines:
         if not line.strip() or line.startswith(HEADINGS) or re.match(r'^\s+\(', line):
@@ -63,6 +64,7 @@ def parse_path(lines, where):
                     data_started = True
                 elif data_started and driver:
                     cell += delay
+                    pins.append(name)
                     if kind != 'in' and owner != path['start']:
                         levels += 1
                 elif data_started:
@@ -104,7 +106,7 @@ def parse_path(lines, where):
         raise ReportError(f'{where}: path {path["start"]} to {path["end"]} lacks its slack or a clock arrival')
     if 'bound' in path:
         capture = None
-    path.update(launch=launch, capture=capture, cell=cell, wire=wire, levels=levels,
+    path.update(launch=launch, capture=capture, cell=cell, wire=wire, levels=levels, pins=pins,
                 unit=unit_of(path['start'] if end_port else path['end']))
     return path
 
@@ -176,6 +178,7 @@ def main():
     parser.add_argument('--reports', required=True)
     parser.add_argument('--signoff', required=True)
     parser.add_argument('--output', required=True)
+    parser.add_argument('--pins', help='file for the driver pins of the two worst functional setup paths')
     arguments = parser.parse_args()
 
     failures = 0
@@ -188,6 +191,10 @@ def main():
                 if not worst:
                     raise ReportError(f'{mode} {check}: no path reported')
                 count = 5 if mode == 'func' else 1
+                if mode == 'func' and side == 'max' and arguments.pins:
+                    with open(arguments.pins, 'w') as handle:
+                        for path in worst[:2]:
+                            handle.write(' '.join(path['pins']) + '\n')
                 out.append(table(f'{mode}, {check}, worst {count}', worst[:count]))
                 ports = []
                 for name, paths in sections.items():
