@@ -559,6 +559,29 @@ equiv-mutants-fails:
 	if $(EQUIV_MUTANT_RUN) id_word; then echo "the changed identifier was proved equivalent"; exit 1; fi
 	grep -q 'not equivalent' $(EQUIV_MUTANT_DIR)/id_word/verdict
 
+# the surviving mutants whose change stays inside a unit, proved equal to the frozen RTL there with the model
+# checker, where the equivalence run gave no functional answer (scripts/prove_mutant.py, formal/)
+PROVED_MUTANTS ?= 16 95 101 108
+PROVE_MUTANT_TIMEOUT_S ?= 900
+
+.PHONY: prove-mutants prove-mutants-fails
+prove-mutants:
+	failed=""; \
+	for number in $(PROVED_MUTANTS); do \
+	  python3 scripts/prove_mutant.py $$number --timeout $(PROVE_MUTANT_TIMEOUT_S) --folder $(BUILD)/formal || failed="$$failed $$number"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mutants not proved:$$failed"; exit 1; fi
+
+# each unit must find its bad input, a change on top of the mutant that the unit's ports show, unequal
+prove-mutants-fails:
+	mkdir -p $(BUILD)/formal
+	for number in $(PROVED_MUTANTS); do \
+	  if python3 scripts/prove_mutant.py $$number --bad --timeout 300 --folder $(BUILD)/formal > $(BUILD)/formal/bad_$$number.txt; then \
+	    echo "unit $$number proved its bad input"; exit 1; fi; \
+	  grep "^mutant_$${number}_bad: FAIL" $(BUILD)/formal/bad_$$number.txt || { echo "unit $$number gave no counterexample"; exit 1; }; \
+	done
+	@echo "every unit found its bad input unequal"
+
 # timing of the placed design, slow corner, each mode
 report-placed: $(FLOW_DIR)/7_detail_place.odb
 	for sdc in $(MODE_SDCS); do \
