@@ -2,8 +2,3 @@
 proc tree_tool_options {sink_slew} {
   list -max_slew $sink_slew
 }
-
-# the tree builder's own bound on all skew, below which it builds no skew on purpose
-proc tree_skew_options {max_skew} {
-  list -max_skew $max_skew
-}
