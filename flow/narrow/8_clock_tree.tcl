@@ -15,17 +15,12 @@ foreach port [get_ports $held_inputs] {
 repair_design
 
 # trees for sclk, through both clock gates to their registers and macros, and for hclk
-# the skew is bounded just below the 0.88 ns that an unbounded tree spends on purpose here, because
-# that tree hangs a leaf of beam input registers on a branch 240 um away and clocks them 0.27 ns
-# after the port registers' mean; bounded, the tree is balanced and keeps the SRAMs' lead
-set tree_max_skew 0.8
 source $::env(PNR_TREE_OPTIONS)
 clock_tree_synthesis \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
-  {*}[tree_tool_options $cts_sink_slew] \
-  {*}[tree_skew_options $tree_max_skew]
+  {*}[tree_tool_options $cts_sink_slew]
 
 # port budgets move to the tree's mean arrival, whose reference pins are picked on timed wires
 estimate_parasitics -placement
