@@ -213,6 +213,17 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site [expr {[lindex $origin 0] + $first * $site_step}] [lindex $origin 1] $orient HORIZONTAL $count $site_step
   }
 }
+# the beam input registers keep their places beside their pins, because the west edge, its pins and
+# the corner-turn column are the base's. Placed afresh they came to rest 300 um south of the pins,
+# where the tree hung one of their leaves on a branch 230 um away and clocked it late.
+set held 0
+foreach inst [$block getInsts] {
+  if {![string match u_beam_in.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  $inst setPlacementStatus FIRM
+  incr held
+}
+puts "outline: $held beam input registers held at the base's places"
+
 if {![llength [$block getBlockages]] || [llength [$block getObstructions]] < [llength [lmap layer [$tech getLayers] { if {[$layer getType] ne "ROUTING"} continue; set layer }]]} {
   error "outline: the base's keep-out blockages are missing"
 }
