@@ -590,7 +590,7 @@ report-placed: $(FLOW_DIR)/7_detail_place.odb
 
 # worst paths of a signed-off revision on the sign-off's own extracted wires, setup at the slow
 # corner and hold at the fast one, one session a mode and corner
-.PHONY: report-paths paths-picture
+.PHONY: report-paths report-paths-fails paths-picture
 PATHS_SIGNOFF ?= $(SIGNOFF_DIR)/$(if $(filter narrow,$(VARIANT)),narrow,dfb-base)
 PATHS_DIR = $(FLOW_DIR)/reports/paths
 PATHS_SLOW = slow_1p08V_125C
@@ -615,6 +615,23 @@ report-paths: $(ROUTED_DB)
 	python3 scripts/path_table.py --reports $(PATHS_DIR) --signoff $(PATHS_SIGNOFF) --output $(PATHS_DIR)/paths.rst \
 	  --pins $(PATHS_DIR)/worst_pins.txt 2>&1 | tee $(PATHS_DIR)/path_table.log
 	@grep -q '^path_table: ' $(PATHS_DIR)/path_table.log
+
+# the table must reject reports whose worst path is not the sign-off's, and a line that it cannot read
+report-paths-fails: $(PATHS_DIR)/worst_pins.txt
+	rm -rf $(CASE_DIR)/paths && mkdir -p $(CASE_DIR)/paths/slack $(CASE_DIR)/paths/unread
+	cp $(PATHS_DIR)/*.rpt $(CASE_DIR)/paths/slack
+	cp $(PATHS_DIR)/*.rpt $(CASE_DIR)/paths/unread
+	sed -i -f tests/cases/changed_slack.sed $(CASE_DIR)/paths/slack/func_max.rpt
+	sed -i '0,/data arrival time/s/data arrival time/data arrival moment/' $(CASE_DIR)/paths/unread/func_min.rpt
+	for case in slack unread; do \
+	  if python3 scripts/path_table.py --reports $(CASE_DIR)/paths/$$case --signoff $(PATHS_SIGNOFF) \
+	    --output $(CASE_DIR)/paths/$$case/paths.rst > $(CASE_DIR)/paths/$$case.log 2>&1; then \
+	    echo "the path table passed the $$case case"; exit 1; fi; \
+	  grep '^FAIL' $(CASE_DIR)/paths/$$case.log; \
+	done
+	grep -q '^FAIL func setup: worst slack' $(CASE_DIR)/paths/slack.log
+	grep -q '^FAIL .*func_min.rpt.*unread line: .*data arrival moment' $(CASE_DIR)/paths/unread.log
+	@echo "the path table rejected both cases"
 
 # the routed base with its two worst setup paths drawn over it
 paths-picture: doc/images/dfb_paths.png
