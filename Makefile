@@ -664,6 +664,7 @@ signoff-base: gds power-sources
 	$(MAKE) views
 	$(MAKE) check-floorplan-final check-floorplan-final-fails check-floorplan-utilization-fails check-pins check-clocks check-clocks-sram-fails report-clock-tree scan-sim four-state
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) report-paths report-paths-fails
 
 # continuous integration, the README's test command
 ci: ci-function ci-flow ci-early
@@ -778,5 +779,6 @@ signoff-narrow: $(NARROW_DIR)/10_finish.odb
 	$(MAKE) $(NARROW_VARIANT) views
 	$(MAKE) narrow-checks equiv-narrow
 	signoff run signoff/dfb_narrow.toml -j $(THREADS) --out $(SIGNOFF_DIR)/narrow $(SIGNOFF_FLAGS)
+	$(MAKE) $(NARROW_VARIANT) report-paths
 
 signoff: signoff-narrow
