@@ -297,11 +297,12 @@ The outline and the moves below are those of run R11
      - fill, antenna diodes, wires, the supply grid, every buffer and the
        inverter pairs of the clock trees and of setup repair taken out;
        registers and scan links compared with the base's; die, core, tracks
-       and rows of the narrowed outline; macros and east pins moved
+       and rows of the narrowed outline; macros and east pins moved; the
+       beam input registers held at the base's places
    * - ``4_grid``, ``5_global_place``
      - the base's scripts
    * - ``7_detail_place``
-     - slew and load repair, legalization
+     - slew and load repair, the beam input registers freed, legalization
    * - ``8_clock_tree``, ``9_route``
      - as the base's, with no gate cloned in setup repair
    * - ``9_eco``
@@ -310,6 +311,14 @@ The outline and the moves below are those of run R11
        route of the changes after each
    * - ``10_finish``
      - fill cells, supply connections and the final files
+
+The west edge, its pins and the corner-turn column are the base's, so the 66
+beam input registers keep the base's places beside their pins through global
+placement. Placed afresh they came to rest 300 um south of the pins, where
+the tree builder, which gives each branch about the same number of leaves,
+hung one of their leaves on a branch 230 um away. That leaf was clocked
+0.27 ns after the mean of the port registers, against 0.10 ns at most in the
+base (R21).
 
 The netlist may change by sizing and buffering alone. ``3_outline`` stores
 the place-and-route tool's setting for that in the database (from

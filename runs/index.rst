@@ -181,6 +181,15 @@ unless a record says otherwise.
      - n/a
      - 0 router violations at the top
      - n/a
+   * - :doc:`r21_narrow_port_clock`
+     - 54b2822
+     - narrowed revision placed and routed again, sign-off of electrical, slack, clocks and power; port skew 0.097 ns (was 0.273)
+     - +0.544
+     - 0
+     - +0.101
+     - n/a
+     - not run
+     - n/a
    * - :doc:`r22_chip_read_complete`
      - 2b46aa9, views of e197c52
      - views read at the chip with shift models and GDS, base and narrowed, every reading passed
