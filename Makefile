@@ -582,6 +582,18 @@ prove-mutants-fails:
 	done
 	@echo "every unit found its bad input unequal"
 
+# a saturated bin power needs a sum of the last unscaled stage at -32768 in both parts (model/bin_power_reach.py)
+.PHONY: bin-power-reach bin-power-reach-fails
+bin-power-reach:
+	python3 model/bin_power_reach.py
+
+# at COEF_WIDTH 18 the window reaches -32768, which the check must find
+bin-power-reach-fails:
+	mkdir -p $(BUILD)/formal
+	if python3 model/bin_power_reach.py --coef-width 18 > $(BUILD)/formal/bin_power_reach_18.txt; then \
+	  echo "the check passed a window that reaches -32768"; exit 1; fi
+	grep 'REDUCTION FAILS: the window can give -32768' $(BUILD)/formal/bin_power_reach_18.txt
+
 # timing of the placed design, slow corner, each mode
 report-placed: $(FLOW_DIR)/7_detail_place.odb
 	for sdc in $(MODE_SDCS); do \
