@@ -93,7 +93,9 @@ def parse_path(lines, where):
                     section = 'capture'
             elif text.startswith('slack'):
                 path['slack'] = numbers[-1]
-            elif text in ('clock source latency', 'clock uncertainty', 'clock reconvergence pessimism',
+            elif text == 'clock reconvergence pessimism':
+                path['credit'] = numbers[-2]
+            elif text in ('clock source latency', 'clock uncertainty',
                           'library setup time', 'library hold time', 'data required time',
                           'library recovery time', 'library removal time', 'clock network delay (propagated)'):
                 pass
@@ -154,7 +156,7 @@ def signoff_worst(signoff, mode, side):
 def table(title, paths, ports=False):
     rows = ['.. list-table:: ' + title, '   :header-rows: 1', '']
     head = ['Start', 'End', 'Unit', 'Levels', 'Cell (ns)', 'Wire (ns)', 'Launch clock (ns)',
-            'Capture clock (ns)', 'Slack (ns)']
+            'Capture clock (ns)', 'Common path credit (ns)', 'Slack (ns)']
     if ports:
         head.insert(0, 'Port group')
         head.insert(1, 'Port delay (ns)')
@@ -164,6 +166,7 @@ def table(title, paths, ports=False):
         values = [f'``{path["start"]}``', f'``{path["end"]}``', f'``{path["unit"]}``', str(path['levels']),
                   f'{path["cell"]:.3f}', f'{path["wire"]:.3f}', f'{path["launch"]:.3f}',
                   'none' if path['capture'] is None else f'{path["capture"]:.3f}',
+                  f'{abs(path.get("credit", 0.0)):.3f}',
                   f'{path["slack"]:+.3f}']
         if ports:
             values.insert(0, path['port_group'])
