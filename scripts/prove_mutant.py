@@ -14,6 +14,7 @@ DESIGN = json.loads((ROOT / "design.json").read_text())
 # cut runs after elaboration, which flattens the unit, and makes the named wires and the boxes free
 UNITS = {
     16: {"top": "mutant_16", "cut": ["cutpoint -blackbox"]},
+    29: {"top": "mutant_29", "cut": ["cutpoint -blackbox"]},
     95: {"top": "mutant_95", "cut": []},
     101: {"top": "mutant_101", "cut": ["cutpoint -blackbox"]},
     108: {"top": "mutant_108", "cut": ["cutpoint " + " ".join(f"w:fft.{name}" for name in (
@@ -25,6 +26,8 @@ UNITS = {
 # a change on top of the mutant that a port of the unit shows, the bad input that the proof must reject
 BAD = {
     16: ("rtl/fft_delay_sram.sv", "      write <= position_next[0];\n", "      write <= position_next[0] || !position_next[7];\n"),
+    29: ("rtl/fft_twiddle.sv", "      saturated <= product_data && !product_trivial && (real_clip || imaginary_clip);\n",
+         "      saturated <= !product_data;\n"),
     95: ("rtl/fft_butterfly.sv", "if (position_next == 8'd0 || STAGE == 6)", "if (position_next == 8'd1)"),
     101: ("rtl/fft_twiddle.sv", "        tag_pattern <= in_pattern;\n", "        tag_pattern <= ~in_pattern;\n"),
     108: ("rtl/bin_power.sv", "out_frame <= in_frame;", "out_frame <= {in_frame[FRAME_BITS-1:1], ~in_frame[0]};"),
