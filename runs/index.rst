@@ -199,3 +199,12 @@ unless a record says otherwise.
      - n/a
      - 0 router violations, GDS on Metal1 to TopMetal1
      - n/a
+   * - :doc:`r23_open_tests`
+     - 45d9935 to ac4b278, RTL of ba0002a
+     - commit race in the main testbench, four survivors proved in units, bin-power saturation reduced
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
