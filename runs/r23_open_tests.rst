@@ -48,14 +48,17 @@ starts and from all ones::
 Search for a stimulus
 ---------------------
 
-Mutants 29 and 90 were each built beside the frozen RTL in one Verilator
+Mutants 29, 90 and 98 were each built beside the frozen RTL in one Verilator
 model, their modules renamed, and every port of the two copies was compared
-in every cycle through the twelve runs of the testbench, whose ``resets`` run
-asserts ``sresetn`` while the pipeline holds data. Twelve more runs were to
-add ``sresetn`` pulses at random times, but only three reached a pulse before
-they ended. No port differed in any cycle. The other five mutants were not
-run this way. Four of the seven were then proved equal in units, and the
-other three keep the reasons given under Survivors.
+in every cycle through the twelve runs of the testbench as it stood before
+the commit race phase, whose ``resets`` run asserts ``sresetn`` while the
+pipeline holds data. No port differed in any cycle. Runs that added
+``sresetn`` pulses at random times told nothing more: with pulses 8,000 to
+60,000 cycles apart only three of twelve reached a pulse, and with pulses
+3,000 to 12,000 cycles apart the store never filled again between them, so no
+frame was processed after the first. The other four mutants were not run this
+way. Four of the seven were then proved equal in units, and the other three
+keep the reasons given under Survivors.
 
 Proofs
 ------
