@@ -197,15 +197,20 @@ documents after the first whole sign-off.
      - The growth of a stage's peak between hops is bounded in the
        specification (Block floating point rule). Stage 6 can grow 2.16
        times, so the ``bfp`` case overflows and the status path is tested
-       from the ports. Bin-power saturation stays open.
-     - ``bfp``; R10
+       from the ports. Bin-power saturation stays open. Release 1.2 shows
+       with the model's arithmetic that it needs the last unscaled stage of
+       a frame to reach -32,768 in both parts of one output.
+     - ``bfp``; R10; ``make bin-power-reach``, R23
    * - 19
      - Eight surviving mutants were judged equivalent by reasoning only.
      - medium
      - A commit-race bench catches mutant 106. The equivalence runs leave
        16 unequal at an SRAM pin and 29, 90, 95, 98, 101 and 108
-       undecided, so seven stay open.
-     - R08; ``commit_race``
+       undecided, so seven stay open. In release 1.2 the main testbench's
+       ``ahb`` run catches 106, the model checker proves 16, 95, 101 and 108
+       equal in units that hold the blocks reading what they change, and
+       29, 90 and 98 stay open.
+     - R08; ``commit_race``; R23, ``make prove-mutants``
    * - 20
      - The planned size of 31,000 cells was low, and 62,000 was called a
        ceiling that the design exceeds.
