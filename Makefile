@@ -629,7 +629,8 @@ report-paths: $(ROUTED_DB)
 	@grep -q '^path_table: ' $(PATHS_DIR)/path_table.log
 
 # the table must reject reports whose worst path is not the sign-off's, and a line that it cannot read
-report-paths-fails: $(PATHS_DIR)/worst_pins.txt
+report-paths-fails:
+	@test -s $(PATHS_DIR)/worst_pins.txt || { echo "run make report-paths first"; exit 1; }
 	rm -rf $(CASE_DIR)/paths && mkdir -p $(CASE_DIR)/paths/slack $(CASE_DIR)/paths/unread
 	cp $(PATHS_DIR)/*.rpt $(CASE_DIR)/paths/slack
 	cp $(PATHS_DIR)/*.rpt $(CASE_DIR)/paths/unread
@@ -676,7 +677,8 @@ signoff-base: gds power-sources
 	$(MAKE) views
 	$(MAKE) check-floorplan-final check-floorplan-final-fails check-floorplan-utilization-fails check-pins check-clocks check-clocks-sram-fails report-clock-tree scan-sim four-state
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) report-paths report-paths-fails
+	$(MAKE) report-paths
+	$(MAKE) report-paths-fails
 
 # continuous integration, the README's test command
 ci: ci-function ci-flow ci-early
