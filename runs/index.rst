@@ -181,6 +181,15 @@ unless a record says otherwise.
      - n/a
      - 0 router violations at the top
      - n/a
+   * - :doc:`r20_worst_paths`
+     - 1f70f45 (R24's sign-off)
+     - worst setup and hold paths of both revisions and of each port group, on the sign-off's parasitics
+     - +0.546, +0.543
+     - 0
+     - +0.083, +0.101 (fast corner)
+     - n/a
+     - n/a
+     - n/a
    * - :doc:`r21_narrow_port_clock`
      - 54b2822
      - narrowed revision placed and routed again, sign-off of electrical, slack, clocks and power; port skew 0.097 ns (was 0.273)
