@@ -132,8 +132,8 @@ routed DEF). A sparser chip grid must be checked at the top level.
 The specification's limit of 3% static drop per rail is the block's share.
 The chip's own drop in its TopMetal2 straps and bumps comes on top of it. With
 the feed points at the crossings the sign-off check measured 0.049% on ``VDD``
-and 0.050% on ``VSS`` at 121.7 mW in the base revision, and 0.045% on both at
-123.0 mW in the narrowed one (run R17).
+and 0.050% on ``VSS`` at 121.7 mW in the base revision, and 0.077% on ``VDD``
+and 0.063% on ``VSS`` at 123.0 mW in the narrowed one (run R24).
 
 Clocks and resets
 -----------------
@@ -159,9 +159,9 @@ Clocks and resets
 
 The clock trees are built inside the block, so the chip sees each clock's
 insertion delay in the models' arcs and needs no latency of its own for the
-block's registers. The functional models of release 1.1 give the shortest
+block's registers. The functional models of release 1.2 give the shortest
 periods that the block's internal paths allow (``minimum_period`` of each
-clock pin, views of run R17):
+clock pin, views of run R24):
 
 .. list-table::
    :header-rows: 1
@@ -173,19 +173,19 @@ clock pin, views of run R17):
      - ``hclk``, narrowed (ns)
    * - slow
      - 7.521
-     - 7.535
+     - 7.525
      - 7.067
-     - 6.492
+     - 6.999
    * - typical
      - 4.839
-     - 4.838
+     - 4.860
      - 4.571
-     - 4.217
+     - 4.521
    * - fast
      - 3.270
-     - 3.268
+     - 3.277
      - 3.148
-     - 2.906
+     - 3.131
 
 Port budgets
 ------------
@@ -200,7 +200,7 @@ an ``sg13g2_buf_4`` and every output to see 10 fF. ``sresetn`` has a bound of
 The budgets therefore move with the clock tree. The chip's clock must reach
 the block's clock pins early enough that the mean arrival at the port
 registers below falls where the chip's own registers expect it. Mean clock
-arrival at the port registers of release 1.1, from the sign-off of run R17
+arrival at the port registers of release 1.2, from its sign-off R24
 (extracted wires, 5% derates):
 
 .. list-table::
@@ -219,17 +219,36 @@ arrival at the port registers of release 1.1, from the sign-off of run R17
      - 0.464
      - 0.313
    * - narrowed, ``sclk``
-     - 1.912
-     - 1.208
-     - 0.802
+     - 2.055
+     - 1.293
+     - 0.856
    * - narrowed, ``hclk``
-     - 0.770
-     - 0.486
-     - 0.324
+     - 0.778
+     - 0.490
+     - 0.327
 
-In release 1.0 the ``sclk`` figure at the slow corner was 1.879 ns in the base
-and 2.144 ns in the narrowed revision (R13). The two revisions of release 1.1
-differ by 26 ps there, so a chip can take either with one clock budget.
+The two revisions differ by 0.169 ns on ``sclk`` at the slow corner, so a
+chip that is to take either must allow for that difference in its clock
+budget to the block. In release 1.1 they differed by 26 ps, and in release
+1.0 by 0.265 ns.
+
+Every port register is clocked within 0.11 ns of that mean at every corner in
+both revisions (port skew 0.103 ns in the base, 0.097 ns in the narrowed
+revision, slow corner). The narrowed revision of release 1.1 read 0.273 ns:
+the placer had moved its 66 beam input registers 300 um south of their pins,
+and the tree builder, which gives each branch about the same number of
+leaves, hung one leaf of them on a branch 240 um away, 0.27 ns late. Release
+1.2 keeps those registers at the base's places beside their pins (R21).
+
+The narrowed beam inputs of release 1.1 met their budget with 0.455 ns less
+margin at the chip reading than those of release 1.0. That loss lay in the
+data path from ``beam_valid`` to the hop control's ``users`` counters, 0.46 ns
+longer after the routed ECO of release 1.1 (a ``sg13g2_buf_2`` on the long net
+and a ``sg13g2_nand2b_1`` behind it, where release 1.0 had ``sg13g2_inv_8``
+pairs and a ``sg13g2_nand2b_2``), and not in the clocks: the capture register
+was clocked within 0.03 ns of the reference register in both. In release 1.2
+the worst beam input of the narrowed revision is ``beam_valid`` to
+``u_hop_ctrl.pending[1]`` at +0.958 ns in the flat sign-off (R21).
 
 Scan and test mode
 ------------------
@@ -401,8 +420,9 @@ files that the stream merges and equal that cell shape for shape, with its
 children compared by their layouts. ``make chip-read-fails`` shows every
 reading rejecting a bad copy of the views.
 
-Clock arrival at the reference registers of the release 1.1 views in the
-functional mode, late / early (run R19):
+Clock arrival at the reference registers of the release 1.2 views in the
+functional mode, late / early (run R24; the base's equal release 1.1's of
+R19):
 
 .. list-table::
    :header-rows: 1
@@ -420,18 +440,18 @@ functional mode, late / early (run R19):
      - 0.468 / 0.424
      - 0.318 / 0.288
    * - narrowed, ``sclk``
-     - 1.900 / 1.719
-     - 1.221 / 1.105
-     - 0.814 / 0.737
+     - 2.038 / 1.844
+     - 1.307 / 1.182
+     - 0.872 / 0.789
    * - narrowed, ``hclk``
-     - 0.760 / 0.687
-     - 0.487 / 0.441
-     - 0.326 / 0.295
+     - 0.774 / 0.701
+     - 0.496 / 0.449
+     - 0.334 / 0.302
 
-In run R19 every signal pin of both revisions of release 1.1 was routed with
+In run R24 every signal pin of both revisions of release 1.2 was routed with
 no violation, and every budget was met at every corner. Worst slack of each
 port group, setup at the slow corner and hold at the fast one, where each is
-smallest (the readings of the release 1.0 views are in the same record):
+smallest (the readings of the release 1.0 and 1.1 views are in R19 and R22):
 
 .. list-table::
    :header-rows: 1
@@ -445,56 +465,56 @@ smallest (the readings of the release 1.0 views are in the same record):
    * - ``beam_*`` inputs
      - 0.0 to 3.3
      - +0.949
-     - +0.635
+     - +1.061
      - +0.147
-     - +0.192
+     - +0.220
    * - ``beam_*`` outputs
      - 0.0 to 3.3
      - +2.253
-     - +1.836
+     - +1.620
      - +0.637
-     - +0.793
+     - +0.797
    * - ``ping_*`` inputs
      - 0.0 to 3.7
      - +2.213
-     - +2.523
+     - +2.218
      - +0.263
-     - +0.195
+     - +0.232
    * - ``det_*`` inputs
      - 0.0 to 4.1
      - +1.151
-     - +0.784
+     - +1.249
      - +0.170
-     - +0.170
+     - +0.158
    * - ``det_*`` outputs
      - 0.0 to 4.1
      - +2.814
-     - +2.493
+     - +2.667
      - +0.100
-     - +0.120
+     - +0.103
    * - ``ahb_*`` inputs
      - 0.0 to 10.0
      - +6.667
-     - +7.085
+     - +6.289
      - +0.114
-     - +0.101
+     - +0.107
    * - ``ahb_*`` outputs
      - 0.0 to 10.0
      - +3.915
-     - +4.614
+     - +4.264
      - +0.228
-     - +0.249
+     - +0.230
    * - ``hresetn``
      - 0.0 to 10.0
      - +7.183
-     - +7.414
+     - +6.991
      - +0.152
-     - +0.191
+     - +0.196
 
-In run R22 the shift models of both revisions of release 1.1 met the scan
-budgets at every corner (setup at the slow corner and hold at the fast one
-below, where each is smallest), and both GDS files passed the reading with all
-225 signal pins and both supply pins drawn and labelled:
+The shift models of both revisions met the scan budgets at every corner
+(setup at the slow corner and hold at the fast one below, where each is
+smallest), and both GDS files passed the reading with all 225 signal pins
+and both supply pins drawn and labelled (R24):
 
 .. list-table::
    :header-rows: 1
@@ -508,15 +528,15 @@ below, where each is smallest), and both GDS files passed the reading with all
    * - ``scan_in*`` inputs
      - 0.0 to 10.0
      - +27.533
-     - +27.322
+     - +27.263
      - +0.142
-     - +0.098
+     - +0.116
    * - ``scan_out*`` outputs
      - 0.0 to 10.0
      - +26.011
-     - +25.690
+     - +25.463
      - +0.728
-     - +0.663
+     - +0.630
 
 ``scan_en`` and ``test_mode`` are held high by case analysis in shift and
 have no budget, so no reading times them. The GDS reading compares the cells

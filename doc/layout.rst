@@ -174,9 +174,10 @@ eight where registers are sparse, and the tree's buffers stand up to 800 um
 apart, which removes the repeater levels that 300 um needed between the clock
 gates and their far registers (R15, R16).
 
-Figures of R16 from ``make check-clocks`` and ``make report-clock-tree`` on
-the routed databases, with extracted wires and without derates (levels count
-the tree cells between a sink and its port or clock gate):
+Figures from ``make check-clocks`` and ``make report-clock-tree`` on the
+routed databases, with extracted wires and without derates (levels count the
+tree cells between a sink and its port or clock gate), base of R16 and
+narrowed of release 1.2 (R21):
 
 .. list-table::
    :header-rows: 1
@@ -192,41 +193,41 @@ the tree cells between a sink and its port or clock gate):
      - 523 and a trunk of 16
      - 6 to 10
      - 1.668 to 1.863 / 0.740 to 0.825
-     - 1.758 to 1.971 / 0.755 to 0.933
+     - 1.810 to 2.081 / 0.792 to 0.900
    * - ``sclk`` behind the CFAR clock gate
      - 3,818
      - 583
      - 4 to the gate, 1 to 6 below it
      - 1.747 to 1.826 / 0.775 to 0.805
-     - 1.766 to 1.847 / 0.760 to 0.786
+     - 1.935 to 2.017 / 0.821 to 0.854
    * - ``sclk`` behind the FFT clock gate
      - 4,641
      - 706
      - 3 to the gate, 1 to 6 below it
      - 1.758 to 1.853 / 0.761 to 0.810
-     - 1.763 to 1.870 / 0.759 to 0.813
+     - 1.885 to 2.012 / 0.809 to 0.866
    * - ``hclk``
      - 675
      - 103
      - 4
      - 0.684 to 0.706 / 0.298 to 0.306
-     - 0.712 to 0.733 / 0.309 to 0.317
+     - 0.725 to 0.752 / 0.314 to 0.328
 
-The sclk tree holds 1,833 cells in the base and 1,843 in the narrowed
-revision, all of them buffers: 1,619 leaves at a mean fanout of 7.6, a trunk
+The sclk tree holds 1,833 cells in the base and 1,822 in the narrowed
+revision, all of them buffers: 1,619 leaves in the base at a mean fanout of 7.6, a trunk
 of ``sg13g2_buf_16`` cells from the south-edge port, and ``buf_4`` to
 ``buf_16`` cells at the branch points. The builder places the two clock
 gates itself, 250 to 270 um from the centroids of their registers in the
 base. The nine SRAM clock pins are reached ahead of the registers (1.10 to
-1.72 ns at the slow corner in the base, 1.06 to 1.81 ns in the narrowed
+1.72 ns at the slow corner in the base, 1.17 to 1.89 ns in the narrowed
 revision), which gives the SRAM read paths time and spares hold cells at
 their inputs; ``make check-clocks`` fails a tree that clocks an SRAM after
 its branch's registers, or not ahead of them on average.
 
-On the workload run the tree cells take 17.6 mW in the base and 18.3 mW in
-the narrowed revision, against 24.1 and 24.0 mW in release 1.0 (R17). Hold
-repair added 410 cells in the base and 306 in the narrowed revision, against
-355 and 402 before; in the base they take about 0.05 mW (R16). A launch or capture path now crosses at
+On the workload run the tree cells take 17.6 mW in the base and 18.2 mW in
+the narrowed revision, against 24.1 and 24.0 mW in release 1.0 (R17, R21).
+Hold repair added 410 cells in the base and 324 in the narrowed revision,
+against 355 and 402 in release 1.0; in the base they take about 0.05 mW (R16). A launch or capture path now crosses at
 most 10 tree levels below the port, against 17 or 18 in release 1.0, so less
 of the 5% derate falls on the parts of the tree that two registers do not
 share.
@@ -245,8 +246,8 @@ break the Metal1 spacing rule M1.b.
 Results
 -------
 
-Release 1.1, from the whole sign-off R17 (commit e197c52, extracted wires, 5%
-derates):
+Release 1.2, from the whole sign-off R24 (commit 1f70f45, extracted wires, 5%
+derates). The base's layout is release 1.1's, and its figures equal R17's:
 
 .. list-table::
    :header-rows: 1
@@ -281,8 +282,9 @@ edges, the keep-out and every pin but the east ones stay as in the base.
 ``make narrow`` builds it in ``build/flow/narrow/`` from
 ``build/flow/base/final.odb``, after the base, at eight threads of its own.
 The outline and the moves below are those of run R11
-(``runs/r11_narrow_outline.rst``), the trees and results those of release 1.1
-(R16, R17).
+(``runs/r11_narrow_outline.rst``), the trees those of release 1.1 (R16), the
+placement of the beam input registers that of R21 and the results those of
+release 1.2 (R24).
 
 .. figure:: images/dfb_narrow_routed.png
 
@@ -359,11 +361,11 @@ The keep-out covers 145.20 by 146.22 um of the core.
    * - core less keep-out (um2)
      - 4,127,590
    * - cells besides fill
-     - 77,313 (1,356,768 um2)
+     - 76,627 (1,350,913 um2)
    * - macros (um2)
      - 950,467
    * - utilization, ``scripts/check_floorplan.tcl``
-     - 0.559
+     - 0.558
 
 Utilization counts cells and macros over the core less the keep-out, with
 fill excluded, as for the base. Release 1.0 stood at 0.561 with 77,199 cells
@@ -464,7 +466,7 @@ compares the narrowed pins with the base's table, and
 Results
 ~~~~~~~
 
-Release 1.1, from the whole sign-off R17 (extracted wires, 5% derates):
+Release 1.2, from the whole sign-off R24 (extracted wires, 5% derates):
 
 .. list-table::
    :header-rows: 1
@@ -475,18 +477,19 @@ Release 1.1, from the whole sign-off R17 (extracted wires, 5% derates):
      - Hold WNS slow (ns)
      - Hold WNS fast (ns)
    * - func
-     - +0.484
-     - +2.552
-     - +0.259
-     - +0.089
+     - +0.544
+     - +2.770
+     - +0.287
+     - +0.101
    * - shift
-     - +2.071
-     - +5.859
-     - +0.259
-     - +0.089
+     - +1.748
+     - +5.705
+     - +0.287
+     - +0.101
 
 TNS is 0 in every scene, and the router left no violation and no antenna
-violation. The first global route put 1,828 gcell edges over their reduced
-capacity, against 615 in the base, with free tracks on all of them. The
-design holds 4.21 m of signal wire. Release 1.0 had +0.366 ns of setup and
-+0.068 ns of hold (R13).
+violation. The design holds 4.20 m of signal wire. Release 1.1 had +0.484 ns
+of setup and +0.089 ns of hold (R17), and release 1.0 +0.366 and +0.068 ns
+(R13). In release 1.1 the first global route put 1,828 gcell edges over their
+reduced capacity, against 615 in the base, with free tracks on all of them;
+release 1.2's count was not taken.

@@ -217,3 +217,12 @@ unless a record says otherwise.
      - n/a
      - n/a
      - n/a
+   * - :doc:`r24_recorded_signoff`
+     - 1f70f45
+     - whole sign-off of both revisions from a clean build, SIGNOFF PASS for both, recorded; chip reading of the 1.2 views passed
+     - +0.547, +0.544
+     - 0
+     - +0.083, +0.101 (fast corner)
+     - n/a
+     - 0 markers, LVS clean
+     - 1,355,431, 1,350,913
