@@ -226,3 +226,12 @@ unless a record says otherwise.
      - n/a
      - 0 markers, LVS clean
      - 1,355,431, 1,350,913
+   * - :doc:`r25_release`
+     - 52b7f2e
+     - signoff run --release on both revisions, SIGNOFF PASS for both, every figure within its record and every goal met
+     - +0.547, +0.544
+     - 0
+     - +0.083, +0.101 (fast corner)
+     - n/a
+     - 0 markers, LVS clean
+     - 1,355,431, 1,350,913
