@@ -1,5 +1,15 @@
 # clocks
-create_clock -name sclk -period 8.138 [get_ports sclk]
+# sclk runs at the standard grade's 8.138 ns unless SCLK_PERIOD_NS names a faster grade's period, as a
+# Tcl or an environment variable: the sign-off's fast levels set it by their modes' vars, and the layout
+# stages, views and path reports by the environment; synthesis leaves it unset
+if {[info exists ::SCLK_PERIOD_NS]} {
+  set sclk_period $::SCLK_PERIOD_NS
+} elseif {[info exists ::env(SCLK_PERIOD_NS)]} {
+  set sclk_period $::env(SCLK_PERIOD_NS)
+} else {
+  set sclk_period 8.138
+}
+create_clock -name sclk -period $sclk_period [get_ports sclk]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 set_clock_uncertainty -setup 0.25 [get_clocks sclk]
 set_clock_uncertainty -setup 0.5 [get_clocks hclk]
@@ -58,9 +68,11 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports sresetn]
 set_false_path -hold -from [get_ports sresetn]
 
 # sclk and hclk crossings
-# the configuration and status handshakes pass through sync_2ff and hold their data until acknowledged, so a bound of one sclk period is enough
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks hclk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks sclk]
+# the configuration and status handshakes pass through sync_2ff and hold their data until acknowledged, so a bound of one sclk period is enough;
+# the bound is the shorter of the specification's 8.0 ns and that period, so that it stays within one period at every grade
+set crossing_bound [expr {min(8.0, $sclk_period)}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks hclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks sclk]
 # the two clocks have no phase relation, so hold between them has no meaning
 set_false_path -hold -from [get_clocks sclk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks sclk]
