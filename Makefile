@@ -42,6 +42,12 @@ DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_ebufn_
 # modes, the first being the main one
 MODE_SDCS = constraints/func.sdc constraints/shift.sdc
 
+# the sclk period that the layout stages time and repair against, from placement on: the fast grade's,
+# so that placement, the repair after the tree and the routed repairs see its paths. Synthesis keeps
+# the standard grade's period, the default of constraints/func.sdc, and so its netlist.
+LAYOUT_SCLK_PERIOD_NS ?= 7.398
+layout_period = SCLK_PERIOD_NS=$(LAYOUT_SCLK_PERIOD_NS)
+
 export VARIANT THREADS DESIGN_TOP DESIGN_PARAMETERS RTL_FILES BLACKBOXES SYNTH_DIR FLOW_DIR EQUIV_DIR
 export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS MACROS
 export SYNTH_SDC SDC_HELPER_DIR CLOCK_GATE_CELL DONT_USE MODE_SDCS
@@ -70,12 +76,12 @@ $(SYNTH_DIR)/synth.key: FORCE
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.key
 	rm -rf $(SYNTH_DIR)/stages
-	$(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	env -u SCLK_PERIOD_NS $(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@test -s $@
 
 # layout stages, each from the database of the one before
 STAGES = 1_floorplan 2_scan_swap 3_pins 4_grid 5_global_place 6_scan_stitch 7_detail_place 8_clock_tree 9_route 10_finish
-FLOW_COMMON = flow/settings.tcl flow/load.tcl flow/timing.tcl $(MODE_SDCS)
+FLOW_COMMON = flow/settings.tcl flow/load.tcl flow/timing.tcl $(MODE_SDCS) $(PNR_KEEP_LOGIC)
 
 stage_input_1_floorplan = $(SYNTH_NETLIST)
 stage_input_2_scan_swap = $(FLOW_DIR)/1_floorplan.odb
@@ -90,13 +96,15 @@ stage_input_10_finish = $(FLOW_DIR)/9_route.odb
 
 # the tool's own settings that a stage sources
 stage_tools_8_clock_tree = $(PNR_TREE_OPTIONS)
+# scripts of the flow's own that a stage sources
+stage_scripts_8_clock_tree = flow/useful_skew.tcl
 
 $(foreach stage,$(STAGES),$(eval $(FLOW_DIR)/$(stage).key: $(stage_input_$(stage)) FORCE))
 $(FLOW_DIR)/%.key:
-	$(call key,flow/$*.tcl $(FLOW_COMMON) $(stage_input_$*) $(stage_tools_$*),$(THREADS) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS))
+	$(call key,flow/$*.tcl $(FLOW_COMMON) $(stage_input_$*) $(stage_tools_$*) $(stage_scripts_$*),$(THREADS) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_SCLK_PERIOD_NS))
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.key
-	STAGE=$* $(PNR_RUN) flow/$*.tcl 2>&1 | tee $(FLOW_DIR)/$*.log
+	STAGE=$* $(layout_period) $(PNR_RUN) flow/$*.tcl 2>&1 | tee $(FLOW_DIR)/$*.log
 	@test -s $@
 
 # each stage writes its DEF beside its database
@@ -115,11 +123,11 @@ clock-tree: $(FLOW_DIR)/reports/clock_tree.summary
 route: $(FLOW_DIR)/reports/route.summary
 
 $(FLOW_DIR)/reports/clock_tree.summary: $(FLOW_DIR)/8_clock_tree.odb flow/report_timing.tcl
-	REPORT_DB=$< REPORT_NAME=clock_tree PARASITICS=estimated $(PNR_RUN) flow/report_timing.tcl 2>&1 | tee $(FLOW_DIR)/report_clock_tree.log
+	REPORT_DB=$< REPORT_NAME=clock_tree PARASITICS=estimated $(layout_period) $(PNR_RUN) flow/report_timing.tcl 2>&1 | tee $(FLOW_DIR)/report_clock_tree.log
 	@test -s $@
 
 $(FLOW_DIR)/reports/route.summary: $(FLOW_DIR)/9_route.odb flow/report_timing.tcl
-	REPORT_DB=$< REPORT_NAME=route PARASITICS=extracted $(PNR_RUN) flow/report_timing.tcl 2>&1 | tee $(FLOW_DIR)/report_route.log
+	REPORT_DB=$< REPORT_NAME=route PARASITICS=extracted $(layout_period) $(PNR_RUN) flow/report_timing.tcl 2>&1 | tee $(FLOW_DIR)/report_route.log
 	@test -s $@
 
 # static drop of the routed grid, from the placer's own power estimate
@@ -712,11 +720,11 @@ narrow_script = $(firstword $(wildcard flow/narrow/$(1).tcl) flow/$(1).tcl)
 
 define narrow_stage
 $(NARROW_DIR)/keys/$(1).key: $(narrow_input_$(1)) FORCE
-	$$(call key,$(call narrow_script,$(1)) flow/narrow/load.tcl $(PNR_KEEP_LOGIC) $(stage_tools_$(1)) $(FLOW_COMMON) $(narrow_input_$(1)),$(NARROW_THREADS) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS))
+	$$(call key,$(call narrow_script,$(1)) flow/narrow/load.tcl $(stage_tools_$(1)) $(stage_scripts_$(1)) $(FLOW_COMMON) $(narrow_input_$(1)),$(NARROW_THREADS) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_SCLK_PERIOD_NS))
 
 $(NARROW_DIR)/$(1).odb: private override THREADS = $(NARROW_THREADS)
 $(NARROW_DIR)/$(1).odb: $(NARROW_DIR)/keys/$(1).key
-	STAGE=$(1) STAGE_INPUT=$(narrow_input_$(1)) FLOW_DIR=$(NARROW_DIR) VARIANT=narrow \
+	STAGE=$(1) STAGE_INPUT=$(narrow_input_$(1)) FLOW_DIR=$(NARROW_DIR) VARIANT=narrow $(layout_period) \
 	  $$(PNR_RUN) $(call narrow_script,$(1)) 2>&1 | tee $(NARROW_DIR)/$(1).log
 	@test -s $$@
 endef
@@ -733,7 +741,7 @@ narrow-reports: $(NARROW_DIR)/reports/eco.summary
 	$(MAKE) $(NARROW_VARIANT) clock-tree route
 
 $(NARROW_DIR)/reports/eco.summary: $(NARROW_DIR)/9_eco.odb flow/report_timing.tcl
-	REPORT_DB=$< REPORT_NAME=eco PARASITICS=extracted FLOW_DIR=$(NARROW_DIR) $(PNR_RUN) flow/report_timing.tcl 2>&1 | tee $(NARROW_DIR)/report_eco.log
+	REPORT_DB=$< REPORT_NAME=eco PARASITICS=extracted FLOW_DIR=$(NARROW_DIR) $(layout_period) $(PNR_RUN) flow/report_timing.tcl 2>&1 | tee $(NARROW_DIR)/report_eco.log
 	@test -s $@
 
 # picture of the narrowed layout, drawn as the base's

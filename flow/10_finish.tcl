@@ -16,11 +16,12 @@ foreach layer [lsort [array names route_adjustment]] {
 }
 
 proc repair_routed {args} {
-  global extraction_rules eco_margin routed_hold_margin signal_layers report_dir
+  global extraction_rules eco_margin routed_setup_margin routed_hold_margin setup_repair_options signal_layers report_dir
   extract_parasitics -ext_model_file $extraction_rules -for_timing
   read_modes
   global_route -start_incremental
   repair_design -cap_margin $eco_margin -slew_margin $eco_margin {*}$args
+  repair_timing -setup -setup_margin $routed_setup_margin {*}$setup_repair_options
   repair_timing -hold -hold_margin $routed_hold_margin
   detailed_placement
   global_route -end_incremental

@@ -27,7 +27,12 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_modes
 
-repair_timing -setup -setup_margin $setup_margin
+# useful skew ahead of setup repair, found from this revision's own timing after its tree
+source flow/useful_skew.tcl
+useful_skew
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

@@ -29,6 +29,10 @@ if {$stage_number == 1} {
 } else {
   read_db $flow_dir/$previous
 }
+# from placement on, the stages size and buffer alone and keep the synthesized netlist's logic
+if {$stage_number >= 5} {
+  source $::env(PNR_KEEP_LOGIC)
+}
 
 # port budgets count from the tree's mean arrival once it is built
 if {$all_scenes} {

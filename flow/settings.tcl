@@ -103,6 +103,18 @@ set cts_sink_slew 0.150
 # against 8, 9 and 17 at 300 um
 set cts_buffer_distance 800.0
 set setup_margin 0.05
+# setup repair sizes and buffers alone: it copies no gate and swaps no pin, so that every stage after
+# placement keeps the synthesized netlist's logic in both revisions
+set setup_repair_options {-skip_gate_cloning -skip_pin_swap}
+# useful skew after the tree: a register that misses setup by up to skew_capture_slack while the paths
+# that it launches keep skew_launch_slack or more gets a later clock, one buffer of skew_buffer_cell
+# ahead of its clock pin for each round; port registers keep the tree's arrival, which the port budgets
+# count from, and the hold at the register's data pin must keep skew_hold_slack after the move
+set skew_buffer_cell sg13g2_buf_2
+set skew_capture_slack 0.10
+set skew_launch_slack 0.45
+set skew_hold_slack 0.20
+set skew_rounds 2
 # the SRAM inputs ask the longest hold times of the block (about 1 ns at the slow corner), so hold is
 # repaired with margin
 set hold_margin 0.10
@@ -117,6 +129,9 @@ array set route_adjustment {
   Metal5 0.15
 }
 set routed_hold_margin 0.05
+# setup on extracted wires is repaired with the margin of the tree stage, since the sign-off's slow corner
+# sees more capacitance than the flow's nominal extraction
+set routed_setup_margin 0.05
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 

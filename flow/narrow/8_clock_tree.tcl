@@ -27,8 +27,13 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_modes
 
-# the netlist changes by sizing and buffering alone, so no gate is cloned
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+# useful skew ahead of setup repair, found from this revision's own timing after its tree
+source flow/useful_skew.tcl
+useful_skew
+estimate_parasitics -placement
+
+# the netlist changes by sizing and buffering alone
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

@@ -22,7 +22,7 @@ estimate_parasitics -global_routing
 read_modes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -42,6 +42,7 @@ extract_parasitics -ext_model_file $extraction_rules -for_timing
 read_modes
 global_route -start_incremental
 repair_design
+repair_timing -setup -setup_margin $routed_setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 global_route -end_incremental
