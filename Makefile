@@ -786,6 +786,37 @@ equiv-narrow-fails: $(NARROW_DIR)/10_finish.odb
 	grep '^equiv_netlists: .* differs from' $(CASE_DIR)/narrow/equiv_changed_gate.log
 	@echo "the proof found the changed gate"
 
+# release 1.0 is commit cac0d1d, whose netlists' sha256 are kept by their paths in its build
+RELEASE_COMMIT = cac0d1d
+RELEASE_HASHES = tests/cases/release_$(RELEASE_COMMIT).sha256
+
+# $(call check_release_hash,FILE,PATH IN RELEASE_HASHES)
+define check_release_hash
+	@test -s $(1) || { echo "FAIL $(1) is missing or empty"; exit 1; }
+	@expected=$$(awk '$$2 == "$(2)" { print $$1 }' $(RELEASE_HASHES)); \
+	  actual=$$(sha256sum < $(1) | cut -c1-64); \
+	  test -n "$$expected" || { echo "FAIL $(RELEASE_HASHES) holds no hash of $(2)"; exit 1; }; \
+	  if [ "$$actual" != "$$expected" ]; then \
+	    echo "FAIL $(1) is not release 1.0's $(2): sha256 $$actual, $(RELEASE_COMMIT) gives $$expected"; exit 1; fi; \
+	  echo "$(1) is release 1.0's $(2), sha256 $$actual"
+endef
+
+# synth.v is taken as it stands and never rebuilt here, because the layout was built on it
+.PHONY: check-synth-netlist check-synth-netlist-fails
+check-synth-netlist:
+	$(call check_release_hash,$(SYNTH_NETLIST),build/synth/synth.v)
+
+# the check must reject a copy of synth.v with one NAND turned NOR
+check-synth-netlist-fails:
+	@test -s $(SYNTH_NETLIST) || { echo "$(SYNTH_NETLIST) is missing or empty"; exit 1; }
+	mkdir -p $(CASE_DIR)/synth
+	sed -f tests/cases/changed_gate.sed $(SYNTH_NETLIST) > $(CASE_DIR)/synth/changed_gate.v
+	if cmp -s $(SYNTH_NETLIST) $(CASE_DIR)/synth/changed_gate.v; then echo "no gate was changed"; exit 1; fi
+	if $(MAKE) --no-print-directory check-synth-netlist SYNTH_NETLIST=$(CASE_DIR)/synth/changed_gate.v \
+	  > $(CASE_DIR)/synth/check_changed_gate.log 2>&1; then echo "the check passed a changed synth.v"; exit 1; fi
+	grep "^FAIL $(CASE_DIR)/synth/changed_gate.v is not release 1.0's" $(CASE_DIR)/synth/check_changed_gate.log
+	@echo "the check rejected the changed synth.v"
+
 # the routed base netlist against that of an earlier release, register by register, scan included;
 # RELEASE_NETLIST is the final.v of a build of that release's tag (git worktree add ... v1.0; make gds)
 .PHONY: equiv-release
