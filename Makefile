@@ -817,14 +817,48 @@ check-synth-netlist-fails:
 	grep "^FAIL $(CASE_DIR)/synth/changed_gate.v is not release 1.0's" $(CASE_DIR)/synth/check_changed_gate.log
 	@echo "the check rejected the changed synth.v"
 
-# the routed base netlist against that of an earlier release, register by register, scan included;
-# RELEASE_NETLIST is the final.v of a build of that release's tag (git worktree add ... v1.0; make gds)
-.PHONY: equiv-release
-RELEASE_NETLIST ?=
-equiv-release: $(BASE_DIR)/final.v
-	@test -s "$(RELEASE_NETLIST)" || { echo "RELEASE_NETLIST names no netlist: build the earlier release from its tag"; exit 1; }
-	sha256sum $(RELEASE_NETLIST) $(BASE_DIR)/final.v
-	$(call equiv_netlists_run,$(RELEASE_NETLIST),$(BASE_DIR)/final.v,$(BASE_DIR)/equiv_release)
+# both revisions' routed netlists against release 1.0's routed base netlist, register by register, scan
+# included. The reference is built once from commit cac0d1d in a tree of its own and taken as it stands
+# after that. Its stages run at 8 threads, the count that their keys hold, so that they repeat release
+# 1.0's layout exactly.
+.PHONY: equiv-release equiv-release-fails
+RELEASE_TREE = $(BUILD)/release/$(RELEASE_COMMIT)
+RELEASE_THREADS = 8
+RELEASE_NETLIST = $(RELEASE_TREE)/build/flow/base/final.v
+
+# a make of its own in an empty environment, because this make's exported settings, command line and
+# options (-n among them) would otherwise reach that tree's
+$(RELEASE_NETLIST):
+	if [ ! -s $(RELEASE_TREE)/Makefile ]; then \
+	  rm -rf $(RELEASE_TREE) $(RELEASE_TREE).new && mkdir -p $(RELEASE_TREE).new; \
+	  git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_TREE).new; \
+	  mv $(RELEASE_TREE).new $(RELEASE_TREE); \
+	fi
+	env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	  make -C $(RELEASE_TREE) THREADS=$(RELEASE_THREADS) build/flow/base/final.v 2>&1 | tee $(RELEASE_TREE).log
+	@test -s $@
+
+# both proofs run, and the target fails if either fails or gives no answer
+equiv-release: $(RELEASE_NETLIST)
+	$(call check_release_hash,$<,build/flow/base/final.v)
+	for netlist in $(BASE_DIR)/final.v $(NARROW_DIR)/final.v; do \
+	  test -s $$netlist || { echo "FAIL $$netlist is missing or empty"; exit 1; }; done
+	status=0; \
+	$(call equiv_netlists_run,$<,$(BASE_DIR)/final.v,$(BASE_DIR)/equiv_release) || status=1; \
+	$(call equiv_netlists_run,$<,$(NARROW_DIR)/final.v,$(NARROW_DIR)/equiv_release) || status=1; \
+	exit $$status
+
+# the target must fail on a copy of the routed base with one NAND turned NOR and still prove the narrowed one
+equiv-release-fails: $(RELEASE_NETLIST)
+	mkdir -p $(CASE_DIR)/release/base
+	sed -f tests/cases/changed_gate.sed $(BASE_DIR)/final.v > $(CASE_DIR)/release/base/final.v
+	if cmp -s $(BASE_DIR)/final.v $(CASE_DIR)/release/base/final.v; then echo "no gate was changed"; exit 1; fi
+	if $(MAKE) --no-print-directory equiv-release BASE_DIR=$(CASE_DIR)/release/base > $(CASE_DIR)/release/equiv_release.log 2>&1; then \
+	  echo "equiv-release passed a changed gate"; exit 1; fi
+	grep '^equiv_netlists: ' $(CASE_DIR)/release/equiv_release.log
+	grep -q '^equiv_netlists: $(CASE_DIR)/release/base/final.v differs from' $(CASE_DIR)/release/equiv_release.log
+	grep -q '^equiv_netlists: $(NARROW_DIR)/final.v equals' $(CASE_DIR)/release/equiv_release.log
+	@echo "equiv-release found the changed gate"
 
 # the whole sign-off of the narrowed revision, after the project's own checks
 signoff-narrow: $(NARROW_DIR)/10_finish.odb
