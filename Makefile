@@ -682,6 +682,7 @@ SIGNOFF_FLAGS ?=
 signoff: signoff-base
 
 signoff-base: gds power-sources
+	$(MAKE) check-synth-netlist
 	$(MAKE) views
 	$(MAKE) check-floorplan-final check-floorplan-final-fails check-floorplan-utilization-fails check-pins check-clocks check-clocks-sram-fails report-clock-tree scan-sim four-state
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
