@@ -17,10 +17,15 @@ functional model as a cell of that top against the port budgets of
 Views read
 ----------
 
-The narrowed revision's views were built from its release files in
-``/var/cache/dfb-v1.0/narrow`` (``final.odb`` sha256 213e0c25...)::
+The narrowed revision's views were built from its release files, a copy of
+the layout folders of a build of release 1.0 (commit cac0d1d), from that
+build's ``build/flow/narrow`` (``final.odb`` sha256 213e0c25...). This record
+does not say from which build, or from a checkout of which commit, the copy
+was taken. R13 built release 1.0's layout from a clean clone of 982e9b7,
+which differs from cac0d1d only in the record. Below, ``<release 1.0 build>``
+stands for the root of the build that the copy came from::
 
-  make VARIANT=narrow FLOW_DIR=/var/cache/dfb-v1.0/narrow VIEW_DIR=build/chip_read/v1.0/narrow/views \
+  make VARIANT=narrow FLOW_DIR=<release 1.0 build>/build/flow/narrow VIEW_DIR=build/chip_read/v1.0/narrow/views \
     VIEW_WORK=build/chip_read/v1.0/narrow/work THREADS=4 views
 
 The view scripts and the view rules of the ``Makefile`` are those of
@@ -28,14 +33,15 @@ cac0d1d, and ``flow/settings.tcl`` differs from it only in clock tree
 settings, which the view scripts do not read. The view check passed, and ``dfb.v`` holds 233,252 instances, as the
 release's ``final.v`` does, with the same names and cells apart from fill.
 
-The copy of the base views kept beside the release
-(``/var/cache/dfb-v1.0/base/views``, copied to
+The copy of the base views kept in the same folders
+(``<release 1.0 build>/build/flow/base/views``, copied to
 ``build/chip_read/v1.0/base/views``) is not that of the release layout. Its
 files have the sizes of R09's table to the byte, its ``dfb.v`` holds 268,371
 instances against the 268,432 of the release's ``final.v`` (R13's LVS count),
 and its constraints name other reference registers. The base views were
-therefore built again from the release's ``final.odb`` (sha256 18875f8e...),
-in the same way, into ``build/chip_read/v1.0/base_final/views``. The view
+therefore built again from the release's ``final.odb`` (sha256 18875f8e...,
+the ``build/flow/base/final.odb`` that a build of cac0d1d gives, R26), in the
+same way, into ``build/chip_read/v1.0/base_final/views``. The view
 check passed on them too. The figures below are from these views. The copy
 was read as well, with the results given at the end.
 

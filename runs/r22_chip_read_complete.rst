@@ -9,15 +9,18 @@ merge takes it. The completed reading was run at four threads on the release
 and on the base views in ``build/flow/base/views``::
 
   make chip-read VARIANT=base VIEW_DIR=build/chip_read/v1.1/base_views CHIP_READ_DIR=build/chip_read/r22/v1.1_base \
-    CHIP_DEF=/var/cache/dfb-cleanC/flow/base/final.def THREADS=4
+    CHIP_DEF=<build of e197c52>/build/flow/base/final.def THREADS=4
   make chip-read VARIANT=narrow VIEW_DIR=build/chip_read/v1.1/narrow_views CHIP_READ_DIR=build/chip_read/r22/v1.1_narrow \
-    CHIP_DEF=/var/cache/dfb-cleanC/flow/narrow/final.def THREADS=4
+    CHIP_DEF=<build of e197c52>/build/flow/narrow/final.def THREADS=4
   make chip-read VARIANT=base VIEW_DIR=build/flow/base/views CHIP_READ_DIR=build/chip_read/r22/current_base THREADS=4
   make chip-read-fails VIEW_DIR=build/chip_read/v1.1/base_views CASE_DIR=build/chip_read/r22/cases \
-    CHIP_DEF=/var/cache/dfb-cleanC/flow/base/final.def THREADS=4
+    CHIP_DEF=<build of e197c52>/build/flow/base/final.def THREADS=4
 
 The views hold no DEF, so ``CHIP_DEF`` names the routed DEF of the clean
-build that wrote them. Every reading passed for every set of views.
+build that wrote them, R17's build of commit e197c52 (its
+``build/flow/base/final.def`` and ``build/flow/narrow/final.def``, under the
+build's root that ``<build of e197c52>`` stands for). Every reading passed for
+every set of views.
 
 .. list-table::
    :header-rows: 1
