@@ -235,3 +235,12 @@ unless a record says otherwise.
      - n/a
      - 0 markers, LVS clean
      - 1,355,431, 1,350,913
+   * - :doc:`r26_equiv_release`
+     - dcbe1f4, release 1.0 rebuilt from cac0d1d
+     - synthesized netlist held to release 1.0's hash; release 1.0's routed base rebuilt bit for bit and both revisions of release 1.2 proved equal to it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
