@@ -3,9 +3,9 @@ source flow/load.tcl
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
-# loads and slews with the sign-off's margin
-# the sign-off times the slow corner with 1.12 times the capacitance of the nominal rules that the flow
-# extracts with, and it sees the wire resistance of long nets that the extracted slew misses (a buf_1
+# loads and slews with margin
+# a net that the route stage leaves just within its limit can break it at the sign-off, which also sees
+# the wire resistance of long nets that the extracted slew misses (a buf_1
 # driving a 2,708 um detour round the corner-turn column read 0.31 ns here and 2.56 ns there, against
 # 2.507 ns, in R16), so nets over 1 mm are buffered and the hold that these buffers take is repaired
 set eco_margin 12
@@ -16,8 +16,8 @@ foreach layer [lsort [array names route_adjustment]] {
 }
 
 proc repair_routed {args} {
-  global extraction_rules eco_margin routed_setup_margin routed_hold_margin setup_repair_options signal_layers report_dir
-  extract_parasitics -ext_model_file $extraction_rules -for_timing
+  global eco_margin routed_setup_margin routed_hold_margin setup_repair_options signal_layers report_dir
+  read_extracted
   read_modes
   global_route -start_incremental
   repair_design -cap_margin $eco_margin -slew_margin $eco_margin {*}$args
@@ -39,6 +39,13 @@ check_antennas -report_file $report_dir/eco_antenna.rpt
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# mean sclk arrival at the slow corner, to which the narrowed revision's is brought
+read_extracted
+read_modes
+set handle [open $report_dir/clock_arrival.txt w]
+puts $handle [format "sclk ${main_mode}_slow %.6f" [mean_clock_arrival sclk ${main_mode}_slow]]
+close $handle
 
 save_stage
 write_db $flow_dir/final.odb

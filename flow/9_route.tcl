@@ -38,7 +38,7 @@ route_in_detail
 # the global routes misjudge some nets, such as port nets by about 0.2 ns in hold's favour and
 # detours round the SRAM column, so these are repaired once more on the routed wires and the new
 # cells are routed
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_extracted
 read_modes
 global_route -start_incremental
 repair_design

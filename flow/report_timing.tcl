@@ -10,7 +10,7 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal $route_layers
 
 if {$::env(PARASITICS) eq "extracted"} {
-  extract_parasitics -ext_model_file $extraction_rules -for_timing
+  read_extracted
 } else {
   estimate_parasitics -placement
 }

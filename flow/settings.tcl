@@ -102,7 +102,8 @@ set cts_sink_slew 0.150
 # buf_16 cells 800 um apart take the gates to level 3 and 4 and the free branch to 10 levels,
 # against 8, 9 and 17 at 300 um
 set cts_buffer_distance 800.0
-set setup_margin 0.05
+# the sign-off's slow corner read up to 0.08 ns less setup slack than the routed flow (R27, run 1)
+set setup_margin 0.10
 # setup repair sizes and buffers alone: it copies no gate and swaps no pin, so that every stage after
 # placement keeps the synthesized netlist's logic in both revisions
 set setup_repair_options {-skip_gate_cloning -skip_pin_swap}
@@ -111,10 +112,10 @@ set setup_repair_options {-skip_gate_cloning -skip_pin_swap}
 # ahead of its clock pin for each round; port registers keep the tree's arrival, which the port budgets
 # count from, and the hold at the register's data pin must keep skew_hold_slack after the move
 set skew_buffer_cell sg13g2_buf_2
-set skew_capture_slack 0.10
+set skew_capture_slack 0.20
 set skew_launch_slack 0.45
 set skew_hold_slack 0.20
-set skew_rounds 2
+set skew_rounds 3
 # the SRAM inputs ask the longest hold times of the block (about 1 ns at the slow corner), so hold is
 # repaired with margin
 set hold_margin 0.10
@@ -131,7 +132,13 @@ array set route_adjustment {
 set routed_hold_margin 0.05
 # setup on extracted wires is repaired with the margin of the tree stage, since the sign-off's slow corner
 # sees more capacitance than the flow's nominal extraction
-set routed_setup_margin 0.05
+set routed_setup_margin 0.10
+# the sign-off scales the extracted capacitance by these factors at the slow and the fast corner
+array set extraction_scale {slow 1.12 fast 0.88}
+# the narrowed revision's mean sclk arrival is brought within this of the base's by buffers at its root
+set latency_tolerance 0.025
+set latency_pad_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set latency_pads_most 4
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 

@@ -32,3 +32,33 @@ proc read_modes {} {
   }
   set_mode $main_mode
 }
+
+# extracted wires for every scene, with the capacitance scaled by the scene's corner as the sign-off
+# scales it; the nominal extraction read a weak cell on a 60 fF net 0.47 ns faster than the sign-off (R27)
+proc read_extracted {} {
+  global extraction_rules extraction_scale flow_dir
+  set folder $flow_dir/parasitics
+  file mkdir $folder
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $folder/nominal.spef
+  foreach corner [array names extraction_scale] {
+    set input [open $folder/nominal.spef]
+    set output [open $folder/$corner.spef w]
+    while {[gets $input line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        set line "*C_UNIT $extraction_scale($corner) PF"
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+  }
+  foreach scene [lmap scene [get_scenes] { get_name $scene }] {
+    set corner [lindex [split $scene _] end]
+    if {![info exists extraction_scale($corner)]} {
+      error "read_extracted: scene $scene has no corner of the extraction scale"
+    }
+    read_spef -corner $scene $folder/$corner.spef
+  }
+  file delete $folder/nominal.spef
+}
