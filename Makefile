@@ -138,6 +138,10 @@ report-ir: $(FLOW_DIR)/10_finish.odb flow/report_ir.tcl
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.odb: $(FLOW_DIR)/10_finish.odb
 	@test -s $@
 
+# the finish stage measures the mean sclk arrival at the slow corner
+$(FLOW_DIR)/reports/clock_arrival.txt: $(FLOW_DIR)/10_finish.odb
+	@test -s $@
+
 gds: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/stream_gds.py
@@ -716,16 +720,19 @@ narrow_input_8_clock_tree = $(NARROW_DIR)/7_detail_place.odb
 narrow_input_9_route = $(NARROW_DIR)/8_clock_tree.odb
 narrow_input_9_eco = $(NARROW_DIR)/9_route.odb
 narrow_input_10_finish = $(NARROW_DIR)/9_eco.odb
+# the base's mean sclk arrival, to which the routed ECO brings the narrowed revision's
+BASE_ARRIVAL = $(BASE_DIR)/reports/clock_arrival.txt
+narrow_extra_9_eco = $(BASE_ARRIVAL)
 # a stage of its own in flow/narrow, else the base's script
 narrow_script = $(firstword $(wildcard flow/narrow/$(1).tcl) flow/$(1).tcl)
 
 define narrow_stage
-$(NARROW_DIR)/keys/$(1).key: $(narrow_input_$(1)) FORCE
-	$$(call key,$(call narrow_script,$(1)) flow/narrow/load.tcl $(stage_tools_$(1)) $(stage_scripts_$(1)) $(FLOW_COMMON) $(narrow_input_$(1)),$(NARROW_THREADS) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_SCLK_PERIOD_NS))
+$(NARROW_DIR)/keys/$(1).key: $(narrow_input_$(1)) $(narrow_extra_$(1)) FORCE
+	$$(call key,$(call narrow_script,$(1)) flow/narrow/load.tcl $(stage_tools_$(1)) $(stage_scripts_$(1)) $(FLOW_COMMON) $(narrow_input_$(1)) $(narrow_extra_$(1)),$(NARROW_THREADS) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_SCLK_PERIOD_NS))
 
 $(NARROW_DIR)/$(1).odb: private override THREADS = $(NARROW_THREADS)
 $(NARROW_DIR)/$(1).odb: $(NARROW_DIR)/keys/$(1).key
-	STAGE=$(1) STAGE_INPUT=$(narrow_input_$(1)) FLOW_DIR=$(NARROW_DIR) VARIANT=narrow $(layout_period) \
+	STAGE=$(1) STAGE_INPUT=$(narrow_input_$(1)) BASE_ARRIVAL=$(BASE_ARRIVAL) FLOW_DIR=$(NARROW_DIR) VARIANT=narrow $(layout_period) \
 	  $$(PNR_RUN) $(call narrow_script,$(1)) 2>&1 | tee $(NARROW_DIR)/$(1).log
 	@test -s $$@
 endef
