@@ -1,0 +1,1 @@
+s/^to = \["u_reset_sync.meta", "u_reset_sync.released"\]$/to = ["u_reset_sync.meta"]/
