@@ -662,11 +662,42 @@ doc/images/dfb_paths.png: $(PATHS_DIR)/worst_pins.txt $(FLOW_DIR)/final.def $(FL
 ci-flow: check-flow check-floorplan check-floorplan-fails equiv
 
 validate:
-	signoff validate $(SIGNOFF_CONFIG)
+	for config in $(SIGNOFF_CONFIG) $(NARROW_CONFIG) $(FAST_CONFIG) $(FAST_NARROW_CONFIG); do signoff validate $$config; done
 
 # sign-off command: lock, design, testbench, coverage and mutants on the RTL
 SIGNOFF_CONFIG = signoff/dfb.toml
+NARROW_CONFIG = signoff/dfb_narrow.toml
 SIGNOFF_DIR = $(BUILD)/signoff
+
+# the fast grade's configurations, generated from the standard grade's and the fast limits
+FAST_CONFIG = signoff/dfb_fast.toml
+FAST_NARROW_CONFIG = signoff/dfb_fast_narrow.toml
+FAST_LIMITS = signoff/dfb_fast.limits.toml
+FAST_SCLK_PERIOD_NS = 7.398
+FAST_CONFIG_DIR = $(BUILD)/fast_configs
+
+.PHONY: check-fast-configs check-fast-configs-fails
+check-fast-configs:
+	python3 scripts/fast_configs.py --limits $(FAST_LIMITS) --period $(FAST_SCLK_PERIOD_NS) \
+	  --output-dir $(FAST_CONFIG_DIR) --compare-dir signoff
+
+# the comparison must fail once a standard configuration changes and its fast one is not generated again
+check-fast-configs-fails:
+	rm -rf $(CASE_DIR)/fast_configs
+	mkdir -p $(CASE_DIR)/fast_configs/standard
+	for config in $(SIGNOFF_CONFIG) $(NARROW_CONFIG); do \
+	  sed -f tests/cases/changed_crossing.sed $$config > $(CASE_DIR)/fast_configs/standard/$$(basename $$config); \
+	  if cmp -s $$config $(CASE_DIR)/fast_configs/standard/$$(basename $$config); then echo "$$config was not changed"; exit 1; fi; \
+	done
+	if python3 scripts/fast_configs.py --limits $(FAST_LIMITS) --period $(FAST_SCLK_PERIOD_NS) --source-dir $(CASE_DIR)/fast_configs/standard \
+	  --output-dir $(CASE_DIR)/fast_configs/generated --compare-dir signoff > $(CASE_DIR)/fast_configs/compare.log 2>&1; then \
+	  echo "the comparison passed changed configurations"; exit 1; fi
+	grep '^FAIL' $(CASE_DIR)/fast_configs/compare.log
+	for config in $(FAST_CONFIG) $(FAST_NARROW_CONFIG); do \
+	  grep -q "^FAIL $$config differs from .* in 1 line, first at line [0-9]*: to = \[\"u_reset_sync.meta\"\]$$" $(CASE_DIR)/fast_configs/compare.log \
+	    || { echo "the comparison missed the change behind $$config"; exit 1; }; \
+	done
+	@echo "the comparison rejected both changed configurations"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_DIR)/function
@@ -689,7 +720,7 @@ signoff-base: gds power-sources
 	$(MAKE) report-paths-fails
 
 # continuous integration, the README's test command
-ci: ci-function ci-flow ci-early
+ci: check-fast-configs check-fast-configs-fails ci-function ci-flow ci-early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/cases
