@@ -48,6 +48,16 @@ MODE_SDCS = constraints/func.sdc constraints/shift.sdc
 LAYOUT_SCLK_PERIOD_NS ?= 7.398
 layout_period = SCLK_PERIOD_NS=$(LAYOUT_SCLK_PERIOD_NS)
 
+# speed grade of the views, the chip reading and the path reports: standard, or fast
+GRADE ?= standard
+ifeq ($(filter standard fast,$(GRADE)),)
+$(error GRADE is standard or fast, not $(GRADE))
+endif
+grade_suffix = $(if $(filter fast,$(GRADE)),_fast)
+# a standard session must take the default period of constraints/func.sdc, so a period left in the
+# environment is removed rather than trusted
+grade_period = $(if $(filter fast,$(GRADE)),SCLK_PERIOD_NS=$(FAST_SCLK_PERIOD_NS),env -u SCLK_PERIOD_NS)
+
 export VARIANT THREADS DESIGN_TOP DESIGN_PARAMETERS RTL_FILES BLACKBOXES SYNTH_DIR FLOW_DIR EQUIV_DIR
 export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS MACROS
 export SYNTH_SDC SDC_HELPER_DIR CLOCK_GATE_CELL DONT_USE MODE_SDCS
@@ -152,10 +162,10 @@ power-sources: $(FLOW_DIR)/power.toml
 $(FLOW_DIR)/power.toml: $(FLOW_DIR)/final.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< $@
 
-# hand-off views for the chip, one timing session a corner
+# hand-off views for the chip, one timing session a corner, in a folder of each grade
 .PHONY: views check-views check-views-fails
-VIEW_DIR = $(FLOW_DIR)/views
-VIEW_WORK = $(BUILD)/views_work/$(VARIANT)
+VIEW_DIR = $(FLOW_DIR)/views$(grade_suffix)
+VIEW_WORK = $(BUILD)/views_work/$(VARIANT)$(grade_suffix)
 VIEW_CORNERS = slow typ fast
 TYP_LIBS = $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach macro,$(MACROS),$(call view,lib/$(macro)_typ_1p20V_25C.lib))
 corner_libs_slow = $(SLOW_LIBS)
@@ -196,10 +206,10 @@ $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v &: $(VIEW_WORK)/abstra
 
 $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/corner_$(corner).key): $(VIEW_WORK)/corner_%.key: FORCE
 	$(call routed,$(ROUTED_DB))
-	$(call key,$(VIEW_COMMON) flow/views.tcl $(MODE_SDCS),$(DESIGN_TOP) $(corner_libs_$*))
+	$(call key,$(VIEW_COMMON) flow/views.tcl $(MODE_SDCS),$(DESIGN_TOP) $(corner_libs_$*)$(if $(grade_suffix), $(FAST_SCLK_PERIOD_NS)))
 
 $(VIEW_DIR)/$(DESIGN_TOP)_%.spef $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_%.lib): $(VIEW_WORK)/corner_%.key
-	VIEW_CORNER=$* VIEW_LIBS="$(corner_libs_$*)" VIEW_DB=$(ROUTED_DB) VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) \
+	$(grade_period) VIEW_CORNER=$* VIEW_LIBS="$(corner_libs_$*)" VIEW_DB=$(ROUTED_DB) VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) \
 	  $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEW_WORK)/views_$*.log
 	for view in $(VIEW_DIR)/$(DESIGN_TOP)_$*.spef $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_$*.lib); do test -s $$view; done
 
