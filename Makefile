@@ -241,11 +241,12 @@ check-views-fails: $(VIEWS)
 # the views read at the chip: the abstract routed to the pins of a top that holds one instance, the
 # models of both modes timed at the top's ports against the port budgets, one session a corner, and
 # the GDS held to the layers, outline, pins and kit cells that a chip's merge takes;
-# VIEW_DIR names the views to read, so that any revision's or release's can be read
+# VIEW_DIR names the views to read, so that any revision's or release's can be read, and GRADE the
+# grade whose views, port budgets and configuration are taken
 .PHONY: chip-read chip-top chip-read-lef chip-read-timing chip-read-corner chip-read-gds chip-read-fails
-CHIP_READ_DIR = $(BUILD)/chip_read/$(VARIANT)
-CHIP_LIMITS = signoff/dfb.limits.toml
-CHIP_CONFIG = $(if $(filter narrow,$(VARIANT)),signoff/dfb_narrow.toml,$(SIGNOFF_CONFIG))
+CHIP_READ_DIR = $(BUILD)/chip_read/$(VARIANT)$(grade_suffix)
+CHIP_LIMITS = $(if $(grade_suffix),$(FAST_LIMITS),signoff/dfb.limits.toml)
+CHIP_CONFIG = $(level_config_$(GRADE)_$(VARIANT))
 CHIP_DEF = $(FLOW_DIR)/final.def
 CHIP_KIT_GDS = $(GDS_FILES)
 CHIP_VIEWS = $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v $(VIEW_DIR)/$(DESIGN_TOP).gds \
@@ -678,6 +679,12 @@ validate:
 SIGNOFF_CONFIG = signoff/dfb.toml
 NARROW_CONFIG = signoff/dfb_narrow.toml
 SIGNOFF_DIR = $(BUILD)/signoff
+
+# each level's configuration, by grade and revision
+level_config_standard_base = $(SIGNOFF_CONFIG)
+level_config_standard_narrow = $(NARROW_CONFIG)
+level_config_fast_base = $(FAST_CONFIG)
+level_config_fast_narrow = $(FAST_NARROW_CONFIG)
 
 # the fast grade's configurations, generated from the standard grade's and the fast limits
 FAST_CONFIG = signoff/dfb_fast.toml
