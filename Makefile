@@ -620,23 +620,24 @@ report-placed: $(FLOW_DIR)/7_detail_place.odb
 	done
 
 # worst paths of a signed-off revision on the sign-off's own extracted wires, setup at the slow
-# corner and hold at the fast one, one session a mode and corner
-.PHONY: report-paths report-paths-fails paths-picture
-PATHS_SIGNOFF ?= $(SIGNOFF_DIR)/$(if $(filter narrow,$(VARIANT)),narrow,dfb-base)
-PATHS_DIR = $(FLOW_DIR)/reports/paths
+# corner and hold at the fast one, one session a mode and corner, at the sclk period of GRADE and
+# held to the worst slack of that grade's level
+.PHONY: report-paths report-paths-fails paths-picture paths-picture-fast
+PATHS_SIGNOFF ?= $(level_dir_$(GRADE)_$(VARIANT))
+PATHS_DIR = $(FLOW_DIR)/reports/paths$(grade_suffix)
 PATHS_SLOW = slow_1p08V_125C
 PATHS_FAST = fast_1p32V_m40C
 paths_groups_func = beam input {beam_*} beam output {beam_*} ping input {ping_*} det input {det_*} det output {det_*} \
   ahb input {ahb_*} ahb output {ahb_*} hresetn input hresetn
 paths_groups_shift = scan_in input {scan_in*} scan_out output {scan_out*}
 
-paths_session = PATHS_DB=$(ROUTED_DB) PATHS_LIBS="$(2)" PATHS_SPEF=$(PATHS_SIGNOFF)/parasitics/$(3).spef \
+paths_session = $(grade_period) PATHS_DB=$(ROUTED_DB) PATHS_LIBS="$(2)" PATHS_SPEF=$(PATHS_SIGNOFF)/parasitics/$(3).spef \
   PATHS_SDC=constraints/$(1).sdc PATHS_SIDE=$(4) PATHS_REPORT=$(PATHS_DIR)/$(1)_$(4).rpt PATHS_PORT_GROUPS="$(paths_groups_$(1))" \
   $(PNR_RUN) flow/report_paths.tcl > $(PATHS_DIR)/$(1)_$(4).log 2>&1
 
 report-paths: $(ROUTED_DB)
 	for spef in $(PATHS_SIGNOFF)/parasitics/$(PATHS_SLOW).spef $(PATHS_SIGNOFF)/parasitics/$(PATHS_FAST).spef; do \
-	  test -s $$spef || { echo "$$spef is missing: run the sign-off of the $(VARIANT) revision first"; exit 1; }; done
+	  test -s $$spef || { echo "$$spef is missing: run the $(GRADE) sign-off of the $(VARIANT) revision first"; exit 1; }; done
 	mkdir -p $(PATHS_DIR)
 	rm -f $(PATHS_DIR)/*.rpt
 	$(call paths_session,func,$(SLOW_LIBS),$(PATHS_SLOW),max)
@@ -670,6 +671,12 @@ paths-picture: doc/images/dfb_paths.png
 doc/images/dfb_paths.png: $(PATHS_DIR)/worst_pins.txt $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds scripts/picture_paths.py
 	$(PYTHON_EXE) scripts/picture_paths.py --def $(FLOW_DIR)/final.def --gds $(FLOW_DIR)/final.gds --pins $< --output $@
 
+# the same with the two worst setup paths of the fast grade
+paths-picture-fast: doc/images/dfb_paths_fast.png
+doc/images/dfb_paths_fast.png: $(FLOW_DIR)/reports/paths_fast/worst_pins.txt scripts/picture_paths.py
+	$(call routed,$(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds)
+	$(PYTHON_EXE) scripts/picture_paths.py --def $(FLOW_DIR)/final.def --gds $(FLOW_DIR)/final.gds --pins $< --output $@
+
 ci-flow: check-flow check-floorplan check-floorplan-fails equiv
 
 validate:
@@ -680,11 +687,15 @@ SIGNOFF_CONFIG = signoff/dfb.toml
 NARROW_CONFIG = signoff/dfb_narrow.toml
 SIGNOFF_DIR = $(BUILD)/signoff
 
-# each level's configuration, by grade and revision
+# each level's configuration and sign-off folder, by grade and revision
 level_config_standard_base = $(SIGNOFF_CONFIG)
 level_config_standard_narrow = $(NARROW_CONFIG)
 level_config_fast_base = $(FAST_CONFIG)
 level_config_fast_narrow = $(FAST_NARROW_CONFIG)
+level_dir_standard_base = $(SIGNOFF_DIR)/dfb-base
+level_dir_standard_narrow = $(SIGNOFF_DIR)/narrow
+level_dir_fast_base = $(SIGNOFF_DIR)/dfb-fast-base
+level_dir_fast_narrow = $(SIGNOFF_DIR)/dfb-fast-narrow
 
 # the fast grade's configurations, generated from the standard grade's and the fast limits
 FAST_CONFIG = signoff/dfb_fast.toml
