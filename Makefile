@@ -734,18 +734,24 @@ ci-function:
 ci-early: $(FLOW_DIR)/6_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_scan_stitch.def -j $(THREADS) --out $(SIGNOFF_DIR)/early
 
-# the whole sign-off: the project's own checks on the final layout, then the sign-off command;
-# SIGNOFF_FLAGS passes --record or --release to both revisions' runs
+# the whole sign-off: the project's own checks on the final layout, then the sign-off command at the
+# standard grade and after it at the fast one, each level in its own folder;
+# SIGNOFF_FLAGS passes --record or --release to the runs of all four levels
 SIGNOFF_FLAGS ?=
+signoff_level = signoff run $(level_config_$(1)_$(2)) -j $(THREADS) --out $(level_dir_$(1)_$(2)) $(SIGNOFF_FLAGS)
 .PHONY: signoff signoff-base
 signoff: signoff-base
 
+# every call names its grade, so that a GRADE given to make reaches neither grade's steps
 signoff-base: gds power-sources
-	$(MAKE) views
+	$(MAKE) views GRADE=standard
+	$(MAKE) views GRADE=fast
 	$(MAKE) check-floorplan-final check-floorplan-final-fails check-floorplan-utilization-fails check-pins check-clocks check-clocks-sram-fails report-clock-tree scan-sim four-state
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) report-paths
-	$(MAKE) report-paths-fails
+	$(call signoff_level,standard,base)
+	$(MAKE) report-paths GRADE=standard
+	$(MAKE) report-paths-fails GRADE=standard
+	$(call signoff_level,fast,base)
+	$(MAKE) report-paths GRADE=fast
 
 # continuous integration, the README's test command
 ci: check-fast-configs check-fast-configs-fails ci-function ci-flow ci-early
@@ -857,9 +863,12 @@ equiv-release: $(BASE_DIR)/final.v
 # the whole sign-off of the narrowed revision, after the project's own checks
 signoff-narrow: $(NARROW_DIR)/10_finish.odb
 	$(MAKE) $(NARROW_VARIANT) gds power-sources
-	$(MAKE) $(NARROW_VARIANT) views
+	$(MAKE) $(NARROW_VARIANT) views GRADE=standard
+	$(MAKE) $(NARROW_VARIANT) views GRADE=fast
 	$(MAKE) narrow-checks equiv-narrow
-	signoff run signoff/dfb_narrow.toml -j $(THREADS) --out $(SIGNOFF_DIR)/narrow $(SIGNOFF_FLAGS)
-	$(MAKE) $(NARROW_VARIANT) report-paths
+	$(call signoff_level,standard,narrow)
+	$(MAKE) $(NARROW_VARIANT) report-paths GRADE=standard
+	$(call signoff_level,fast,narrow)
+	$(MAKE) $(NARROW_VARIANT) report-paths GRADE=fast
 
 signoff: signoff-narrow
