@@ -144,8 +144,9 @@ Clocks and resets
    * - Port
      - Requirement at the block's pin
    * - ``sclk``
-     - 122.88 MHz, the sample clock; its source is the chip's, the block
-       builds its own tree
+     - 122.88 MHz at the standard grade and 135.168 MHz at the fast grade,
+       the sample clock; its source is the chip's, the block builds its own
+       tree
    * - ``hclk``
      - 50 MHz fabric clock, asynchronous to ``sclk``
    * - ``sresetn``
@@ -294,6 +295,14 @@ is missing. Each view is written again when the content of what it is
 made from changes, and the target fails when a view is missing or empty.
 ``make signoff`` builds the views first.
 
+``make views GRADE=fast`` writes the fast grade's views to ``views_fast/``
+beside them, from the same routed files, with the timing sessions at the fast
+grade's sclk period of 7.398 ns. The abstract, GDS, parasitics and models do
+not depend on the period and come out as in the standard set. The functional
+constraints ``dfb_func.sdc`` differ in the sclk period and in the bound on the
+crossings between sclk and hclk, which is the shorter of 8.0 ns and the
+period. ``make signoff`` builds both sets.
+
 .. list-table::
    :header-rows: 1
 
@@ -380,6 +389,10 @@ Reading the views at the chip
 
 ``make chip-read VARIANT=<variant> VIEW_DIR=<views>`` reads a set of views
 as the chip would and writes its reports to ``build/chip_read/<variant>/``.
+With ``GRADE=fast`` it reads the views in ``views_fast/`` against the budgets
+and periods of ``signoff/dfb_fast.limits.toml``, with the revision's fast
+configuration, and writes to ``build/chip_read/<variant>_fast/``. Views of
+the standard grade read against the fast limits fail on their sclk period.
 The router places the block as a fixed macro in a top die with a margin of
 40.32 um, carries each signal pin straight out to a top pin on the nearest
 die edge and routes the nets on Metal2 to Metal5. The reading fails on a port
