@@ -8,7 +8,7 @@ CONFIGS = {"dfb.toml": "dfb_fast.toml", "dfb_narrow.toml": "dfb_fast_narrow.toml
 STANDARD_LIMITS = "signoff/dfb.limits.toml"
 FAST_LIMITS = "signoff/dfb_fast.limits.toml"
 
-# the standard grade's setup goal is release 1.0's slack at 8.138 ns, which says nothing of 7.398 ns
+# the standard grade's setup goal is release 1.0's slack at 8.138 ns and says nothing of the fast grade
 DROPPED_GOALS = ["setup_slack_ns"]
 GOALS_COMMENT = "# clock tree power of release 1.1, and slack no more than 0.05 ns below release 1.0's"
 FAST_GOALS_COMMENT = "# clock tree power of release 1.1, and hold slack no more than 0.05 ns below release 1.0's"
