@@ -48,6 +48,16 @@ MODE_SDCS = constraints/func.sdc constraints/shift.sdc
 LAYOUT_SCLK_PERIOD_NS ?= 7.398
 layout_period = SCLK_PERIOD_NS=$(LAYOUT_SCLK_PERIOD_NS)
 
+# speed grade of the views, the chip reading and the path reports: standard, or fast
+GRADE ?= standard
+ifeq ($(filter standard fast,$(GRADE)),)
+$(error GRADE is standard or fast, not $(GRADE))
+endif
+grade_suffix = $(if $(filter fast,$(GRADE)),_fast)
+# a standard session must take the default period of constraints/func.sdc, so a period left in the
+# environment is removed rather than trusted
+grade_period = $(if $(filter fast,$(GRADE)),SCLK_PERIOD_NS=$(FAST_SCLK_PERIOD_NS),env -u SCLK_PERIOD_NS)
+
 export VARIANT THREADS DESIGN_TOP DESIGN_PARAMETERS RTL_FILES BLACKBOXES SYNTH_DIR FLOW_DIR EQUIV_DIR
 export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS MACROS
 export SYNTH_SDC SDC_HELPER_DIR CLOCK_GATE_CELL DONT_USE MODE_SDCS
@@ -156,10 +166,10 @@ power-sources: $(FLOW_DIR)/power.toml
 $(FLOW_DIR)/power.toml: $(FLOW_DIR)/final.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< $@
 
-# hand-off views for the chip, one timing session a corner
+# hand-off views for the chip, one timing session a corner, in a folder of each grade
 .PHONY: views check-views check-views-fails
-VIEW_DIR = $(FLOW_DIR)/views
-VIEW_WORK = $(BUILD)/views_work/$(VARIANT)
+VIEW_DIR = $(FLOW_DIR)/views$(grade_suffix)
+VIEW_WORK = $(BUILD)/views_work/$(VARIANT)$(grade_suffix)
 VIEW_CORNERS = slow typ fast
 TYP_LIBS = $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach macro,$(MACROS),$(call view,lib/$(macro)_typ_1p20V_25C.lib))
 corner_libs_slow = $(SLOW_LIBS)
@@ -200,10 +210,10 @@ $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v &: $(VIEW_WORK)/abstra
 
 $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/corner_$(corner).key): $(VIEW_WORK)/corner_%.key: FORCE
 	$(call routed,$(ROUTED_DB))
-	$(call key,$(VIEW_COMMON) flow/views.tcl $(MODE_SDCS),$(DESIGN_TOP) $(corner_libs_$*))
+	$(call key,$(VIEW_COMMON) flow/views.tcl $(MODE_SDCS),$(DESIGN_TOP) $(corner_libs_$*)$(if $(grade_suffix), $(FAST_SCLK_PERIOD_NS)))
 
 $(VIEW_DIR)/$(DESIGN_TOP)_%.spef $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_%.lib): $(VIEW_WORK)/corner_%.key
-	VIEW_CORNER=$* VIEW_LIBS="$(corner_libs_$*)" VIEW_DB=$(ROUTED_DB) VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) \
+	$(grade_period) VIEW_CORNER=$* VIEW_LIBS="$(corner_libs_$*)" VIEW_DB=$(ROUTED_DB) VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) \
 	  $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEW_WORK)/views_$*.log
 	for view in $(VIEW_DIR)/$(DESIGN_TOP)_$*.spef $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_$*.lib); do test -s $$view; done
 
@@ -235,11 +245,12 @@ check-views-fails: $(VIEWS)
 # the views read at the chip: the abstract routed to the pins of a top that holds one instance, the
 # models of both modes timed at the top's ports against the port budgets, one session a corner, and
 # the GDS held to the layers, outline, pins and kit cells that a chip's merge takes;
-# VIEW_DIR names the views to read, so that any revision's or release's can be read
+# VIEW_DIR names the views to read, so that any revision's or release's can be read, and GRADE the
+# grade whose views, port budgets and configuration are taken
 .PHONY: chip-read chip-top chip-read-lef chip-read-timing chip-read-corner chip-read-gds chip-read-fails
-CHIP_READ_DIR = $(BUILD)/chip_read/$(VARIANT)
-CHIP_LIMITS = signoff/dfb.limits.toml
-CHIP_CONFIG = $(if $(filter narrow,$(VARIANT)),signoff/dfb_narrow.toml,$(SIGNOFF_CONFIG))
+CHIP_READ_DIR = $(BUILD)/chip_read/$(VARIANT)$(grade_suffix)
+CHIP_LIMITS = $(if $(grade_suffix),$(FAST_LIMITS),signoff/dfb.limits.toml)
+CHIP_CONFIG = $(level_config_$(GRADE)_$(VARIANT))
 CHIP_DEF = $(FLOW_DIR)/final.def
 CHIP_KIT_GDS = $(GDS_FILES)
 CHIP_VIEWS = $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v $(VIEW_DIR)/$(DESIGN_TOP).gds \
@@ -613,23 +624,24 @@ report-placed: $(FLOW_DIR)/7_detail_place.odb
 	done
 
 # worst paths of a signed-off revision on the sign-off's own extracted wires, setup at the slow
-# corner and hold at the fast one, one session a mode and corner
-.PHONY: report-paths report-paths-fails paths-picture
-PATHS_SIGNOFF ?= $(SIGNOFF_DIR)/$(if $(filter narrow,$(VARIANT)),narrow,dfb-base)
-PATHS_DIR = $(FLOW_DIR)/reports/paths
+# corner and hold at the fast one, one session a mode and corner, at the sclk period of GRADE and
+# held to the worst slack of that grade's level
+.PHONY: report-paths report-paths-fails paths-picture paths-picture-fast
+PATHS_SIGNOFF ?= $(level_dir_$(GRADE)_$(VARIANT))
+PATHS_DIR = $(FLOW_DIR)/reports/paths$(grade_suffix)
 PATHS_SLOW = slow_1p08V_125C
 PATHS_FAST = fast_1p32V_m40C
 paths_groups_func = beam input {beam_*} beam output {beam_*} ping input {ping_*} det input {det_*} det output {det_*} \
   ahb input {ahb_*} ahb output {ahb_*} hresetn input hresetn
 paths_groups_shift = scan_in input {scan_in*} scan_out output {scan_out*}
 
-paths_session = PATHS_DB=$(ROUTED_DB) PATHS_LIBS="$(2)" PATHS_SPEF=$(PATHS_SIGNOFF)/parasitics/$(3).spef \
+paths_session = $(grade_period) PATHS_DB=$(ROUTED_DB) PATHS_LIBS="$(2)" PATHS_SPEF=$(PATHS_SIGNOFF)/parasitics/$(3).spef \
   PATHS_SDC=constraints/$(1).sdc PATHS_SIDE=$(4) PATHS_REPORT=$(PATHS_DIR)/$(1)_$(4).rpt PATHS_PORT_GROUPS="$(paths_groups_$(1))" \
   $(PNR_RUN) flow/report_paths.tcl > $(PATHS_DIR)/$(1)_$(4).log 2>&1
 
 report-paths: $(ROUTED_DB)
 	for spef in $(PATHS_SIGNOFF)/parasitics/$(PATHS_SLOW).spef $(PATHS_SIGNOFF)/parasitics/$(PATHS_FAST).spef; do \
-	  test -s $$spef || { echo "$$spef is missing: run the sign-off of the $(VARIANT) revision first"; exit 1; }; done
+	  test -s $$spef || { echo "$$spef is missing: run the $(GRADE) sign-off of the $(VARIANT) revision first"; exit 1; }; done
 	mkdir -p $(PATHS_DIR)
 	rm -f $(PATHS_DIR)/*.rpt
 	$(call paths_session,func,$(SLOW_LIBS),$(PATHS_SLOW),max)
@@ -663,14 +675,61 @@ paths-picture: doc/images/dfb_paths.png
 doc/images/dfb_paths.png: $(PATHS_DIR)/worst_pins.txt $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds scripts/picture_paths.py
 	$(PYTHON_EXE) scripts/picture_paths.py --def $(FLOW_DIR)/final.def --gds $(FLOW_DIR)/final.gds --pins $< --output $@
 
+# the same with the two worst setup paths of the fast grade
+paths-picture-fast: doc/images/dfb_paths_fast.png
+doc/images/dfb_paths_fast.png: $(FLOW_DIR)/reports/paths_fast/worst_pins.txt scripts/picture_paths.py
+	$(call routed,$(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds)
+	$(PYTHON_EXE) scripts/picture_paths.py --def $(FLOW_DIR)/final.def --gds $(FLOW_DIR)/final.gds --pins $< --output $@
+
 ci-flow: check-flow check-floorplan check-floorplan-fails equiv
 
 validate:
-	signoff validate $(SIGNOFF_CONFIG)
+	for config in $(SIGNOFF_CONFIG) $(NARROW_CONFIG) $(FAST_CONFIG) $(FAST_NARROW_CONFIG); do signoff validate $$config; done
 
 # sign-off command: lock, design, testbench, coverage and mutants on the RTL
 SIGNOFF_CONFIG = signoff/dfb.toml
+NARROW_CONFIG = signoff/dfb_narrow.toml
 SIGNOFF_DIR = $(BUILD)/signoff
+
+# each level's configuration and sign-off folder, by grade and revision
+level_config_standard_base = $(SIGNOFF_CONFIG)
+level_config_standard_narrow = $(NARROW_CONFIG)
+level_config_fast_base = $(FAST_CONFIG)
+level_config_fast_narrow = $(FAST_NARROW_CONFIG)
+level_dir_standard_base = $(SIGNOFF_DIR)/dfb-base
+level_dir_standard_narrow = $(SIGNOFF_DIR)/narrow
+level_dir_fast_base = $(SIGNOFF_DIR)/dfb-fast-base
+level_dir_fast_narrow = $(SIGNOFF_DIR)/dfb-fast-narrow
+
+# the fast grade's configurations, generated from the standard grade's and the fast limits
+FAST_CONFIG = signoff/dfb_fast.toml
+FAST_NARROW_CONFIG = signoff/dfb_fast_narrow.toml
+FAST_LIMITS = signoff/dfb_fast.limits.toml
+FAST_SCLK_PERIOD_NS = 7.398
+FAST_CONFIG_DIR = $(BUILD)/fast_configs
+
+.PHONY: check-fast-configs check-fast-configs-fails
+check-fast-configs:
+	python3 scripts/fast_configs.py --limits $(FAST_LIMITS) --period $(FAST_SCLK_PERIOD_NS) \
+	  --output-dir $(FAST_CONFIG_DIR) --compare-dir signoff
+
+# the comparison must fail once a standard configuration changes and its fast one is not generated again
+check-fast-configs-fails:
+	rm -rf $(CASE_DIR)/fast_configs
+	mkdir -p $(CASE_DIR)/fast_configs/standard
+	for config in $(SIGNOFF_CONFIG) $(NARROW_CONFIG); do \
+	  sed -f tests/cases/changed_crossing.sed $$config > $(CASE_DIR)/fast_configs/standard/$$(basename $$config); \
+	  if cmp -s $$config $(CASE_DIR)/fast_configs/standard/$$(basename $$config); then echo "$$config was not changed"; exit 1; fi; \
+	done
+	if python3 scripts/fast_configs.py --limits $(FAST_LIMITS) --period $(FAST_SCLK_PERIOD_NS) --source-dir $(CASE_DIR)/fast_configs/standard \
+	  --output-dir $(CASE_DIR)/fast_configs/generated --compare-dir signoff > $(CASE_DIR)/fast_configs/compare.log 2>&1; then \
+	  echo "the comparison passed changed configurations"; exit 1; fi
+	grep '^FAIL' $(CASE_DIR)/fast_configs/compare.log
+	for config in $(FAST_CONFIG) $(FAST_NARROW_CONFIG); do \
+	  grep -q "^FAIL $$config differs from .* in 1 line, first at line [0-9]*: to = \[\"u_reset_sync.meta\"\]$$" $(CASE_DIR)/fast_configs/compare.log \
+	    || { echo "the comparison missed the change behind $$config"; exit 1; }; \
+	done
+	@echo "the comparison rejected both changed configurations"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_DIR)/function
@@ -679,22 +738,28 @@ ci-function:
 ci-early: $(FLOW_DIR)/6_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_scan_stitch.def -j $(THREADS) --out $(SIGNOFF_DIR)/early
 
-# the whole sign-off: the project's own checks on the final layout, then the sign-off command;
-# SIGNOFF_FLAGS passes --record or --release to both revisions' runs
+# the whole sign-off: the project's own checks on the final layout, then the sign-off command at the
+# standard grade and after it at the fast one, each level in its own folder;
+# SIGNOFF_FLAGS passes --record or --release to the runs of all four levels
 SIGNOFF_FLAGS ?=
+signoff_level = signoff run $(level_config_$(1)_$(2)) -j $(THREADS) --out $(level_dir_$(1)_$(2)) $(SIGNOFF_FLAGS)
 .PHONY: signoff signoff-base
 signoff: signoff-base
 
+# every call names its grade, so that a GRADE given to make reaches neither grade's steps
 signoff-base: gds power-sources
 	$(MAKE) check-synth-netlist
-	$(MAKE) views
+	$(MAKE) views GRADE=standard
+	$(MAKE) views GRADE=fast
 	$(MAKE) check-floorplan-final check-floorplan-final-fails check-floorplan-utilization-fails check-pins check-clocks check-clocks-sram-fails report-clock-tree scan-sim four-state
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) report-paths
-	$(MAKE) report-paths-fails
+	$(call signoff_level,standard,base)
+	$(MAKE) report-paths GRADE=standard
+	$(MAKE) report-paths-fails GRADE=standard
+	$(call signoff_level,fast,base)
+	$(MAKE) report-paths GRADE=fast
 
 # continuous integration, the README's test command
-ci: ci-function ci-flow ci-early
+ci: check-fast-configs check-fast-configs-fails ci-function ci-flow ci-early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/cases
@@ -871,9 +936,12 @@ equiv-release-fails: $(RELEASE_NETLIST)
 # the whole sign-off of the narrowed revision, after the project's own checks
 signoff-narrow: $(NARROW_DIR)/10_finish.odb
 	$(MAKE) $(NARROW_VARIANT) gds power-sources
-	$(MAKE) $(NARROW_VARIANT) views
-	$(MAKE) narrow-checks equiv-narrow
-	signoff run signoff/dfb_narrow.toml -j $(THREADS) --out $(SIGNOFF_DIR)/narrow $(SIGNOFF_FLAGS)
-	$(MAKE) $(NARROW_VARIANT) report-paths
+	$(MAKE) $(NARROW_VARIANT) views GRADE=standard
+	$(MAKE) $(NARROW_VARIANT) views GRADE=fast
+	$(MAKE) narrow-checks equiv-narrow equiv-release
+	$(call signoff_level,standard,narrow)
+	$(MAKE) $(NARROW_VARIANT) report-paths GRADE=standard
+	$(call signoff_level,fast,narrow)
+	$(MAKE) $(NARROW_VARIANT) report-paths GRADE=fast
 
 signoff: signoff-narrow
