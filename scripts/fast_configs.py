@@ -10,8 +10,10 @@ FAST_LIMITS = "signoff/dfb_fast.limits.toml"
 
 # the standard grade's setup goal is release 1.0's slack at 8.138 ns and says nothing of the fast grade
 DROPPED_GOALS = ["setup_slack_ns"]
+# the bound on clock tree power is the standard grade's, at its clock; the fast grade records the figure
+UNBOUNDED_GOALS = ["clock_power_mw"]
 GOALS_COMMENT = "# clock tree power of release 1.1, and slack no more than 0.05 ns below release 1.0's"
-FAST_GOALS_COMMENT = "# clock tree power of release 1.1, and hold slack no more than 0.05 ns below release 1.0's"
+FAST_GOALS_COMMENT = "# clock tree power and power at the fast clock, and hold slack no more than 0.05 ns below release 1.0's"
 
 
 class ConfigError(Exception):
@@ -80,6 +82,16 @@ def fast_config(source_path, source_name, period):
         if last < len(lines) and not lines[last].strip():
             last += 1
         del lines[first:last]
+    for figure in UNBOUNDED_GOALS:
+        spans = [span for span in blocks(lines, "[[goal]]") if f'figure = "{figure}"' in lines[span[0]:span[1]]]
+        if len(spans) != 1:
+            raise ConfigError(f"{source_path}: {len(spans)} goals on {figure}, not one")
+        first, last = spans[0]
+        bounds = [index for index in range(first, last) if lines[index].startswith(("max =", "min ="))]
+        if not bounds:
+            raise ConfigError(f"{source_path}: the goal on {figure} has no bound")
+        for index in reversed(bounds):
+            del lines[index]
 
     # power at the fast period
     if any(line.startswith("[power]") or line.startswith("workload") for line in lines):
