@@ -335,8 +335,9 @@ and release 1.0 before it started, and changed as follows.
      - A rebuilt tree must keep the netlist that the chip holds.
      - high
      - The base's configuration has a ``[frozen]`` table against its own
-       placed database before the tree, whose hash equals release 1.0's,
-       and the routed base netlist is proved equal to 1.0's register by
+       placed database before the tree, whose hash equalled release 1.0's
+       up to release 1.2 (release 1.3 places the same netlist again, row
+       39), and both routed netlists are proved equal to 1.0's register by
        register.
      - R16; ``make equiv-release``
 
@@ -392,3 +393,91 @@ follows.
      - No stage is added. The narrowed tree's skew bound stands inside its
        clock tree stage.
      - ``flow/narrow/8_clock_tree.tcl``
+
+Review of release 1.2 and of the fast grade's plan
+--------------------------------------------------
+
+Release 1.2 was read once more before the fast grade was planned, and the plan
+of the fast grade was read against the requirements, the plan and release 1.2
+before layout work started. Each finding was handled as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 37
+     - R19 and R22 named build folders outside the checkout by absolute
+       paths, which a clone cannot follow.
+     - low
+     - Both records name the clean build by the commit it was built from
+       and its files by their paths from that build's root.
+     - R19, R22
+   * - 38
+     - The README said that releases 1.0 and 1.1 stay buildable from their
+       tags, and the ``equiv-release`` note started from a ``v1.0`` tag,
+       while a clone carries no tags.
+     - medium
+     - Releases are named by commit (1.0 cac0d1d, 1.1 7154ba2, 1.2
+       52b7f2e). ``make equiv-release`` builds release 1.0's routed base
+       from cac0d1d itself and holds it to the committed hashes.
+     - README, R26
+   * - 39
+     - Setup repair at 7.398 ns on hundreds of multiplier endpoints would
+       copy gates and swap pins, which the base's stages allowed and the
+       frozen check accepts, and a period variable that reached synthesis
+       would map a new netlist.
+     - high
+     - The base keeps its logic from placement on, as the narrowed
+       revision does, and setup repair runs with ``-skip_gate_cloning
+       -skip_pin_swap``. Synthesis runs without ``SCLK_PERIOD_NS``, and
+       ``make signoff`` holds ``synth.v`` to release 1.0's hash and proves
+       both routed netlists equal to release 1.0's (``make
+       equiv-release``).
+     - R27, R28 (``check-synth-netlist``, ``equiv-release``, ``frozen``)
+   * - 40
+     - Every bench run gets the first clock's period of ``design.json``
+       appended, so the fast levels' power and IR drop would be taken from
+       122.88 MHz activity and fail the sign-off's period check, or judge
+       the drop below full load.
+     - high
+     - The fast configurations name their workload ``test=workload
+       +period_ns=7.398``, and the bench takes the first ``+period_ns``.
+     - The fast levels' ``power`` and ``ir`` checks in R28
+   * - 41
+     - The narrowed revision removes the base's buffers and builds its own
+       tree, so skew buffers placed only in the base would vanish and the
+       narrowed stage-6 twiddle path would return to about -0.2 ns.
+     - high
+     - Useful skew is a step of both tree stages, which finds its
+       registers by query from that revision's own timing after its tree.
+     - R27 (skew counts of each revision)
+   * - 42
+     - Kept at 8.0 ns, the crossing bound would be longer than an sclk
+       period of 7.398 ns, against its written reason.
+     - medium
+     - ``constraints/func.sdc`` bounds the crossings by the shorter of
+       8.0 ns and the sclk period, and its reason says so.
+     - The fast levels' ``sdc`` and ``exceptions`` checks in R28
+   * - 43
+     - In R21 a tree that looked balanced at the tree stage read 0.298 ns
+       of port skew at sign-off, so a port-register arrival judged at the
+       tree stage says nothing of what the chip sees.
+     - medium
+     - The revisions' mean ``sclk`` arrival is judged on the sign-off's own
+       figures. The narrowed routed ECO matches it to the base's on
+       extracted wires scaled as the sign-off scales them, after routing.
+     - R27, R28 (``clock_arrival_sclk_*`` figures of all four levels)
+   * - 44
+     - The flow timed every corner on the nominal extracted capacitance,
+       which the sign-off scales by 1.12 at the slow corner and 0.88 at the
+       fast one, so the routed repairs left a weak cell on a 60 fF net 0.47
+       ns slower at sign-off than in the flow.
+     - high
+     - The routed repairs and the flow's timing reports read the extraction
+       scaled by corner (``read_extracted`` in ``flow/timing.tcl``).
+     - R27 (run 3)
