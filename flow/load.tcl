@@ -29,8 +29,8 @@ if {$stage_number == 1} {
 } else {
   read_db $flow_dir/$previous
 }
-# from placement on, the stages size and buffer alone and keep the synthesized netlist's logic
-if {$stage_number >= 5} {
+# from the clock tree on, the stages size and buffer alone and keep the placed netlist's logic
+if {$stage_number >= $clock_tree_stage} {
   source $::env(PNR_KEEP_LOGIC)
 }
 
