@@ -42,11 +42,15 @@ DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_ebufn_
 # modes, the first being the main one
 MODE_SDCS = constraints/func.sdc constraints/shift.sdc
 
-# the sclk period that the layout stages time and repair against, from placement on: the fast grade's,
-# so that placement, the repair after the tree and the routed repairs see its paths. Synthesis keeps
-# the standard grade's period, the default of constraints/func.sdc, and so its netlist.
+# the sclk period that the layout stages time and repair against from the clock tree on: the fast
+# grade's, so that the tree, its repair and the routed repairs see its paths. Synthesis and the stages
+# up to placement keep the standard grade's period, the default of constraints/func.sdc, and so
+# release 1.0's netlist, placement and scan chains: a placement at the fast period stitched other
+# chains, which the proof against release 1.0 rejects (R28).
 LAYOUT_SCLK_PERIOD_NS ?= 7.398
 layout_period = SCLK_PERIOD_NS=$(LAYOUT_SCLK_PERIOD_NS)
+layout_stages = 8_clock_tree 9_route 10_finish
+stage_period = $(if $(filter $(layout_stages),$(1)),$(layout_period),env -u SCLK_PERIOD_NS)
 
 # speed grade of the views, the chip reading and the path reports: standard, or fast
 GRADE ?= standard
@@ -111,10 +115,10 @@ stage_scripts_8_clock_tree = flow/useful_skew.tcl
 
 $(foreach stage,$(STAGES),$(eval $(FLOW_DIR)/$(stage).key: $(stage_input_$(stage)) FORCE))
 $(FLOW_DIR)/%.key:
-	$(call key,flow/$*.tcl $(FLOW_COMMON) $(stage_input_$*) $(stage_tools_$*) $(stage_scripts_$*),$(THREADS) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_SCLK_PERIOD_NS))
+	$(call key,flow/$*.tcl $(FLOW_COMMON) $(stage_input_$*) $(stage_tools_$*) $(stage_scripts_$*),$(THREADS) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(call stage_period,$*))
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.key
-	STAGE=$* $(layout_period) $(PNR_RUN) flow/$*.tcl 2>&1 | tee $(FLOW_DIR)/$*.log
+	STAGE=$* $(call stage_period,$*) $(PNR_RUN) flow/$*.tcl 2>&1 | tee $(FLOW_DIR)/$*.log
 	@test -s $@
 
 # each stage writes its DEF beside its database
