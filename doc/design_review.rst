@@ -432,7 +432,7 @@ before layout work started. Each finding was handled as follows.
        frozen check accepts, and a period variable that reached synthesis
        would map a new netlist.
      - high
-     - The base keeps its logic from placement on, as the narrowed
+     - The base keeps its logic from the tree on, as the narrowed
        revision does, and setup repair runs with ``-skip_gate_cloning
        -skip_pin_swap``. Synthesis runs without ``SCLK_PERIOD_NS``, and
        ``make signoff`` holds ``synth.v`` to release 1.0's hash and proves
@@ -481,3 +481,16 @@ before layout work started. Each finding was handled as follows.
      - The routed repairs and the flow's timing reports read the extraction
        scaled by corner (``read_extracted`` in ``flow/timing.tcl``).
      - R27 (run 3)
+   * - 45
+     - A global placement at the fast period puts the registers elsewhere,
+       and the scan stitch, which orders each chain by location after
+       global placement, then builds other chains. The routed netlists
+       differ from release 1.0's in every scan path, which the proof
+       against release 1.0 rejects (10,163 points in the first recorded
+       run of release 1.3).
+     - high
+     - Synthesis and the stages up to placement keep the standard period,
+       so that ``7_detail_place.def`` is release 1.0's file and its chains
+       stay. The fast period drives the tree, its repair and the routed
+       repairs.
+     - R27 (run 4), R28 (``equiv-release``)

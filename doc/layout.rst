@@ -58,10 +58,29 @@ The port budgets count from the mean clock arrival at the registers, so the
 constraints are read again once the tree stands, and again on the global
 routes' and on the extracted wires, where the reference pins are picked.
 
+From the clock tree on, the stages time ``sclk`` at the fast grade's 7.398 ns
+(``LAYOUT_SCLK_PERIOD_NS`` in the ``Makefile``, passed to
+``constraints/func.sdc`` as ``SCLK_PERIOD_NS``), so that the tree, the repair
+after it and the routed repairs see the fast grade's paths, which the
+standard grade then meets by 0.74 ns more. Synthesis and the stages up to
+placement keep 8.138 ns, and so release 1.0's netlist, placement and scan
+chains: ``7_detail_place.def`` is release 1.0's file (sha256 d30f3645...).
+A global placement at 7.398 ns stitched other scan chains, and the proof
+against release 1.0 then failed (R27, R28). From the tree on the stages keep
+the logic: they size and buffer, and setup repair neither copies gates nor
+swaps pins.
+
+The sign-off extracts the routed wires once and scales their capacitance by
+1.12 at the slow corner and 0.88 at the fast one. The routed repairs and the
+timing reports do the same (``read_extracted`` in ``flow/timing.tcl``): the
+nominal capacitance read a ``sg13g2_nand4_1`` on a 65 fF net 0.47 ns faster
+than the sign-off, and that path missed the fast grade by 0.19 ns (R27). The
+repairs aim for 0.10 ns of setup slack at the tree stage and on the routes.
+
 The reports in ``reports/`` are ``clock_tree.*`` (estimated wires) and
-``route.*`` (wires extracted with the kit's nominal rules): one file of setup
-and one of hold paths for each scene, an electrical report and a summary line
-for each scene.
+``route.*`` (extracted wires, scaled by corner): one file of setup and one of
+hold paths for each scene, an electrical report and a summary line for each
+scene.
 
 Ports
 -----
@@ -224,7 +243,28 @@ revision), which gives the SRAM read paths time and spares hold cells at
 their inputs; ``make check-clocks`` fails a tree that clocks an SRAM after
 its branch's registers, or not ahead of them on average.
 
-On the workload run the tree cells take 17.6 mW in the base and 18.2 mW in
+After the tree, both tree stages move registers later where that gains setup
+(``flow/useful_skew.tcl``). A register whose data pin misses the setup margin
+by up to 0.20 ns, while every path that it launches keeps 0.45 ns, gets a
+``sg13g2_buf_2`` (about 0.14 ns at the slow corner) between its leaf and its
+clock pin, shared by the registers of one leaf, in up to three rounds. Port
+registers keep the tree's arrival, from which the port budgets count, and a
+register keeps its place where the hold at its data pin would fall under 0.20
+ns. The registers are found by query from each revision's own timing after
+its own tree, since the narrowed revision removes the base's buffers. In
+release 1.3 this moved 551 clock pins in the base and 423 in the narrowed
+revision, most of them the corner-turn SRAMs' capture registers and the
+multipliers' product registers (R27).
+
+The chip takes either revision with one clock budget, so the narrowed routed
+ECO brings its mean ``sclk`` arrival at the slow corner within 0.025 ns of the
+base's, which the base's finish stage writes to
+``reports/clock_arrival.txt``. Where the narrowed tree is earlier it puts
+buffers ahead of its root, each sized by trial; a later tree is left as it
+is. In release 1.3 one ``sg13g2_buf_2`` took the narrowed mean from 1.689 to
+1.885 ns against the base's 1.874 ns in the flow (R27).
+
+On the workload run of release 1.2 the tree cells took 17.6 mW in the base and 18.2 mW in
 the narrowed revision, against 24.1 and 24.0 mW in release 1.0 (R17, R21).
 Hold repair added 410 cells in the base and 324 in the narrowed revision,
 against 355 and 402 in release 1.0; in the base they take about 0.05 mW (R16). A launch or capture path now crosses at
