@@ -252,7 +252,7 @@ registers keep the tree's arrival, from which the port budgets count, and a
 register keeps its place where the hold at its data pin would fall under 0.20
 ns. The registers are found by query from each revision's own timing after
 its own tree, since the narrowed revision removes the base's buffers. In
-release 1.3 this moved 551 clock pins in the base and 423 in the narrowed
+release 1.3 this moved 450 clock pins in the base and 425 in the narrowed
 revision, most of them the corner-turn SRAMs' capture registers and the
 multipliers' product registers (R27).
 
@@ -261,8 +261,9 @@ ECO brings its mean ``sclk`` arrival at the slow corner within 0.025 ns of the
 base's, which the base's finish stage writes to
 ``reports/clock_arrival.txt``. Where the narrowed tree is earlier it puts
 buffers ahead of its root, each sized by trial; a later tree is left as it
-is. In release 1.3 one ``sg13g2_buf_2`` took the narrowed mean from 1.689 to
-1.885 ns against the base's 1.874 ns in the flow (R27).
+is. In release 1.3 one ``sg13g2_buf_1`` took the narrowed mean from 1.585 to
+1.798 ns against the base's 1.822 ns in the flow, and the sign-off read 1.857
+and 1.853 ns (R27).
 
 On the workload run of release 1.2 the tree cells took 17.6 mW in the base and 18.2 mW in
 the narrowed revision, against 24.1 and 24.0 mW in release 1.0 (R17, R21).
