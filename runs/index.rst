@@ -244,3 +244,12 @@ unless a record says otherwise.
      - n/a
      - n/a
      - n/a
+   * - :doc:`r27_fast_grade_layout`
+     - 586f90d to 90f9b3e
+     - four layout runs of both revisions for the fast grade; run 4 (release 1.0's placement, the fast period from the tree on) kept
+     - fast grade +0.164, +0.081; standard +0.904, +0.821
+     - 0
+     - +0.095, +0.102 (fast corner)
+     - n/a
+     - n/a
+     - 1,357,091, 1,357,547
