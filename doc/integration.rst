@@ -131,9 +131,10 @@ routed DEF). A sparser chip grid must be checked at the top level.
 
 The specification's limit of 3% static drop per rail is the block's share.
 The chip's own drop in its TopMetal2 straps and bumps comes on top of it. With
-the feed points at the crossings the sign-off check measured 0.049% on ``VDD``
-and 0.050% on ``VSS`` at 121.7 mW in the base revision, and 0.077% on ``VDD``
-and 0.063% on ``VSS`` at 123.0 mW in the narrowed one (run R24).
+the feed points at the crossings the sign-off R28 of release 1.3 measured
+0.050% on ``VDD`` and 0.043% on ``VSS`` at 122.5 mW in the base revision, and
+0.047% on ``VDD`` and 0.051% on ``VSS`` at 123.0 mW in the narrowed one, at
+the standard grade. The drop at the fast grade's clock has not been read.
 
 Clocks and resets
 -----------------
@@ -160,9 +161,9 @@ Clocks and resets
 
 The clock trees are built inside the block, so the chip sees each clock's
 insertion delay in the models' arcs and needs no latency of its own for the
-block's registers. The functional models of release 1.2 give the shortest
+block's registers. The functional models of release 1.3 give the shortest
 periods that the block's internal paths allow (``minimum_period`` of each
-clock pin, views of run R24):
+clock pin, views of run R28):
 
 .. list-table::
    :header-rows: 1
@@ -173,20 +174,31 @@ clock pin, views of run R24):
      - ``hclk``, base (ns)
      - ``hclk``, narrowed (ns)
    * - slow
-     - 7.521
-     - 7.525
-     - 7.067
-     - 6.999
+     - 7.235
+     - 7.311
+     - 6.291
+     - 7.258
    * - typical
-     - 4.839
-     - 4.860
-     - 4.571
-     - 4.521
+     - 4.613
+     - 4.640
+     - 4.099
+     - 4.702
    * - fast
-     - 3.270
-     - 3.277
-     - 3.148
-     - 3.131
+     - 3.124
+     - 3.146
+     - 2.833
+     - 3.214
+
+At the slow corner both revisions' minimum ``sclk`` periods lie below the
+fast grade's 7.398 ns. In release 1.2 they were 7.521 and 7.525 ns (R24).
+
+For the chip the fast grade changes the period of ``sclk`` and nothing else.
+The layout, abstract, GDS, parasitics and models are the same files at both
+grades, so the minimum periods above hold for both. The fast grade's views
+stand in ``views_fast/`` (``make views GRADE=fast``) and differ from the
+standard set only in ``dfb_func.sdc``. ``make chip-read GRADE=fast`` reads
+them against the fast grade's limits, as described under the chip reading
+below.
 
 Port budgets
 ------------
@@ -198,11 +210,17 @@ scan 10 ns on the 40 ns shift clocks. Every input is assumed to be driven by
 an ``sg13g2_buf_4`` and every output to see 10 fF. ``sresetn`` has a bound of
 8 ns from the pin and no hold check.
 
-The budgets therefore move with the clock tree. The chip's clock must reach
-the block's clock pins early enough that the mean arrival at the port
-registers below falls where the chip's own registers expect it. Mean clock
-arrival at the port registers of release 1.2, from its sign-off R24
-(extracted wires, 5% derates):
+The budgets are the same in ns at both grades, because the chip's logic
+outside the ports does not get faster. At the fast grade an ``sclk`` port
+keeps its input or output delay in a cycle 0.740 ns shorter, and at the chip
+reading every ``sclk`` port group has that much less setup slack (R28).
+
+Because they count from the mean arrival, the budgets move with the clock
+tree. The chip's clock must reach the block's clock pins early enough that
+the mean arrival at the port registers below falls where the chip's own
+registers expect it. Mean clock arrival at the port registers of release
+1.3, from its sign-off R28 (extracted wires, 5% derates, the same at the
+fast grade in R27):
 
 .. list-table::
    :header-rows: 1
@@ -212,44 +230,55 @@ arrival at the port registers of release 1.2, from its sign-off R24
      - Typical (ns)
      - Fast (ns)
    * - base, ``sclk``
-     - 1.886
-     - 1.195
-     - 0.803
+     - 1.853
+     - 1.179
+     - 0.797
    * - base, ``hclk``
-     - 0.731
-     - 0.464
-     - 0.313
+     - 0.725
+     - 0.459
+     - 0.308
    * - narrowed, ``sclk``
-     - 2.055
-     - 1.293
-     - 0.856
+     - 1.857
+     - 1.197
+     - 0.820
    * - narrowed, ``hclk``
-     - 0.778
-     - 0.490
-     - 0.327
+     - 0.592
+     - 0.394
+     - 0.284
 
-The two revisions differ by 0.169 ns on ``sclk`` at the slow corner, so a
-chip that is to take either must allow for that difference in its clock
-budget to the block. In release 1.1 they differed by 26 ps, and in release
-1.0 by 0.265 ns.
+The revisions' mean ``sclk`` arrivals differ by 4 ps at the slow corner,
+18 ps at the typical and 23 ps at the fast corner, because the narrowed
+routed ECO matches its mean ``sclk`` arrival at the slow corner to the
+base's (R27). A chip can therefore take either revision with one ``sclk``
+budget. In release 1.2 the two differed by 0.169 ns at the slow corner, in
+release 1.1 by 26 ps and in release 1.0 by 0.265 ns. Nothing matches the
+``hclk`` trees. Their means differ by 0.133 ns at the slow corner, the
+narrowed revision's being the earlier, and a chip that is to take either
+revision must allow for that in its ``hclk`` budget to the block.
 
-Every port register is clocked within 0.11 ns of that mean at every corner in
-both revisions (port skew 0.103 ns in the base, 0.097 ns in the narrowed
-revision, slow corner). The narrowed revision of release 1.1 read 0.273 ns:
+Port skew is the largest distance of a port register's clock arrival from
+that mean. It peaks at the slow corner, where it is 0.086 ns on ``sclk`` in
+the base and 0.177 ns in the narrowed revision, whose
+``u_hop_ctrl.word_count[1]`` is clocked that much late (R28). On ``hclk`` it
+is 0.013 ns at most. In release 1.2 the ``sclk`` figures were 0.103 and
+0.097 ns (R24). The narrowed revision of release 1.1 read 0.273 ns, because
 the placer had moved its 66 beam input registers 300 um south of their pins,
 and the tree builder, which gives each branch about the same number of
-leaves, hung one leaf of them on a branch 240 um away, 0.27 ns late. Release
-1.2 keeps those registers at the base's places beside their pins (R21).
+leaves, hung one leaf of them on a branch 240 um away, 0.27 ns late. Since
+release 1.2 those registers keep the base's places beside their pins (R21).
 
 The narrowed beam inputs of release 1.1 met their budget with 0.455 ns less
 margin at the chip reading than those of release 1.0. That loss lay in the
 data path from ``beam_valid`` to the hop control's ``users`` counters, 0.46 ns
 longer after the routed ECO of release 1.1 (a ``sg13g2_buf_2`` on the long net
 and a ``sg13g2_nand2b_1`` behind it, where release 1.0 had ``sg13g2_inv_8``
-pairs and a ``sg13g2_nand2b_2``), and not in the clocks: the capture register
-was clocked within 0.03 ns of the reference register in both. In release 1.2
-the worst beam input of the narrowed revision is ``beam_valid`` to
-``u_hop_ctrl.pending[1]`` at +0.958 ns in the flat sign-off (R21).
+pairs and a ``sg13g2_nand2b_2``), and not in the clocks. The capture register
+was clocked within 0.03 ns of the reference register in both. In release 1.3
+the worst beam input of both revisions is ``beam_valid`` into
+``u_hop_ctrl.users[2]``. In the flat sign-off at the slow corner it has
++0.970 ns in the base and +0.957 ns in the narrowed revision at the
+standard grade (R28), and +0.230 and +0.217 ns at the fast grade (R27). The
+narrowed revision's worst beam input of release 1.2 had +0.958 ns (R21).
 
 Scan and test mode
 ------------------
@@ -298,10 +327,10 @@ made from changes, and the target fails when a view is missing or empty.
 ``make views GRADE=fast`` writes the fast grade's views to ``views_fast/``
 beside them, from the same routed files, with the timing sessions at the fast
 grade's sclk period of 7.398 ns. The abstract, GDS, parasitics and models do
-not depend on the period and come out as in the standard set. The functional
-constraints ``dfb_func.sdc`` differ in the sclk period and in the bound on the
-crossings between sclk and hclk, which is the shorter of 8.0 ns and the
-period. ``make signoff`` builds both sets.
+not depend on the period, and in R28 they came out identical to the standard
+set's. The functional constraints ``dfb_func.sdc`` differ in the sclk period
+and in the bound on the crossings between sclk and hclk, which is the shorter
+of 8.0 ns and the period. ``make signoff`` builds both sets.
 
 .. list-table::
    :header-rows: 1
@@ -369,10 +398,10 @@ session and named by corner, so that each model has its own.
 
 The constraints are written from the slow session with the port budgets'
 reference pins resolved to registers of the netlist
-(``u_cfar.capture_0[14]$_DFF_P_/CLK`` for ``sclk`` and
-``u_cfg_sync.snapshot[153]$_DFFE_PP_/CLK`` for ``hclk`` in the base
-revision). They source no file and name only ports and instances of
-``dfb.v``. They carry no driving cells, so that a chip session with several
+(``u_hop_ctrl.settings[448]$_DFFE_PP_/CLK`` for ``sclk`` and
+``u_cfg_sync.snapshot[240]$_DFFE_PP_/CLK`` for ``hclk`` in the base revision
+of release 1.3, R28). They source no file and name only ports and instances
+of ``dfb.v``. They carry no driving cells, so that a chip session with several
 corners does not take the slow library's buffer, and the assumed driver is
 the one given under port budgets.
 
@@ -433,9 +462,11 @@ files that the stream merges and equal that cell shape for shape, with its
 children compared by their layouts. ``make chip-read-fails`` shows every
 reading rejecting a bad copy of the views.
 
-Clock arrival at the reference registers of the release 1.2 views in the
-functional mode, late / early (run R24; the base's equal release 1.1's of
-R19):
+Clock arrival at the reference registers of the release 1.3 views in the
+functional mode, late / early (run R28, the same at both grades). The
+reference registers of the narrowed revision are
+``u_fft.u_stage_4.g_delay_registers.line[267]$_DFF_P_/CLK`` for ``sclk`` and
+``u_ahb_regs.regs[217]$_DFFE_PN0P_/CLK`` for ``hclk``.
 
 .. list-table::
    :header-rows: 1
@@ -445,89 +476,114 @@ R19):
      - Typical (ns)
      - Fast (ns)
    * - base, ``sclk``
-     - 1.877 / 1.699
-     - 1.212 / 1.096
-     - 0.829 / 0.750
+     - 1.855 / 1.678
+     - 1.188 / 1.075
+     - 0.805 / 0.728
    * - base, ``hclk``
-     - 0.729 / 0.659
-     - 0.468 / 0.424
-     - 0.318 / 0.288
+     - 0.719 / 0.651
+     - 0.463 / 0.419
+     - 0.312 / 0.282
    * - narrowed, ``sclk``
-     - 2.038 / 1.844
-     - 1.307 / 1.182
-     - 0.872 / 0.789
+     - 1.836 / 1.661
+     - 1.193 / 1.079
+     - 0.819 / 0.741
    * - narrowed, ``hclk``
-     - 0.774 / 0.701
-     - 0.496 / 0.449
-     - 0.334 / 0.302
+     - 0.572 / 0.517
+     - 0.374 / 0.338
+     - 0.260 / 0.236
 
-In run R24 every signal pin of both revisions of release 1.2 was routed with
-no violation, and every budget was met at every corner. Worst slack of each
-port group, setup at the slow corner and hold at the fast one, where each is
-smallest (the readings of the release 1.0 and 1.1 views are in R19 and R22):
+In run R28 the views of both revisions of release 1.3 were read at both
+grades. Every signal pin was routed with no violation, and every budget was
+met at every corner. Worst slack of each port group, setup at the slow corner
+and hold at the fast one, where each is smallest, with the setup slack at
+both grades (hold does not depend on the grade, and the readings of the
+release 1.0, 1.1 and 1.2 views are in R19, R22 and R24):
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Budget (ns)
-     - Setup, base (ns)
-     - Setup, narrowed (ns)
+     - Setup, base, standard (ns)
+     - Setup, base, fast (ns)
+     - Setup, narrowed, standard (ns)
+     - Setup, narrowed, fast (ns)
      - Hold, base (ns)
      - Hold, narrowed (ns)
    * - ``beam_*`` inputs
      - 0.0 to 3.3
-     - +0.949
-     - +1.061
-     - +0.147
-     - +0.220
+     - +1.063
+     - +0.323
+     - +1.032
+     - +0.292
+     - +0.205
+     - +0.133
    * - ``beam_*`` outputs
      - 0.0 to 3.3
-     - +2.253
-     - +1.620
-     - +0.637
-     - +0.797
+     - +2.767
+     - +2.027
+     - +2.432
+     - +1.692
+     - +0.473
+     - +0.555
    * - ``ping_*`` inputs
      - 0.0 to 3.7
-     - +2.213
-     - +2.218
-     - +0.263
-     - +0.232
+     - +2.220
+     - +1.480
+     - +2.198
+     - +1.458
+     - +0.249
+     - +0.255
    * - ``det_*`` inputs
      - 0.0 to 4.1
-     - +1.151
-     - +1.249
-     - +0.170
-     - +0.158
+     - +1.325
+     - +0.585
+     - +0.995
+     - +0.255
+     - +0.134
+     - +0.164
    * - ``det_*`` outputs
      - 0.0 to 4.1
-     - +2.814
-     - +2.667
-     - +0.100
-     - +0.103
+     - +2.543
+     - +1.803
+     - +2.504
+     - +1.764
+     - +0.099
+     - +0.096
    * - ``ahb_*`` inputs
      - 0.0 to 10.0
-     - +6.667
-     - +6.289
-     - +0.114
-     - +0.107
+     - +6.712
+     - +6.712
+     - +6.724
+     - +6.724
+     - +0.117
+     - +0.126
    * - ``ahb_*`` outputs
      - 0.0 to 10.0
-     - +3.915
-     - +4.264
-     - +0.228
-     - +0.230
+     - +4.782
+     - +4.782
+     - +3.989
+     - +3.989
+     - +0.219
+     - +0.256
    * - ``hresetn``
      - 0.0 to 10.0
-     - +7.183
-     - +6.991
-     - +0.152
-     - +0.196
+     - +7.477
+     - +7.477
+     - +7.718
+     - +7.718
+     - +0.163
+     - +0.139
+
+Against the fast limits the worst port at the slow corner is ``beam_valid``
+at +0.323 ns in the base and ``det_ready`` at +0.255 ns in the narrowed
+revision.
 
 The shift models of both revisions met the scan budgets at every corner
 (setup at the slow corner and hold at the fast one below, where each is
 smallest), and both GDS files passed the reading with all 225 signal pins
-and both supply pins drawn and labelled (R24):
+and both supply pins drawn and labelled (R28). The shift models and the GDS
+are the same files at both grades and read the same against either limits.
 
 .. list-table::
    :header-rows: 1
@@ -540,16 +596,16 @@ and both supply pins drawn and labelled (R24):
      - Hold, narrowed (ns)
    * - ``scan_in*`` inputs
      - 0.0 to 10.0
-     - +27.533
-     - +27.263
-     - +0.142
-     - +0.116
+     - +28.401
+     - +28.436
+     - +0.147
+     - +0.131
    * - ``scan_out*`` outputs
      - 0.0 to 10.0
-     - +26.011
-     - +25.463
-     - +0.728
-     - +0.630
+     - +25.815
+     - +25.637
+     - +0.598
+     - +0.746
 
 ``scan_en`` and ``test_mode`` are held high by case analysis in shift and
 have no budget, so no reading times them. The GDS reading compares the cells
@@ -565,3 +621,9 @@ Flat timing
 The block is flat, so the chip can time it through its models, or flat with
 ``dfb.v``, the corner's SPEF and the mode's constraints. No flat timing across
 a hierarchy of levels applies inside it.
+
+The chip reading times each port group both ways. In R28 the flat netlist
+gave every group's worst slack within 0.134 ns of its model's, in both
+revisions and at both grades, and never more than 0.009 ns below it. The
+largest gap is the hold slack of the scan outputs in shift at the slow corner
+in the base, where the model is the more pessimistic.
