@@ -130,11 +130,33 @@ is judged with feed points at exactly those crossings
 routed DEF). A sparser chip grid must be checked at the top level.
 
 The specification's limit of 3% static drop per rail is the block's share.
-The chip's own drop in its TopMetal2 straps and bumps comes on top of it. With
-the feed points at the crossings the sign-off R28 of release 1.3 measured
-0.050% on ``VDD`` and 0.043% on ``VSS`` at 122.5 mW in the base revision, and
-0.047% on ``VDD`` and 0.051% on ``VSS`` at 123.0 mW in the narrowed one, at
-the standard grade. The drop at the fast grade's clock has not been read.
+The chip's own drop in its TopMetal2 straps and bumps comes on top of it.
+Static drop of release 1.3 with the feed points at the crossings, on the
+workload run at the typical corner (sign-off R28):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, grade
+     - Power (mW)
+     - ``VDD`` drop (%)
+     - ``VSS`` drop (%)
+   * - base, standard
+     - 122.5
+     - 0.050
+     - 0.043
+   * - base, fast
+     - 134.5
+     - 0.055
+     - 0.047
+   * - narrowed, standard
+     - 123.0
+     - 0.047
+     - 0.051
+   * - narrowed, fast
+     - 135.1
+     - 0.051
+     - 0.056
 
 Clocks and resets
 -----------------
@@ -219,8 +241,8 @@ Because they count from the mean arrival, the budgets move with the clock
 tree. The chip's clock must reach the block's clock pins early enough that
 the mean arrival at the port registers below falls where the chip's own
 registers expect it. Mean clock arrival at the port registers of release
-1.3, from its sign-off R28 (extracted wires, 5% derates, the same at the
-fast grade in R27):
+1.3, the same at both grades, from its sign-off R28 (extracted wires, 5%
+derates):
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +299,7 @@ was clocked within 0.03 ns of the reference register in both. In release 1.3
 the worst beam input of both revisions is ``beam_valid`` into
 ``u_hop_ctrl.users[2]``. In the flat sign-off at the slow corner it has
 +0.970 ns in the base and +0.957 ns in the narrowed revision at the
-standard grade (R28), and +0.230 and +0.217 ns at the fast grade (R27). The
+standard grade, and +0.230 and +0.217 ns at the fast grade (R28). The
 narrowed revision's worst beam input of release 1.2 had +0.958 ns (R21).
 
 Scan and test mode
