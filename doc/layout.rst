@@ -265,10 +265,13 @@ is. In release 1.3 one ``sg13g2_buf_1`` took the narrowed mean from 1.585 to
 1.798 ns against the base's 1.822 ns in the flow, and the sign-off read 1.857
 and 1.853 ns (R27).
 
-On the workload run of release 1.2 the tree cells took 17.6 mW in the base and 18.2 mW in
-the narrowed revision, against 24.1 and 24.0 mW in release 1.0 (R17, R21).
-Hold repair added 410 cells in the base and 324 in the narrowed revision,
-against 355 and 402 in release 1.0; in the base they take about 0.05 mW (R16). A launch or capture path now crosses at
+On the workload run of release 1.3 the tree cells take 18.2 mW in the base and
+18.0 mW in the narrowed revision at the standard grade, and 20.0 and 19.7 mW
+at the fast one (R28), against 17.6 and 18.2 mW in release 1.2 and 24.1 and
+24.0 mW in release 1.0 (R17, R21). Hold repair added 477 cells in the base and
+438 in the narrowed revision, against 410 and 324 in release 1.2 and 355 and
+402 in release 1.0; in the base of release 1.1 they took about 0.05 mW
+(R16). A launch or capture path now crosses at
 most 10 tree levels below the port, against 17 or 18 in release 1.0, so less
 of the 5% derate falls on the parts of the tree that two registers do not
 share.
@@ -287,8 +290,10 @@ break the Metal1 spacing rule M1.b.
 Results
 -------
 
-Release 1.2, from the whole sign-off R24 (commit 1f70f45, extracted wires, 5%
-derates). The base's layout is release 1.1's, and its figures equal R17's:
+Release 1.3, from the whole sign-off R28 (commit 871caf7, extracted wires, 5%
+derates), base revision at the standard grade (sclk 8.138 ns); at the fast
+grade (7.398 ns) every functional setup slack is 0.740 ns less, and hold and
+shift are the same:
 
 .. list-table::
    :header-rows: 1
@@ -299,20 +304,22 @@ derates). The base's layout is release 1.1's, and its figures equal R17's:
      - Hold WNS slow (ns)
      - Hold WNS fast (ns)
    * - func
-     - +0.547
-     - +2.738
-     - +0.252
-     - +0.083
+     - +0.904
+     - +2.801
+     - +0.278
+     - +0.095
    * - shift
-     - +1.396
-     - +5.600
-     - +0.252
-     - +0.083
+     - +2.380
+     - +5.930
+     - +0.278
+     - +0.095
 
-TNS is 0 in every scene. The routed design has 77,300 cells besides fill
-(1,355,431 um2), a utilization of 0.498 by ``scripts/check_floorplan.tcl``, no
-router violation and no antenna violation. Release 1.0 had +0.404 ns of
-setup and +0.078 ns of hold, 78,345 cells and a utilization of 0.501 (R13).
+TNS is 0 in every scene at both grades. The routed design has 77,276 cells
+besides fill (1,357,091 um2), a utilization of 0.499 by
+``scripts/check_floorplan.tcl``, no router violation and no antenna
+violation. Release 1.2 had +0.547 ns of setup and +0.083 ns of hold with
+77,300 cells (R24), and release 1.0 +0.404 and +0.078 ns with 78,345 cells and
+a utilization of 0.501 (R13).
 
 Narrowed revision
 -----------------
@@ -324,8 +331,9 @@ edges, the keep-out and every pin but the east ones stay as in the base.
 ``build/flow/base/final.odb``, after the base, at eight threads of its own.
 The outline and the moves below are those of run R11
 (``runs/r11_narrow_outline.rst``), the trees those of release 1.1 (R16), the
-placement of the beam input registers that of R21 and the results those of
-release 1.2 (R24).
+placement of the beam input registers that of R21, the fast period from
+the tree on, useful skew and the latency match those of R27, and the results
+those of release 1.3 (R28).
 
 .. figure:: images/dfb_narrow_routed.png
 
@@ -507,7 +515,9 @@ compares the narrowed pins with the base's table, and
 Results
 ~~~~~~~
 
-Release 1.2, from the whole sign-off R24 (extracted wires, 5% derates):
+Release 1.3, from the whole sign-off R28 (extracted wires, 5% derates), at the
+standard grade; at the fast grade every functional setup slack is 0.740 ns
+less:
 
 .. list-table::
    :header-rows: 1
@@ -518,19 +528,20 @@ Release 1.2, from the whole sign-off R24 (extracted wires, 5% derates):
      - Hold WNS slow (ns)
      - Hold WNS fast (ns)
    * - func
-     - +0.544
-     - +2.770
-     - +0.287
-     - +0.101
+     - +0.821
+     - +2.634
+     - +0.262
+     - +0.102
    * - shift
-     - +1.748
-     - +5.705
-     - +0.287
-     - +0.101
+     - +1.528
+     - +5.662
+     - +0.262
+     - +0.102
 
-TNS is 0 in every scene, and the router left no violation and no antenna
-violation. The design holds 4.20 m of signal wire. Release 1.1 had +0.484 ns
-of setup and +0.089 ns of hold (R17), and release 1.0 +0.366 and +0.068 ns
-(R13). In release 1.1 the first global route put 1,828 gcell edges over their
-reduced capacity, against 615 in the base, with free tracks on all of them;
-release 1.2's count was not taken.
+TNS is 0 in every scene at both grades, and the router left no violation and
+no antenna violation. The design holds 4.15 m of signal wire. Release 1.2 had
++0.544 ns of setup and +0.101 ns of hold (R24), release 1.1 +0.484 and +0.089
+ns (R17), and release 1.0 +0.366 and +0.068 ns (R13). In release 1.1 the
+first global route put 1,828 gcell edges over their reduced capacity, against
+615 in the base, with free tracks on all of them; later releases' counts were
+not taken.
