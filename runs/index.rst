@@ -253,3 +253,12 @@ unless a record says otherwise.
      - n/a
      - n/a
      - 1,357,091, 1,357,547
+   * - :doc:`r28_recorded_signoff`
+     - 871caf7
+     - whole sign-off of both revisions at both grades from a clean build, SIGNOFF PASS for all four levels, recorded; both netlists proved equal to release 1.0's
+     - +0.904, +0.821 (fast grade +0.164, +0.081)
+     - 0
+     - +0.095, +0.102 (fast corner)
+     - n/a
+     - 0 markers, LVS clean
+     - 1,357,091, 1,357,547
