@@ -262,3 +262,12 @@ unless a record says otherwise.
      - n/a
      - 0 markers, LVS clean
      - 1,357,091, 1,357,547
+   * - :doc:`r29_release`
+     - 3d4a6d6
+     - signoff run --release on all four levels, SIGNOFF PASS for each, every figure within its record and every goal met; the narrowed run was killed for memory once and run again
+     - +0.904, +0.821 (fast grade +0.164, +0.081)
+     - 0
+     - +0.095, +0.102 (fast corner)
+     - n/a
+     - 0 markers, LVS clean
+     - 1,357,091, 1,357,547
