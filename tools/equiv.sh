@@ -29,7 +29,7 @@ $SYNTH_TOOL ref --top "$DESIGN_TOP" "${libs[@]}" "${options[@]}" --remove-port s
 NETLIST="$netlist" STRIPPED="$work/in/net.v" \
   $PNR_TOOL -no_init -no_splash -exit tools/equiv_netlist.tcl
 
-cp -r "$(realpath "$SYNTH_DIR")/stages" "$work/in/stages"
+cp -r "$(realpath "$SYNTH_DIR")/hints" "$work/in/hints"
 
 # an x of the RTL (an index past an array's end, an undriven net) may take any value in the netlist
 golden_x=free
@@ -53,7 +53,8 @@ reset: {sresetn: 0, hresetn: 0}
 reset_cycles: 2
 control_rule: off
 constants: {scan_en: 0}
-hints: ['in/stages']
+hints: ['in/hints']
+clock_gates: as_enables
 threads: $THREADS
 budget_wall_s: $EQUIV_WALL_S
 report_json: 'report.json'

@@ -42,7 +42,7 @@ mutant_files=$(for file in $RTL_FILES; do printf '%s ' "$work/src/$file"; done)
 SYNTH_DIR="$work/synth" RTL_FILES="$mutant_files" DESIGN_TOP="$top" DESIGN_PARAMETERS="$parameters" \
   $SYNTH_TOOL tools/synth.tcl > "$work/synth.log" 2>&1
 cp "$work/synth/synth.v" "$work/in/net.v"
-cp -r "$work/synth/stages" "$work/in/stages"
+cp -r "$work/synth/hints" "$work/in/hints"
 
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
@@ -66,7 +66,8 @@ reset_cycles: 2
 control_rule: off
 unset_registers: ${EQUIV_MUTANT_UNSET:-fixed}
 $constants
-hints: ['in/stages']
+hints: ['in/hints']
+clock_gates: as_enables
 threads: $THREADS
 budget_wall_s: $EQUIV_MUTANT_WALL_S
 report_json: 'report.json'
