@@ -37,6 +37,11 @@ LAYER_MAP = $(KIT_DIR)/sg13g2.map
 SYNTH_SDC = constraints/func.sdc
 SDC_HELPER_DIR = /opt/signoff
 CLOCK_GATE_CELL = sg13g2_slgcp_1
+# register enables become clock gates shared by at least this many registers, except at the ports
+CLOCK_GATE_MIN_BITS ?= 8
+UNGATED_PORT_SKIP = sclk hclk sresetn hresetn test_mode scan_en scan_in*
+# synthesis times every clock at the fast grade's sclk period
+SYNTH_PERIOD_NS ?= 7.398
 DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dl* sg13g2_antennanp
 
 # modes, the first being the main one
@@ -64,7 +69,7 @@ grade_period = $(if $(filter fast,$(GRADE)),SCLK_PERIOD_NS=$(FAST_SCLK_PERIOD_NS
 
 export VARIANT THREADS DESIGN_TOP DESIGN_PARAMETERS RTL_FILES BLACKBOXES SYNTH_DIR FLOW_DIR EQUIV_DIR
 export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS MACROS
-export SYNTH_SDC SDC_HELPER_DIR CLOCK_GATE_CELL DONT_USE MODE_SDCS
+export SYNTH_SDC SDC_HELPER_DIR CLOCK_GATE_CELL DONT_USE MODE_SDCS CLOCK_GATE_MIN_BITS UNGATED_PORT_SKIP SYNTH_PERIOD_NS
 
 # a key file is rewritten only when the content of its inputs or settings changes,
 # so a stage reruns on a real change and never on a touched date
@@ -86,10 +91,10 @@ export SYNTH_NETLIST
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/synth.key: FORCE
-	$(call key,$(RTL_FILES) tools/synth.tcl $(SYNTH_SDC),$(DESIGN_TOP) $(DESIGN_PARAMETERS) $(BLACKBOXES) $(SLOW_LIBS) $(DONT_USE) $(SYNTH_EFFORT))
+	$(call key,$(RTL_FILES) tools/synth.tcl $(SYNTH_SDC),$(DESIGN_TOP) $(DESIGN_PARAMETERS) $(BLACKBOXES) $(SLOW_LIBS) $(DONT_USE) $(SYNTH_EFFORT) $(SYNTH_PERIOD_NS) $(CLOCK_GATE_MIN_BITS) $(UNGATED_PORT_SKIP))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.key
-	rm -rf $(SYNTH_DIR)/stages
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	env -u SCLK_PERIOD_NS $(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@test -s $@
 
@@ -111,7 +116,7 @@ stage_input_10_finish = $(FLOW_DIR)/9_route.odb
 # the tool's own settings that a stage sources
 stage_tools_8_clock_tree = $(PNR_TREE_OPTIONS)
 # scripts of the flow's own that a stage sources
-stage_scripts_8_clock_tree = flow/useful_skew.tcl
+stage_scripts_8_clock_tree = flow/useful_skew.tcl flow/gate_buffers.tcl
 
 $(foreach stage,$(STAGES),$(eval $(FLOW_DIR)/$(stage).key: $(stage_input_$(stage)) FORCE))
 $(FLOW_DIR)/%.key:
@@ -713,6 +718,9 @@ FAST_SCLK_PERIOD_NS = 7.398
 FAST_CONFIG_DIR = $(BUILD)/fast_configs
 
 .PHONY: check-fast-configs check-fast-configs-fails
+# the workload power bounds of the two grades, as the configurations give them
+POWER_GOAL_MW = 110.0
+FAST_POWER_GOAL_MW = 121.0
 check-fast-configs:
 	python3 scripts/fast_configs.py --limits $(FAST_LIMITS) --period $(FAST_SCLK_PERIOD_NS) \
 	  --output-dir $(FAST_CONFIG_DIR) --compare-dir signoff
@@ -734,6 +742,20 @@ check-fast-configs-fails:
 	    || { echo "the comparison missed the change behind $$config"; exit 1; }; \
 	done
 	@echo "the comparison rejected both changed configurations"
+	# fast configurations that copy the standard grade's power bound, rather than scale it by the periods
+	mkdir -p $(CASE_DIR)/fast_configs/copied_power
+	for config in $(FAST_CONFIG) $(FAST_NARROW_CONFIG); do \
+	  sed 's/^max = $(FAST_POWER_GOAL_MW)$$/max = $(POWER_GOAL_MW)/' $$config > $(CASE_DIR)/fast_configs/copied_power/$$(basename $$config); \
+	  if cmp -s $$config $(CASE_DIR)/fast_configs/copied_power/$$(basename $$config); then echo "$$config has no power bound of $(FAST_POWER_GOAL_MW) mW"; exit 1; fi; \
+	done
+	if python3 scripts/fast_configs.py --limits $(FAST_LIMITS) --period $(FAST_SCLK_PERIOD_NS) \
+	  --output-dir $(CASE_DIR)/fast_configs/generated --compare-dir $(CASE_DIR)/fast_configs/copied_power > $(CASE_DIR)/fast_configs/copied_power.log 2>&1; then \
+	  echo "the comparison passed fast configurations with the standard grade's power bound"; exit 1; fi
+	for config in $(FAST_CONFIG) $(FAST_NARROW_CONFIG); do \
+	  grep -q "^FAIL $(CASE_DIR)/fast_configs/copied_power/$$(basename $$config) differs from .* in 1 line, first at line [0-9]*: max = $(FAST_POWER_GOAL_MW)$$" $(CASE_DIR)/fast_configs/copied_power.log \
+	    || { echo "the comparison missed the copied power bound in $$config"; exit 1; }; \
+	done
+	@echo "the comparison rejected both fast configurations with a copied power bound"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_DIR)/function

@@ -37,8 +37,10 @@ set core_height [expr {ceil($core_height / $outline_step) * $outline_step}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 puts [format "floorplan: derived core %.2f x %.2f um" $core_width $core_height]
-set core_width $base_core_width
-set core_height $base_core_height
+if {$base_core_width ne ""} {
+  set core_width $base_core_width
+  set core_height $base_core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]

@@ -10,18 +10,19 @@ set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 # utilization counts cells and macros over the core less the keep-out, fill and decap excluded
 set target_utilization 0.50
 # standard-cell area grows by the scan flops (counted exactly at the floorplan) and by the
-# clock tree, hold buffers and timing repair, allowed for by this factor
-set tree_repair_growth 1.10
+# clock tree, hold buffers and timing repair, allowed for by this factor, measured on release 1.3's
+# routed base
+set tree_repair_growth 1.07
 set aspect_ratio 1.4
 set site_width 0.48
 set row_height 3.78
 set core_margin_x 4.80
 set core_margin_y 3.78
 set outline_step 10.0
-# the base outline is fixed from the first routed run, which reached 0.489 on a core of
-# 2580.00 x 1840.86 um; this core puts the same routed area at 0.50, at 1.4:1
-set base_core_width 2551.20
-set base_core_height 1821.96
+# the base outline is fixed from the first routed run of the gated netlist, which reached 0.498 on
+# the core derived here (R32); empty, the core is derived
+set base_core_width 2520.00
+set base_core_height 1799.28
 
 # floorplan: keep-out for the top's process monitor, northwest corner of the die
 set keepout_size 150.0
@@ -102,6 +103,8 @@ set cts_sink_slew 0.150
 # buf_16 cells 800 um apart take the gates to level 3 and 4 and the free branch to 10 levels,
 # against 8, 9 and 17 at 300 um
 set cts_buffer_distance 800.0
+# a clock gate that the tree builder leaves without a tree drives its registers through this buffer
+set gate_buffer_cell sg13g2_buf_2
 # the sign-off's slow corner read up to 0.08 ns less setup slack than the routed flow (R27, run 1)
 set setup_margin 0.10
 # setup repair sizes and buffers alone: it copies no gate and swaps no pin, so that every stage after

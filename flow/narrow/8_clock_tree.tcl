@@ -22,6 +22,10 @@ clock_tree_synthesis \
   -distance_between_buffers $cts_buffer_distance \
   {*}[tree_tool_options $cts_sink_slew]
 
+# every clock gate gets a tree behind it
+source flow/gate_buffers.tcl
+buffer_gated_registers
+
 # port budgets move to the tree's mean arrival, whose reference pins are picked on timed wires
 estimate_parasitics -placement
 set ::clock_tree_built 1
