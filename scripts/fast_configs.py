@@ -12,8 +12,12 @@ FAST_LIMITS = "signoff/dfb_fast.limits.toml"
 DROPPED_GOALS = ["setup_slack_ns"]
 # the bound on clock tree power is the standard grade's, at its clock; the fast grade records the figure
 UNBOUNDED_GOALS = ["clock_power_mw"]
-GOALS_COMMENT = "# clock tree power of release 1.1, and slack no more than 0.05 ns below release 1.0's"
-FAST_GOALS_COMMENT = "# clock tree power and power at the fast clock, and hold slack no more than 0.05 ns below release 1.0's"
+# the workload's energy is the same at both grades, so its power bound scales with the clock
+SCALED_GOALS = ["power_mw"]
+GOALS_COMMENT = ("# clock tree power of release 1.1, workload power with clock gating, and slack no more than 0.05 ns\n"
+                 "# below release 1.0's")
+FAST_GOALS_COMMENT = ("# clock tree power, and workload power at the standard grade's bound scaled by the periods, at the\n"
+                      "# fast clock, and hold slack no more than 0.05 ns below release 1.0's")
 
 
 class ConfigError(Exception):
@@ -50,7 +54,7 @@ def blocks(lines, header):
     return spans
 
 
-def fast_config(source_path, source_name, period):
+def fast_config(source_path, source_name, period, standard_period):
     with open(source_path) as stream:
         lines = stream.read().split("\n")
 
@@ -72,8 +76,11 @@ def fast_config(source_path, source_name, period):
     lines.insert(last, f'vars = {{ SCLK_PERIOD_NS = "{period}" }}')
 
     # goals
-    comment = only_index(lines, GOALS_COMMENT, source_path)
-    lines[comment] = FAST_GOALS_COMMENT
+    comment_lines = GOALS_COMMENT.split("\n")
+    comment = only_index(lines, comment_lines[0], source_path)
+    if lines[comment:comment + len(comment_lines)] != comment_lines:
+        raise ConfigError(f"{source_path}: the goals' comment is not the expected one")
+    lines[comment:comment + len(comment_lines)] = FAST_GOALS_COMMENT.split("\n")
     for figure in DROPPED_GOALS:
         spans = [span for span in blocks(lines, "[[goal]]") if f'figure = "{figure}"' in lines[span[0]:span[1]]]
         if len(spans) != 1:
@@ -92,6 +99,17 @@ def fast_config(source_path, source_name, period):
             raise ConfigError(f"{source_path}: the goal on {figure} has no bound")
         for index in reversed(bounds):
             del lines[index]
+
+    for figure in SCALED_GOALS:
+        spans = [span for span in blocks(lines, "[[goal]]") if f'figure = "{figure}"' in lines[span[0]:span[1]]]
+        if len(spans) != 1:
+            raise ConfigError(f"{source_path}: {len(spans)} goals on {figure}, not one")
+        first, last = spans[0]
+        bounds = [index for index in range(first, last) if lines[index].startswith("max =")]
+        if len(bounds) != 1:
+            raise ConfigError(f"{source_path}: the goal on {figure} has {len(bounds)} upper bounds, not one")
+        bound = float(lines[bounds[0]].split("=", 1)[1])
+        lines[bounds[0]] = f"max = {bound * float(standard_period) / float(period):.1f}"
 
     # power at the fast period
     if any(line.startswith("[power]") or line.startswith("workload") for line in lines):
@@ -121,11 +139,12 @@ def main():
     failures = 0
     try:
         period = sclk_period(arguments.limits)
+        standard_period = sclk_period(STANDARD_LIMITS)
         if arguments.period is not None and abs(float(arguments.period) - float(period)) > 5e-4:
             raise ConfigError(f"the fast grade's sessions run at {arguments.period} ns, {arguments.limits} gives sclk {period} ns")
         os.makedirs(arguments.output_dir, exist_ok=True)
         for source_name, fast_name in CONFIGS.items():
-            text = fast_config(os.path.join(arguments.source_dir, source_name), source_name, period)
+            text = fast_config(os.path.join(arguments.source_dir, source_name), source_name, period, standard_period)
             tomllib.loads(text)
             output = os.path.join(arguments.output_dir, fast_name)
             with open(output, "w") as stream:

@@ -106,13 +106,15 @@ module = "reset_sync"
 text = ["assign reset_n_out = test_mode ? reset_n_in : released;"]
 reason = "test_mode is high only in scan shift, which the scan shift simulation of the netlist runs"
 
-# clock tree power of release 1.1, and slack no more than 0.05 ns below release 1.0's
+# clock tree power of release 1.1, workload power with clock gating, and slack no more than 0.05 ns
+# below release 1.0's
 [[goal]]
 figure = "clock_power_mw"
 max = 21.0
 
 [[goal]]
 figure = "power_mw"
+max = 110.0
 
 [[goal]]
 figure = "setup_slack_ns"

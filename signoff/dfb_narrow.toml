@@ -111,13 +111,15 @@ reason = "test_mode is high only in scan shift, which the scan shift simulation 
 figure = "die_area_um2"
 max = 4184000
 
-# clock tree power of release 1.1, and slack no more than 0.05 ns below release 1.0's
+# clock tree power of release 1.1, workload power with clock gating, and slack no more than 0.05 ns
+# below release 1.0's
 [[goal]]
 figure = "clock_power_mw"
 max = 21.0
 
 [[goal]]
 figure = "power_mw"
+max = 110.0
 
 [[goal]]
 figure = "setup_slack_ns"
