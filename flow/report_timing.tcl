@@ -34,6 +34,22 @@ foreach scene [lmap scene [get_scenes] { get_name $scene }] {
   report_checks -path_delay min -scenes $scene -group_path_count 20 -endpoint_path_count 1 -format end > $stem.$scene.min.rpt
   report_checks -path_delay min -scenes $scene -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $stem.$scene.min.rpt
 }
+
+# gating checks at the clock gates' enable pins
+set enable_pins [get_pins -hierarchical */GATE]
+foreach scene [lmap scene [get_scenes] { get_name $scene }] {
+  set slacks {}
+  foreach delay {max min} {
+    set path [find_timing_paths -to $enable_pins -path_delay $delay -scenes $scene -group_path_count 1]
+    if {![llength $path]} {
+      error "report_timing: no gating check in $scene ($delay)"
+    }
+    lappend slacks [get_property [lindex $path 0] slack]
+  }
+  set line [format "%s %-10s gating setup %7.3f hold %7.3f at %d enables" $::env(REPORT_NAME) $scene {*}$slacks [llength $enable_pins]]
+  puts $summary $line
+  puts $line
+}
 close $summary
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stem.electrical.rpt

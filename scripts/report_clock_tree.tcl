@@ -273,6 +273,9 @@ if {$leaf_count} {
 }
 
 # clock gates against their registers
+set gate_distances {}
+set gate_sinks {}
+set summary {}
 lappend lines ""
 lappend lines "clock gates: place, level below the port, registers and their centroid and extent"
 foreach gate $gates {
@@ -299,10 +302,36 @@ foreach gate $gates {
   }
   set cx [expr {[tcl::mathop::+ {*}$xs] / $count}]
   set cy [expr {[tcl::mathop::+ {*}$ys] / $count}]
+  set distance [expr {abs($gx - $cx) + abs($gy - $cy)}]
+  lappend gate_distances $distance
+  lappend gate_sinks $count
   lappend lines [format "  %s at (%.0f, %.0f) um, level %d below %s; %d sinks, centroid (%.0f, %.0f) um, %.0f um from the gate, extent x %.0f-%.0f y %.0f-%.0f um" \
-    $gate $gx $gy $gate_level($gate) $gate_port($gate) $count $cx $cy [expr {abs($gx - $cx) + abs($gy - $cy)}] \
+    $gate $gx $gy $gate_level($gate) $gate_port($gate) $count $cx $cy $distance \
     [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
 }
+
+# gates in sum: distance to their sinks' centroid, and tree levels behind gates against free branches
+if {[llength $gate_distances]} {
+  set sorted [lsort -real $gate_distances]
+  set count [llength $sorted]
+  lappend summary [format "clock gates with a tree: %d, %d sinks; distance from gate to sink centroid: median %.0f um, 90th percentile %.0f um, largest %.0f um" \
+    $count [tcl::mathop::+ {*}$gate_sinks] [lindex $sorted [expr {$count / 2}]] [lindex $sorted [expr {int(0.9 * ($count - 1))}]] [lindex $sorted end]]
+}
+foreach kind {gated free} {
+  set levels {}
+  foreach cell [array names cell_level] {
+    set gated [expr {$cell_root($cell) ni $clock_ports}]
+    if {($kind eq "gated") != $gated} continue
+    if {![llength [lsearch -all -inline -not $cell_kinds($cell) gate]]} continue
+    if {[llength $cell_kinds($cell)] == 1 && $cell_kinds($cell) eq "gate"} continue
+    dict incr levels $cell_level($cell)
+  }
+  if {[dict size $levels]} {
+    lappend summary [format "%s branches: tree cells by level from their root: %s" $kind \
+      [join [lmap level [lsort -integer [dict keys $levels]] { format "%d:%d" $level [dict get $levels $level] }] " "]]
+  }
+}
+set lines [linsert $lines 4 {*}$summary ""]
 
 # sinks by root
 lappend lines ""

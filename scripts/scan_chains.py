@@ -163,6 +163,22 @@ class Netlist:
                 return "?"
         return "?"
 
+    def clock_gate(self, instance):
+        """The nearest clock gate on the clock path of a register, or None."""
+        net = self.pin_net(instance, "CLK")
+        for _ in range(64):
+            driver = self.drivers.get(net) if net is not None else None
+            if driver is None:
+                return None
+            cell_pins = self.instances[driver[0]][1]
+            if driver[1] == "GCLK":
+                return driver[0]
+            if "A" in cell_pins and self.repeater(driver[0]):
+                net = self.pin_net(driver[0], "A")
+            else:
+                return None
+        return None
+
     def chain(self, index):
         target = f"scan_out[{index}]"
         members = []
@@ -224,8 +240,36 @@ def main():
         for member in members:
             table.append(f"  {member}")
     print(f"{chained} of {registers} scan registers on traced chains")
+
+    # registers behind clock gates, by unit: on complete chains, and in all
+    gated = {}
+    for name in netlist.instances:
+        if netlist.is_register(name) and netlist.clock_gate(name):
+            gated.setdefault(name.split(".")[0], [0, 0])[1] += 1
+    complete = set()
+    for index in range(CHAINS):
+        members, _, fault = netlist.chain(index)
+        if not fault:
+            complete.update(members)
+    for name in complete:
+        if netlist.clock_gate(name):
+            gated.setdefault(name.split(".")[0], [0, 0])[0] += 1
+    missing = []
+    for unit in sorted(gated):
+        on_chains, total = gated[unit]
+        line = f"gated registers of {unit}: {on_chains} of {total} on complete chains"
+        print(line)
+        table.append(line)
+        if not on_chains:
+            missing.append(unit)
     Path(args.table).write_text("\n".join(table) + "\n")
     Path(args.plusargs).write_text("\n".join(plusargs) + "\n")
+    if not gated:
+        print("FAIL no register behind a clock gate")
+        return 1
+    if missing:
+        print(f"FAIL no gated register of {', '.join(missing)} on a complete chain")
+        return 1
     return 0
 
 
