@@ -47,14 +47,12 @@ DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_ebufn_
 # modes, the first being the main one
 MODE_SDCS = constraints/func.sdc constraints/shift.sdc
 
-# the sclk period that the layout stages time and repair against from the clock tree on: the fast
-# grade's, so that the tree, its repair and the routed repairs see its paths. Synthesis and the stages
-# up to placement keep the standard grade's period, the default of constraints/func.sdc, and so
-# release 1.0's netlist, placement and scan chains: a placement at the fast period stitched other
-# chains, which the proof against release 1.0 rejects (R28).
+# the sclk period that every layout stage times and repairs against: the fast grade's, the period of
+# synthesis too, so that placement, the tree and every repair see the fast grade's paths. A trial with
+# the stages up to placement at the standard period closed the fast grade 71 ps worse (R32).
 LAYOUT_SCLK_PERIOD_NS ?= 7.398
 layout_period = SCLK_PERIOD_NS=$(LAYOUT_SCLK_PERIOD_NS)
-layout_stages = 8_clock_tree 9_route 10_finish
+layout_stages = $(STAGES)
 stage_period = $(if $(filter $(layout_stages),$(1)),$(layout_period),env -u SCLK_PERIOD_NS)
 
 # speed grade of the views, the chip reading and the path reports: standard, or fast
@@ -584,6 +582,11 @@ check-pins-fails: $(PIN_DB)
 # equivalence of the last netlist of the flow with the RTL
 equiv: $(FLOW_DIR)/6_scan_stitch.odb
 	$(EQUIV_RUN) $(FLOW_DIR)/6_scan_stitch.v
+
+# equivalence of the synthesized netlist with the RTL, clock gates taken as enables by the hints
+.PHONY: equiv-synth
+equiv-synth: $(SYNTH_NETLIST)
+	EQUIV_DIR=$(EQUIV_DIR)/synth $(EQUIV_RUN) $(SYNTH_NETLIST)
 
 # equivalence with the frozen RTL of the surviving mutants that no test catches, each synthesized from a copy of rtl/
 EQUIV_MUTANT_DIR ?= $(BUILD)/verif/equiv_mutants

@@ -229,8 +229,18 @@ proc output_net {inst} {
 set index 0
 foreach chain $chains {
   set members [concat {*}[lmap unit $chain { lindex $unit 2 }]]
+  # the last register that is neither a first stage nor kept behind one closes the chain, since the
+  # gated settings registers of hop control load straight from the other domain and come in rows
   if {[info exists is_first([[lindex $members end] getName])]} {
-    set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+    set followers [lmap name [array names follower] { $follower($name) getName }]
+    for {set at [expr {[llength $members] - 2}]} {$at >= 0} {incr at -1} {
+      set name [[lindex $members $at] getName]
+      if {![info exists is_first($name)] && $name ni $followers} break
+    }
+    if {$at < 0} {
+      error "scan stitch: chain $index holds first stages alone"
+    }
+    set members [concat [lreplace $members $at $at] [list [lindex $members $at]]]
   }
 
   set scan_in [$block findBTerm "scan_in\[$index\]"]
