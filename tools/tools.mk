@@ -17,6 +17,10 @@ SIM_TOOL ?= poppy
 SIM_RUN = $(SIM_TOOL) sim --seed 1 -DFUNCTIONAL -nospecify
 sim_run = $(SIM_RUN) $(addprefix -v ,$(2)) $(1) $(addprefix -f ,$(4)) --top $(3)
 
+# the same run writing the switching activity of one instance as SAIF
+# $(call sim_activity_run,SOURCES,LIBRARIES,TOP,SAIF,INSTANCE)
+sim_activity_run = $(call sim_run,$(1),$(2),$(3)) --threads $(THREADS) --activity $(4) --activity-scope $(5)
+
 # equivalence
 EQUIV_TOOL ?= eqcheck
 EQUIV_RUN = bash tools/equiv.sh
