@@ -511,6 +511,31 @@ check-clocks: $(CLOCK_DB)
 	CHECK_DB=$< MODE_SDC=$(firstword $(MODE_SDCS)) CLOCK_REPORT=$(FLOW_DIR)/reports/clocks.$(basename $(notdir $<)).rpt \
 	  $(PNR_RUN) scripts/check_clocks.tcl 2>&1 | tee $(FLOW_DIR)/check_clocks.log
 
+# the testbench's workload run on the routed netlist, with the activity of every net of the design in
+# SAIF, at the sclk period of GRADE; the sign-off runs its workload in the same way for its power figure
+.PHONY: workload-activity
+ACTIVITY_DIR = $(FLOW_DIR)/activity
+WORKLOAD_SAIF = $(ACTIVITY_DIR)/workload$(grade_suffix).saif
+WORKLOAD_SCOPE = dfb_tb.dut
+DESIGN_SCLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+workload_period = $(if $(grade_suffix),$(FAST_SCLK_PERIOD_NS),$(DESIGN_SCLK_PERIOD_NS))
+WORKLOAD_CASE = $(wildcard tests/cases/workload/*)
+
+workload-activity: $(WORKLOAD_SAIF)
+
+$(ACTIVITY_DIR)/workload$(grade_suffix).key: FORCE
+	$(call routed,$(FLOW_DIR)/final.v)
+	$(call key,$(FLOW_DIR)/final.v $(BENCH_FILES) $(WORKLOAD_CASE) $(SIM_LIBRARIES),$(workload_period) $(WORKLOAD_SCOPE) $(SIM_RUN))
+
+# the run writes a SAIF of its own name, which takes the real name only once the run has passed
+$(WORKLOAD_SAIF): $(ACTIVITY_DIR)/workload$(grade_suffix).key
+	rm -f $@ $@.tmp
+	$(call sim_activity_run,$(FLOW_DIR)/final.v $(BENCH_FILES) +test=workload +period_ns=$(workload_period),$(SIM_LIBRARIES),dfb_tb,$@.tmp,$(WORKLOAD_SCOPE)) \
+	  2>&1 | tee $(ACTIVITY_DIR)/workload$(grade_suffix).log
+	grep -q '^BENCH PASS' $(ACTIVITY_DIR)/workload$(grade_suffix).log
+	test -s $@.tmp
+	mv $@.tmp $@
+
 # structure of the trees, hold and tie cells, and the tree's power at the typical corner
 .PHONY: report-clock-tree
 CLOCK_PARASITICS = $(if $(filter %final.odb,$(CLOCK_DB)),extracted,estimated)
