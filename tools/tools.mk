@@ -2,6 +2,9 @@
 SYNTH_TOOL ?= gatesyn
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 SYNTH_EFFORT ?= 2
+# pattern of the names that synthesis gives registers with an enable, which it maps to a plain
+# register and a multiplexer unless it infers a clock gate
+SYNTH_ENABLE_FLOP = [$$]_DFFE_
 
 # layout: every stage is a Tcl script of OpenROAD commands
 PNR_TOOL ?= laypnr
