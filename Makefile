@@ -517,6 +517,7 @@ check-clocks: $(CLOCK_DB)
 ACTIVITY_DIR = $(FLOW_DIR)/activity
 WORKLOAD_SAIF = $(ACTIVITY_DIR)/workload$(grade_suffix).saif
 WORKLOAD_SCOPE = dfb_tb.dut
+POWER_SCOPE = $(subst .,/,$(WORKLOAD_SCOPE))
 DESIGN_SCLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 workload_period = $(if $(grade_suffix),$(FAST_SCLK_PERIOD_NS),$(DESIGN_SCLK_PERIOD_NS))
 WORKLOAD_CASE = $(wildcard tests/cases/workload/*)
@@ -546,6 +547,28 @@ report-clock-tree: $(CLOCK_DB)
 	REPORT_DB=$< PARASITICS=$(CLOCK_PARASITICS) TYP_LIBS="$(TYP_LIBS)" MODE_SDC=$(firstword $(MODE_SDCS)) \
 	  POWER_REPORT=$(FLOW_DIR)/reports/clock_power.$(basename $(notdir $<)).rpt \
 	  $(PNR_RUN) flow/report_clock_power.tcl 2>&1 | tee $(FLOW_DIR)/report_clock_power.log
+
+# power of the routed layout at the typical corner with the workload's activity and the sclk period of
+# GRADE, by class, unit and register enable; POWER_REFERENCE names another power table of the same
+# layout, by default the sign-off's of that level, to set beside it
+.PHONY: report-power
+POWER_DIR = $(FLOW_DIR)/power$(grade_suffix)
+POWER_REPORT = $(FLOW_DIR)/reports/power$(grade_suffix).rpt
+POWER_REFERENCE ?= $(wildcard $(level_dir_$(GRADE)_$(VARIANT))/power/instances.tsv)
+
+# $(call power_tables,SAIF,FOLDER)
+power_tables = $(grade_period) REPORT_DB=$(ROUTED_DB) TYP_LIBS="$(TYP_LIBS)" MODE_SDC=$(firstword $(MODE_SDCS)) \
+  POWER_SAIF=$(1) POWER_SCOPE=$(POWER_SCOPE) POWER_TABLES=$(2) $(PNR_RUN) flow/report_power.tcl
+
+report-power: $(WORKLOAD_SAIF)
+	$(call routed,$(ROUTED_DB))
+	mkdir -p $(POWER_DIR) $(dir $(POWER_REPORT))
+	rm -f $(POWER_DIR)/instances.tsv $(POWER_DIR)/pins.tsv $(POWER_DIR)/activity.txt
+	$(call power_tables,$<,$(POWER_DIR)) 2>&1 | tee $(POWER_DIR)/report_power.log
+	python3 scripts/report_power.py --instances $(POWER_DIR)/instances.tsv --pins $(POWER_DIR)/pins.tsv --activity $(POWER_DIR)/activity.txt \
+	  $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) --macros $(MACROS) --clock-gate $(CLOCK_GATE_CELL) --enable-flop '$(SYNTH_ENABLE_FLOP)' \
+	  --title "power of $(ROUTED_DB), $(GRADE) grade (sclk $(workload_period) ns), typical corner, extracted wires, the router's timer" \
+	  --output $(POWER_REPORT)
 
 # the check must reject a database placed without a tree
 check-clocks-fails: $(FLOW_DIR)/7_detail_place.odb
