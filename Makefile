@@ -551,7 +551,7 @@ report-clock-tree: $(CLOCK_DB)
 # power of the routed layout at the typical corner with the workload's activity and the sclk period of
 # GRADE, by class, unit and register enable; POWER_REFERENCE names another power table of the same
 # layout, by default the sign-off's of that level, to set beside it
-.PHONY: report-power
+.PHONY: report-power report-power-fails
 POWER_DIR = $(FLOW_DIR)/power$(grade_suffix)
 POWER_REPORT = $(FLOW_DIR)/reports/power$(grade_suffix).rpt
 POWER_REFERENCE ?= $(wildcard $(level_dir_$(GRADE)_$(VARIANT))/power/instances.tsv)
@@ -569,6 +569,29 @@ report-power: $(WORKLOAD_SAIF)
 	  $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) --macros $(MACROS) --clock-gate $(CLOCK_GATE_CELL) --enable-flop '$(SYNTH_ENABLE_FLOP)' \
 	  --title "power of $(ROUTED_DB), $(GRADE) grade (sclk $(workload_period) ns), typical corner, extracted wires, the router's timer" \
 	  --output $(POWER_REPORT)
+
+# the report must stop on a SAIF cut short, one without the design's instance and one whose synthesized
+# nets have other names
+POWER_CASE_DIR = $(CASE_DIR)/power/$(VARIANT)$(grade_suffix)
+
+report-power-fails: $(WORKLOAD_SAIF)
+	$(call routed,$(ROUTED_DB))
+	rm -rf $(POWER_CASE_DIR)
+	mkdir -p $(POWER_CASE_DIR)
+	head -c $$(( $$(stat -c %s $<) / 2 )) $< > $(POWER_CASE_DIR)/cut.saif
+	sed 's/^(INSTANCE $(lastword $(subst ., ,$(WORKLOAD_SCOPE)))$$/&_other/' $< > $(POWER_CASE_DIR)/other_scope.saif
+	sed 's/^(_/(renamed_/' $< > $(POWER_CASE_DIR)/renamed_nets.saif
+	for case in cut other_scope renamed_nets; do \
+	  if cmp -s $< $(POWER_CASE_DIR)/$$case.saif; then echo "$$case.saif was not changed"; exit 1; fi; \
+	  if $(call power_tables,$(POWER_CASE_DIR)/$$case.saif,$(POWER_CASE_DIR)/$$case) > $(POWER_CASE_DIR)/$$case.log 2>&1; then \
+	    echo "the power report read $$case.saif"; exit 1; fi; \
+	  test ! -e $(POWER_CASE_DIR)/$$case/instances.tsv || { echo "the power report wrote a table from $$case.saif"; exit 1; }; \
+	done
+	grep -h 'read_saif_nets: \|report_power: only' $(POWER_CASE_DIR)/*.log
+	grep -q 'read_saif_nets: .*cut.saif ends inside [0-9]* open forms' $(POWER_CASE_DIR)/cut.log
+	grep -q 'read_saif_nets: .*other_scope.saif has no instance $(POWER_SCOPE)$$' $(POWER_CASE_DIR)/other_scope.log
+	grep -q 'report_power: only [0-9.]*% of the signal pins take activity from .*renamed_nets.saif' $(POWER_CASE_DIR)/renamed_nets.log
+	@echo "the power report stopped on the three bad SAIF files"
 
 # the check must reject a database placed without a tree
 check-clocks-fails: $(FLOW_DIR)/7_detail_place.odb
