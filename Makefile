@@ -537,16 +537,18 @@ $(WORKLOAD_SAIF): $(ACTIVITY_DIR)/workload$(grade_suffix).key
 	test -s $@.tmp
 	mv $@.tmp $@
 
-# structure of the trees, hold and tie cells, and the tree's power at the typical corner
+# structure of the trees, hold and tie cells, and the tree's power at the typical corner and the sclk
+# period of GRADE; on the routed database the gated branches run at their enables' share of the workload
 .PHONY: report-clock-tree
 CLOCK_PARASITICS = $(if $(filter %final.odb,$(CLOCK_DB)),extracted,estimated)
-report-clock-tree: $(CLOCK_DB)
+CLOCK_SAIF = $(if $(filter %final.odb,$(CLOCK_DB)),$(WORKLOAD_SAIF))
+report-clock-tree: $(CLOCK_DB) $(CLOCK_SAIF)
 	mkdir -p $(FLOW_DIR)/reports
 	CHECK_DB=$< CLOCK_REPORT=$(FLOW_DIR)/reports/tree.$(basename $(notdir $<)).rpt \
 	  $(PNR_RUN) scripts/report_clock_tree.tcl 2>&1 | tee $(FLOW_DIR)/report_clock_tree.log
-	REPORT_DB=$< PARASITICS=$(CLOCK_PARASITICS) TYP_LIBS="$(TYP_LIBS)" MODE_SDC=$(firstword $(MODE_SDCS)) \
-	  POWER_REPORT=$(FLOW_DIR)/reports/clock_power.$(basename $(notdir $<)).rpt \
-	  $(PNR_RUN) flow/report_clock_power.tcl 2>&1 | tee $(FLOW_DIR)/report_clock_power.log
+	$(grade_period) REPORT_DB=$< PARASITICS=$(CLOCK_PARASITICS) TYP_LIBS="$(TYP_LIBS)" MODE_SDC=$(firstword $(MODE_SDCS)) \
+	  POWER_SAIF=$(CLOCK_SAIF) POWER_SCOPE=$(POWER_SCOPE) POWER_REPORT=$(FLOW_DIR)/reports/clock_power$(grade_suffix).$(basename $(notdir $<)).rpt \
+	  $(PNR_RUN) flow/report_clock_power.tcl 2>&1 | tee $(FLOW_DIR)/report_clock_power$(grade_suffix).log
 
 # power of the routed layout at the typical corner with the workload's activity and the sclk period of
 # GRADE, by class, unit and register enable; POWER_REFERENCE names another power table of the same

@@ -1,15 +1,18 @@
 # Power of the clock network of a database at the typical corner, the sign-off's power corner, with
 # the clocks at the workload's rate: every tree cell and clock gate (internal and switching power of
 # its output net, register clock pins and wire included), and the clock-pin power of the registers
-# with their data held. Data activity is left out, so the figure follows the tree alone; gated
-# branches are counted as enabled, as they are in nearly every cycle of the full-rate workload.
+# with their data held. Data activity is left out, so the figure follows the tree alone. A gate's
+# branch runs at the share of the workload in which its enable is high, read from the workload's
+# SAIF; without one every branch is counted as enabled.
 #
 # REPORT_DB    the database
 # PARASITICS   estimated (placement), routed (global routes) or extracted (routed wires)
 # TYP_LIBS     the typical corner's Liberty files
 # MODE_SDC     the main mode's constraints
 # POWER_REPORT the file to write
+# POWER_SAIF   the workload's activity of the same netlist (optional), POWER_SCOPE its instance
 source flow/settings.tcl
+source flow/saif.tcl
 set_thread_count $thread_count
 
 foreach lib $::env(TYP_LIBS) {
@@ -66,11 +69,43 @@ foreach port {sclk hclk} {
 
 # the workload's activity: clocks toggle twice a period (the SDC's), data is held
 set_power_activity -input -activity 0.0 -duty 0.5
-# a gate's output toggles as its clock: the gates open in nearly every cycle of the workload
+
+# gate enables
+# the latch passes a clock pulse in the cycles whose enable is high at the falling edge, and the
+# enable changes on rising edges, so the share of the time with GATE high stands for the share of
+# cycles with a pulse; the output then toggles at that share of the clock's rate
+set saif_nets {}
+if {[info exists ::env(POWER_SAIF)] && $::env(POWER_SAIF) ne ""} {
+  set saif [read_saif_nets $::env(POWER_SAIF) $::env(POWER_SCOPE)]
+  dict for {name values} [dict get $saif nets] {
+    dict set saif_nets [regsub -all {\\(.)} $name {\1}] $values
+  }
+}
+set gate_lines {}
 foreach gate $gates {
   set clock_pin [get_pins $gate/CLK]
   lassign [get_property $clock_pin activity] density duty
-  set_power_activity -pins [get_pins $gate/GCLK] -density [expr {$density * 1e-9}] -duty 0.5
+  set open 1.0
+  set simulated ""
+  if {[dict size $saif_nets]} {
+    set enable [get_full_name [get_nets -of_objects [get_pins $gate/GATE]]]
+    if {![dict exists $saif_nets $enable]} {
+      error "report_clock_power: the enable $enable of $gate is not in $::env(POWER_SAIF)"
+    }
+    lassign [dict get $saif_nets $enable] t0 t1
+    if {$t0 + $t1 == 0} {
+      error "report_clock_power: the enable $enable of $gate is never known in $::env(POWER_SAIF)"
+    }
+    set open [expr {double($t1) / ($t0 + $t1)}]
+    set output [get_full_name [get_nets -of_objects [get_pins $gate/GCLK]]]
+    set input [get_full_name [get_nets -of_objects $clock_pin]]
+    if {[dict exists $saif_nets $output] && [dict exists $saif_nets $input] && [lindex [dict get $saif_nets $input] 3] > 0} {
+      set simulated [format ", simulated GCLK toggles %.2f%% of CLK's" \
+        [expr {100.0 * [lindex [dict get $saif_nets $output] 3] / [lindex [dict get $saif_nets $input] 3]}]]
+    }
+  }
+  set_power_activity -pins [get_pins $gate/GCLK] -density [expr {$density * 1e-9 * $open}] -duty [expr {0.5 * $open}]
+  lappend gate_lines [format "  %s: enable high in %.2f%% of the workload%s" $gate [expr {100 * $open}] $simulated]
 }
 
 proc group_power {names} {
@@ -89,7 +124,14 @@ proc group_power {names} {
 }
 
 set lines {}
-lappend lines "clock power of $::env(REPORT_DB), typical corner, parasitics $::env(PARASITICS), clocks at the SDC's rate, data held"
+set periods [join [lmap clock [all_clocks] { format "%s %.3f ns" [get_name $clock] [get_property $clock period] }] ", "]
+lappend lines "clock power of $::env(REPORT_DB), typical corner, parasitics $::env(PARASITICS), clocks at the SDC's rate ($periods), data held"
+if {[dict size $saif_nets]} {
+  lappend lines "gated branches at the share of the workload with their enable high, from $::env(POWER_SAIF)"
+} else {
+  lappend lines "gated branches counted as enabled in every cycle: no workload activity given"
+}
+lappend lines {*}$gate_lines
 lassign [group_power $tree] internal switching total
 lappend lines [format "tree cells %d: internal %.3f mW, switching %.3f mW, total %.3f mW" [llength $tree] $internal $switching $total]
 lassign [group_power $gates] internal switching gate_total
