@@ -271,3 +271,12 @@ unless a record says otherwise.
      - n/a
      - 0 markers, LVS clean
      - 1,357,091, 1,357,547
+   * - :doc:`r30_power_baseline`
+     - 2a38af2, build of a17c46c
+     - power of the release 1.3 base at the workload by class, unit and register enable at both grades, 97.4 and 107.0 mW against the sign-off's 122.5 and 134.5 mW; clock tree at the gates' enables 18.6 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,357,091
