@@ -527,16 +527,89 @@ check-clocks: $(CLOCK_DB)
 	CHECK_DB=$< MODE_SDC=$(firstword $(MODE_SDCS)) CLOCK_REPORT=$(FLOW_DIR)/reports/clocks.$(basename $(notdir $<)).rpt \
 	  $(PNR_RUN) scripts/check_clocks.tcl 2>&1 | tee $(FLOW_DIR)/check_clocks.log
 
-# structure of the trees, hold and tie cells, and the tree's power at the typical corner
+# the testbench's workload run on the routed netlist, with the activity of every net of the design in
+# SAIF, at the sclk period of GRADE; the sign-off runs its workload in the same way for its power figure
+.PHONY: workload-activity
+ACTIVITY_DIR = $(FLOW_DIR)/activity
+WORKLOAD_SAIF = $(ACTIVITY_DIR)/workload$(grade_suffix).saif
+WORKLOAD_SCOPE = dfb_tb.dut
+POWER_SCOPE = $(subst .,/,$(WORKLOAD_SCOPE))
+DESIGN_SCLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+workload_period = $(if $(grade_suffix),$(FAST_SCLK_PERIOD_NS),$(DESIGN_SCLK_PERIOD_NS))
+WORKLOAD_CASE = $(wildcard tests/cases/workload/*)
+
+workload-activity: $(WORKLOAD_SAIF)
+
+$(ACTIVITY_DIR)/workload$(grade_suffix).key: FORCE
+	$(call routed,$(FLOW_DIR)/final.v)
+	$(call key,$(FLOW_DIR)/final.v $(BENCH_FILES) $(WORKLOAD_CASE) $(SIM_LIBRARIES),$(workload_period) $(WORKLOAD_SCOPE) $(SIM_RUN))
+
+# the run writes a SAIF of its own name, which takes the real name only once the run has passed
+$(WORKLOAD_SAIF): $(ACTIVITY_DIR)/workload$(grade_suffix).key
+	rm -f $@ $@.tmp
+	$(call sim_activity_run,$(FLOW_DIR)/final.v $(BENCH_FILES) +test=workload +period_ns=$(workload_period),$(SIM_LIBRARIES),dfb_tb,$@.tmp,$(WORKLOAD_SCOPE)) \
+	  2>&1 | tee $(ACTIVITY_DIR)/workload$(grade_suffix).log
+	grep -q '^BENCH PASS' $(ACTIVITY_DIR)/workload$(grade_suffix).log
+	test -s $@.tmp
+	mv $@.tmp $@
+
+# structure of the trees, hold and tie cells, and the tree's power at the typical corner and the sclk
+# period of GRADE; on the routed database the gated branches run at their enables' share of the workload
 .PHONY: report-clock-tree
 CLOCK_PARASITICS = $(if $(filter %final.odb,$(CLOCK_DB)),extracted,estimated)
-report-clock-tree: $(CLOCK_DB)
+CLOCK_SAIF = $(if $(filter %final.odb,$(CLOCK_DB)),$(WORKLOAD_SAIF))
+report-clock-tree: $(CLOCK_DB) $(CLOCK_SAIF)
 	mkdir -p $(FLOW_DIR)/reports
 	CHECK_DB=$< CLOCK_REPORT=$(FLOW_DIR)/reports/tree.$(basename $(notdir $<)).rpt \
 	  $(PNR_RUN) scripts/report_clock_tree.tcl 2>&1 | tee $(FLOW_DIR)/report_clock_tree.log
-	REPORT_DB=$< PARASITICS=$(CLOCK_PARASITICS) TYP_LIBS="$(TYP_LIBS)" MODE_SDC=$(firstword $(MODE_SDCS)) \
-	  POWER_REPORT=$(FLOW_DIR)/reports/clock_power.$(basename $(notdir $<)).rpt \
-	  $(PNR_RUN) flow/report_clock_power.tcl 2>&1 | tee $(FLOW_DIR)/report_clock_power.log
+	$(grade_period) REPORT_DB=$< PARASITICS=$(CLOCK_PARASITICS) TYP_LIBS="$(TYP_LIBS)" MODE_SDC=$(firstword $(MODE_SDCS)) \
+	  POWER_SAIF=$(CLOCK_SAIF) POWER_SCOPE=$(POWER_SCOPE) POWER_REPORT=$(FLOW_DIR)/reports/clock_power$(grade_suffix).$(basename $(notdir $<)).rpt \
+	  $(PNR_RUN) flow/report_clock_power.tcl 2>&1 | tee $(FLOW_DIR)/report_clock_power$(grade_suffix).log
+
+# power of the routed layout at the typical corner with the workload's activity and the sclk period of
+# GRADE, by class, unit and register enable; POWER_REFERENCE names another power table of the same
+# layout, by default the sign-off's of that level, to set beside it
+.PHONY: report-power report-power-fails
+POWER_DIR = $(FLOW_DIR)/power$(grade_suffix)
+POWER_REPORT = $(FLOW_DIR)/reports/power$(grade_suffix).rpt
+POWER_REFERENCE ?= $(wildcard $(level_dir_$(GRADE)_$(VARIANT))/power/instances.tsv)
+
+# $(call power_tables,SAIF,FOLDER)
+power_tables = $(grade_period) REPORT_DB=$(ROUTED_DB) TYP_LIBS="$(TYP_LIBS)" MODE_SDC=$(firstword $(MODE_SDCS)) \
+  POWER_SAIF=$(1) POWER_SCOPE=$(POWER_SCOPE) POWER_TABLES=$(2) $(PNR_RUN) flow/report_power.tcl
+
+report-power: $(WORKLOAD_SAIF)
+	$(call routed,$(ROUTED_DB))
+	mkdir -p $(POWER_DIR) $(dir $(POWER_REPORT))
+	rm -f $(POWER_DIR)/instances.tsv $(POWER_DIR)/pins.tsv $(POWER_DIR)/activity.txt
+	$(call power_tables,$<,$(POWER_DIR)) 2>&1 | tee $(POWER_DIR)/report_power.log
+	python3 scripts/report_power.py --instances $(POWER_DIR)/instances.tsv --pins $(POWER_DIR)/pins.tsv --activity $(POWER_DIR)/activity.txt \
+	  $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) --macros $(MACROS) --clock-gate $(CLOCK_GATE_CELL) --enable-flop '$(SYNTH_ENABLE_FLOP)' \
+	  --title "power of $(ROUTED_DB), $(GRADE) grade (sclk $(workload_period) ns), typical corner, extracted wires, the router's timer" \
+	  --output $(POWER_REPORT)
+
+# the report must stop on a SAIF cut short, one without the design's instance and one whose synthesized
+# nets have other names
+POWER_CASE_DIR = $(CASE_DIR)/power/$(VARIANT)$(grade_suffix)
+
+report-power-fails: $(WORKLOAD_SAIF)
+	$(call routed,$(ROUTED_DB))
+	rm -rf $(POWER_CASE_DIR)
+	mkdir -p $(POWER_CASE_DIR)
+	head -c $$(( $$(stat -c %s $<) / 2 )) $< > $(POWER_CASE_DIR)/cut.saif
+	sed 's/^(INSTANCE $(lastword $(subst ., ,$(WORKLOAD_SCOPE)))$$/&_other/' $< > $(POWER_CASE_DIR)/other_scope.saif
+	sed 's/^(_/(renamed_/' $< > $(POWER_CASE_DIR)/renamed_nets.saif
+	for case in cut other_scope renamed_nets; do \
+	  if cmp -s $< $(POWER_CASE_DIR)/$$case.saif; then echo "$$case.saif was not changed"; exit 1; fi; \
+	  if $(call power_tables,$(POWER_CASE_DIR)/$$case.saif,$(POWER_CASE_DIR)/$$case) > $(POWER_CASE_DIR)/$$case.log 2>&1; then \
+	    echo "the power report read $$case.saif"; exit 1; fi; \
+	  test ! -e $(POWER_CASE_DIR)/$$case/instances.tsv || { echo "the power report wrote a table from $$case.saif"; exit 1; }; \
+	done
+	grep -h 'read_saif_nets: \|report_power: only' $(POWER_CASE_DIR)/*.log
+	grep -q 'read_saif_nets: .*cut.saif ends inside [0-9]* open forms' $(POWER_CASE_DIR)/cut.log
+	grep -q 'read_saif_nets: .*other_scope.saif has no instance $(POWER_SCOPE)$$' $(POWER_CASE_DIR)/other_scope.log
+	grep -q 'report_power: only [0-9.]*% of the signal pins take activity from .*renamed_nets.saif' $(POWER_CASE_DIR)/renamed_nets.log
+	@echo "the power report stopped on the three bad SAIF files"
 
 # the check must reject a database placed without a tree
 check-clocks-fails: $(FLOW_DIR)/7_detail_place.odb

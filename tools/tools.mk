@@ -2,6 +2,9 @@
 SYNTH_TOOL ?= gatesyn
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 SYNTH_EFFORT ?= 2
+# pattern of the names that synthesis gives registers with an enable, which it maps to a plain
+# register and a multiplexer unless it infers a clock gate
+SYNTH_ENABLE_FLOP = [$$]_DFFE_
 
 # layout: every stage is a Tcl script of OpenROAD commands
 PNR_TOOL ?= laypnr
@@ -16,6 +19,10 @@ PNR_TREE_OPTIONS = tools/tree_options.tcl
 SIM_TOOL ?= poppy
 SIM_RUN = $(SIM_TOOL) sim --seed 1 -DFUNCTIONAL -nospecify
 sim_run = $(SIM_RUN) $(addprefix -v ,$(2)) $(1) $(addprefix -f ,$(4)) --top $(3)
+
+# the same run writing the switching activity of one instance as SAIF
+# $(call sim_activity_run,SOURCES,LIBRARIES,TOP,SAIF,INSTANCE)
+sim_activity_run = $(call sim_run,$(1),$(2),$(3)) --threads $(THREADS) --activity $(4) --activity-scope $(5)
 
 # equivalence
 EQUIV_TOOL ?= eqcheck
