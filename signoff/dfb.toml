@@ -106,6 +106,11 @@ module = "reset_sync"
 text = ["assign reset_n_out = test_mode ? reset_n_in : released;"]
 reason = "test_mode is high only in scan shift, which the scan shift simulation of the netlist runs"
 
+# die of release 2.0's base outline, 2,529.60 x 1,806.84 um (R32), within the locked ceiling
+[[goal]]
+figure = "die_area_um2"
+max = 4570600
+
 # clock tree power of release 1.1, workload power with clock gating, and slack no more than 0.05 ns
 # below release 1.0's
 [[goal]]

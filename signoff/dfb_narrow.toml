@@ -106,10 +106,10 @@ module = "reset_sync"
 text = ["assign reset_n_out = test_mode ? reset_n_in : released;"]
 reason = "test_mode is high only in scan shift, which the scan shift simulation of the netlist runs"
 
-# narrowed outline, die 2,286.72 x 1,829.52 um at 56% utilization
+# narrowed outline of release 2.0, die 2,258.88 x 1,806.84 um at 56% utilization (R32)
 [[goal]]
 figure = "die_area_um2"
-max = 4184000
+max = 4081500
 
 # clock tree power of release 1.1, workload power with clock gating, and slack no more than 0.05 ns
 # below release 1.0's
