@@ -280,3 +280,21 @@ unless a record says otherwise.
      - n/a
      - n/a
      - 1,357,091
+   * - :doc:`r31_gating_synthesis`
+     - 58db36b
+     - synthesis with clock gates: 625 gates for 4,639 register bits, port registers ungated, one period of 7.398 ns; proved equal to the RTL
+     - +0.10 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,976,325 (cells and macros)
+   * - :doc:`r32_gated_layout`
+     - ec5f199, 0c41e19
+     - layouts of the gated netlist, both revisions, sign-off groups at both grades; power 103.6 and 104.0 mW (fast grade 113.7 and 114.2 mW); every stage at the fast period; chains end off first stages
+     - +0.902, +0.941 (fast grade +0.162, +0.201; run 2 +0.233)
+     - 0
+     - +0.093, +0.092 (fast corner)
+     - 0
+     - n/a
+     - 1,297,612, 1,298,945
