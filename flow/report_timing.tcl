@@ -40,11 +40,11 @@ set enable_pins [get_pins -hierarchical */GATE]
 foreach scene [lmap scene [get_scenes] { get_name $scene }] {
   set slacks {}
   foreach delay {max min} {
-    set path [find_timing_paths -to $enable_pins -path_delay $delay -scenes $scene -group_path_count 1]
-    if {![llength $path]} {
+    set paths [find_timing_paths -to $enable_pins -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
       error "report_timing: no gating check in $scene ($delay)"
     }
-    lappend slacks [get_property [lindex $path 0] slack]
+    lappend slacks [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
   }
   set line [format "%s %-10s gating setup %7.3f hold %7.3f at %d enables" $::env(REPORT_NAME) $scene {*}$slacks [llength $enable_pins]]
   puts $summary $line

@@ -35,23 +35,35 @@ already take it)::
 
 The tree builder built a tree behind all but 10 gates in the base and 6 in
 the narrowed revision, and the tree stage put one ``sg13g2_buf_2`` behind each
-of those (``flow/gate_buffers.tcl``). The tree report of the base's routed
-database gives the gates beside their registers and the levels of each kind
-of branch::
+of those (``flow/gate_buffers.tcl``). The tree report of run 3's routed
+databases gives the gates beside their registers and the levels of each kind
+of branch (base first, then the narrowed revision)::
 
-  clock gates with a tree: 627, 11185 sinks; distance from gate to sink centroid: median 5 um, 90th percentile 10 um, largest 494 um
-  gated branches: tree cells by level from their root: 1:627 2:238 3:17 4:25 5:67 6:382 7:523 8:27 9:18 10:7
-  free branches: tree cells by level from their root: 1:2 2:5 3:14 4:86 5:3 6:5 7:11 8:17 9:25 10:119 11:37 12:14 13:1
+  clock gates with a tree: 627, 11185 sinks; distance from gate to sink centroid: median 5 um, 90th percentile 11 um, largest 483 um
+  gated branches: tree cells by level from their root: 1:627 2:228 3:12 4:26 5:94 6:375 7:520 8:17 9:4 10:2
+  free branches: tree cells by level from their root: 1:2 2:5 3:15 4:88 5:4 6:13 7:17 8:33 9:117 10:121 11:13 12:6 13:6
 
-The largest distance is that of an RTL idle gate, which serves thousands of
-registers. Useful skew counts the gates' enable pins as endpoints, and at the
-tree stage no enable missed by 0.20 ns or less at 7.398 ns, so no gate was
-moved::
+  clock gates with a tree: 627, 11185 sinks; distance from gate to sink centroid: median 5 um, 90th percentile 11 um, largest 479 um
+  gated branches: tree cells by level from their root: 1:627 2:300 3:15 4:48 5:143 6:442 7:507 8:13 9:4 10:3
+  free branches: tree cells by level from their root: 1:2 2:7 3:14 4:89 5:5 6:6 7:8 8:9 9:20 10:93 11:62 12:24 13:22
 
-  useful skew round 1: 276 registers and clock gate enables miss by up to 0.200 ns (0 enables); ...
+The largest distances are those of the RTL's idle gates, which serve
+thousands of registers. A gate's registers sit at most four levels below it
+in the many small branches, and the free branches, which reach the port
+registers and the SRAMs, run 9 to 13 levels deep.
 
-The timing reports of the flow give the gating checks at 7.398 ns (run 3,
-after the tree, placement parasitics)::
+Useful skew counts the gates' enable pins as endpoints. With the standard
+period up to placement (run 1) no enable came within 0.20 ns at the tree
+stage. With every stage at 7.398 ns (run 3), five enables of the base and one
+of the narrowed revision did, before setup repair, and three of the base's
+gates moved later with all their registers; the others lacked launch or hold
+slack behind them::
+
+  useful skew round 1: 124 registers and clock gate enables miss by up to 0.200 ns (5 enables); 12 at ports, 1 without launch slack, 1 without hold slack; 110 clock pins (3 of gates) on 35 leaves get a sg13g2_buf_2
+
+The setup repair that follows brought every enable clear. The timing reports
+of the flow give the gating checks at 7.398 ns (run 3 base, after the tree,
+placement parasitics)::
 
   clock_tree func_slow  gating setup   0.956 hold   0.702 at 627 enables
   clock_tree func_fast  gating setup   4.561 hold   0.253 at 627 enables
