@@ -536,21 +536,25 @@ Clocks, resets and crossings
      - Period
      - Domain
    * - ``sclk``
-     - 8.138 ns
+     - 8.138 ns, 7.398 ns at the fast grade
      - input, store, pipeline, output, sclk halves of the crossings
    * - ``sclk`` through the FFT clock gate
-     - 8.138 ns
+     - as ``sclk``
      - ``fft256`` and its two macros
    * - ``sclk`` through the CFAR clock gate
-     - 8.138 ns
+     - as ``sclk``
      - ``cfar`` and its two macros
+   * - ``sclk`` through a register clock gate
+     - as ``sclk``
+     - registers that load on a shared enable (see Clock gates)
    * - ``hclk``
      - 20 ns
      - ``ahb_regs``, hclk halves of the crossings
 
-Both clocks are 40 ns in scan shift. The clock gates are ``sg13g2_slgcp_1``
-cells in ``clock_gate``, enabled by ``step``, with ``scan_en`` as the test
-enable, so the FFT and the CFAR stop when idle or stalled.
+Both clocks are 40 ns in scan shift. The FFT and CFAR clock gates are
+``sg13g2_slgcp_1`` cells in ``clock_gate``, enabled by ``step``, with
+``scan_en`` as the test enable, so the FFT and the CFAR stop when idle or
+stalled.
 
 ``hresetn`` is asserted asynchronously and released synchronously to hclk by
 the system, as AHB-Lite requires. The hclk domain uses it directly, and its
@@ -597,6 +601,147 @@ requester's acknowledge synchronizer resets to busy here too.
      - two-stage synchronizer of a level
    * - ``sresetn``
      - reset synchronizer (bypassed in ``test_mode``)
+
+Clock gates
+~~~~~~~~~~~
+
+Besides the two gates of the RTL, synthesis turns register enables into
+clock gates. Where at least eight registers load on the same enable, they
+share one ``sg13g2_slgcp_1`` whose ``GATE`` is that enable, and they lose
+their hold multiplexers. Smaller sets keep their multiplexers. The RTL is
+unchanged, and the gated netlist is proved equal to it with every gate taken
+as the enable of its registers (``make equiv-synth``).
+
+Port registers are never gated. A port register is one that an input port
+reaches or one that reaches an output port, leaving out the paths from
+``sclk``, ``hclk``, the resets, ``test_mode``, ``scan_en`` and ``scan_in``
+and those to ``scan_out``. The exception covers every bit of a register word
+that holds a port register, 1,040 registers in 35 words (R31), so the port
+timing that the chip sees keeps an ungated clock. Synthesis stops if a port
+register ends up behind a gate.
+
+A register gate inside the FFT or the CFAR hangs below that unit's idle
+gate, so its registers are clocked only in cycles in which ``step`` and
+their own enable are both high. The settings registers of ``hop_ctrl``,
+which sample the held ``cfg_sync`` snapshot on the grant, are among the
+gated registers (all 646 of them). The crossing scheme above is unchanged.
+
+Synthesis ties the test enable (``SCE``) of its gates low, and the layout's
+scan stage connects it to ``scan_en``, so that every register is clocked in
+shift. In the functional mode ``scan_en`` is held low.
+
+Enables are chosen with every clock timed at 7.398 ns, the fast grade's sclk
+period, and every layout stage times the gates' setup and hold checks at that
+period. After placement the logic is only sized and buffered, so an enable
+chosen at 8.138 ns could not be restructured later to meet the fast grade.
+
+.. list-table:: Register clock gates of synthesis, netlist of R31
+   :header-rows: 1
+
+   * - Unit
+     - Registers gated
+     - Below the unit's idle gate
+   * - ``cfar``
+     - 1,522
+     - yes, 194 gates
+   * - ``hop_ctrl``
+     - 1,070
+     - no
+   * - ``fft256``
+     - 687
+     - yes, 98 gates
+   * - ``ridge``
+     - 604
+     - no
+   * - ``corner_turn``
+     - 359
+     - no
+   * - ``det_out``
+     - 148
+     - no
+   * - ``bin_power``
+     - 142
+     - no
+   * - ``window``
+     - 107
+     - no
+   * - total
+     - 4,639 of 12,333 registers
+     - 292 of 625 gates
+
+``beam_in``, ``ahb_regs``, ``cfg_sync``, ``status_sync`` and the ``hclk``
+domain have no register gate.
+
+Power
+-----
+
+Power is the sign-off's figure for the testbench's ``workload`` run at the
+typical corner (1.20 V, 25 C), with ``sclk`` at the period of the grade.
+The clock tree power is the sign-off's figure for the tree cells and the
+clock gates.
+
+.. list-table:: Power goals
+   :header-rows: 1
+
+   * - Figure
+     - Standard grade (8.138 ns)
+     - Fast grade (7.398 ns)
+   * - workload power
+     - at most 110.0 mW
+     - at most 121.0 mW
+   * - clock tree power
+     - at most 21.0 mW
+     - recorded, no bound
+
+The workload does the same work at both grades, so its energy is the same
+and the fast grade's bound is the standard grade's scaled by the clock,
+110.0 x 8.138 / 7.398 = 121.0 mW. ``scripts/fast_configs.py`` writes the
+scaled bound into the fast configurations. The clock tree bound is that of
+release 1.1 and holds at the standard grade's clock.
+
+Most of the power of release 1.3 was the internal power of register clock
+pins, which is drawn in every cycle whether a register loads or not. The
+registers took 72.7 of 122.5 mW at the standard grade, and 6,211 of them
+held through a multiplexer on an enable (R30). A gate saves in proportion to
+the share of time in which its registers hold, not to how often their
+outputs change. Weighted by that share, R31 put the saving at about 19.5 mW
+of register power less about 2.7 mW for the gates themselves, which gives
+about 105.7 mW for the base at the standard grade.
+
+.. list-table:: Measured power, mW
+   :header-rows: 1
+
+   * - Revision, grade
+     - Power, release 1.3 (R28)
+     - Power, release 2.0 (R32, run 1)
+     - Clock tree, release 1.3 (R28)
+     - Clock tree, release 2.0 (R32, run 1)
+   * - base, standard
+     - 122.5
+     - 103.6
+     - 18.2
+     - 17.26
+   * - base, fast
+     - 134.5
+     - 113.7
+     - 20.0
+     - 18.93
+   * - narrowed, standard
+     - 123.0
+     - 104.0
+     - 18.0
+     - 17.22
+   * - narrowed, fast
+     - 135.1
+     - 114.2
+     - 19.7
+     - 18.86
+
+The flow's own power report (``make report-power``) reads about 20% less
+than the sign-off. Nearly all of the gap is internal power of the register
+clock pins, because the two timers treat the default power group of the scan
+flop's clock pin differently (R30). The goals are judged on the sign-off's
+figure.
 
 Detection latency
 -----------------
