@@ -8,9 +8,9 @@ in ``tools/README.rst``.
 
 .. figure:: images/dfb_routed.png
 
-   Routed layout, supply wires and fill hidden. The five corner-turn banks
-   stand on the west edge, the FFT delays on the north edge and the CFAR
-   buffers in the south-east.
+   Routed layout of release 1.3 (R27, run 4), supply wires and fill hidden.
+   The five corner-turn banks stand on the west edge, the FFT delays on the
+   north edge and the CFAR buffers in the south-east, as in release 2.0.
 
 Stages
 ------
@@ -20,14 +20,16 @@ Stages
 
    * - Stage
      - Work
-     - Run time (8 threads)
+     - Run time, release 1.3 (8 threads)
    * - ``1_floorplan`` to ``7_detail_place``
-     - outline, macros, scan flops, pins, power grid, placement, scan
-       chains and legalization
+     - outline, macros, scan flops and clock gate test enables, pins, power
+       grid, placement, scan chains and legalization
      - 25 s
    * - ``8_clock_tree``
      - port buffers, slew and load repair, clock trees for ``sclk`` and
-       ``hclk``, constraints read again, setup and hold repair, legalization
+       ``hclk``, a buffer behind every clock gate left without a tree,
+       constraints read again, useful skew, setup and hold repair,
+       legalization
      - 1 to 2 min
    * - ``9_route``
      - global route, repair on the routes, antenna diodes, detailed route,
@@ -47,6 +49,49 @@ draws ``doc/images/dfb_placed.png`` and, once the design is routed,
 ``dfb_routed.png``. ``make report-ir`` analyses the static drop of the routed
 grid.
 
+Outline
+-------
+
+``1_floorplan`` derives the core from the synthesized netlist. The cell area,
+with every register counted at the size of its scan flop, is grown by 1.07
+for the clock tree, hold buffers and repair. The grown cells and the macros
+are to fill 50% of the core outside the 150 by 150 um keep-out, at 1.4:1.
+Each side is rounded up to 10 um and then to the site width (0.48 um) and the
+row height (3.78 um), and the die adds margins of 4.80 um east and west and
+3.78 um north and south. The growth factor was measured on release 1.3's
+routed base, 1,362,400 um2 of routed cells against 1,273,326 um2 synthesized
+with the scan swap (R32).
+
+.. list-table:: Base outline of release 2.0 (R32)
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - synthesized cells
+     - 1,026,132 um2
+   * - scan swap
+     - 179,016 um2 more
+   * - grown by 1.07
+     - 1,289,508 um2
+   * - macros
+     - 950,467 um2
+   * - core at 50%, keep-out added
+     - 4,502,450 um2, 2,510.7 x 1,793.3 um at 1.4:1
+   * - core, rounded
+     - 2,520.00 x 1,799.28 um (5,250 sites, 476 rows)
+   * - die
+     - 2,529.60 x 1,806.84 um (4,570,582 um2)
+   * - utilization after routing
+     - 0.498
+
+The derived core gave 0.498 after routing in R32, which the floorplan check
+takes as 50%, so it is fixed as the base core (``base_core_width`` and
+``base_core_height`` in ``flow/settings.tcl``). With both left empty the core
+is derived again. The sign-off holds the base die to 4,570,600 um2, within
+the locked ceiling of 4,686,000 um2. Release 1.3's die was 2,560.80 by
+1,829.52 um (4,685,035 um2), fixed from release 1.0's first routed run with
+a growth factor of 1.10.
+
 Timing scenes
 -------------
 
@@ -58,17 +103,19 @@ The port budgets count from the mean clock arrival at the registers, so the
 constraints are read again once the tree stands, and again on the global
 routes' and on the extracted wires, where the reference pins are picked.
 
-From the clock tree on, the stages time ``sclk`` at the fast grade's 7.398 ns
+Every stage times ``sclk`` at the fast grade's 7.398 ns
 (``LAYOUT_SCLK_PERIOD_NS`` in the ``Makefile``, passed to
-``constraints/func.sdc`` as ``SCLK_PERIOD_NS``), so that the tree, the repair
-after it and the routed repairs see the fast grade's paths, which the
-standard grade then meets by 0.74 ns more. Synthesis and the stages up to
-placement keep 8.138 ns, and so release 1.0's netlist, placement and scan
-chains: ``7_detail_place.def`` is release 1.0's file (sha256 d30f3645...).
-A global placement at 7.398 ns stitched other scan chains, and the proof
-against release 1.0 then failed (R27, R28). From the tree on the stages keep
-the logic: they size and buffer, and setup repair neither copies gates nor
-swaps pins.
+``constraints/func.sdc`` as ``SCLK_PERIOD_NS``), the period at which
+synthesis chose the enables, so that placement, the tree and every repair
+see the fast grade's paths and gating checks. The standard grade then has
+0.740 ns more. Release 1.3 kept 8.138 ns up to placement, because a global
+placement at 7.398 ns stitched other scan chains than release 1.0's and the
+proof against release 1.0 then failed (R27, R28). Release 2.0 has a new
+netlist and no such tie. With every stage at 7.398 ns the base's fast level
+gained 71 ps of setup slack at the same power, +0.233 against +0.162 ns and
+113.79 against 113.74 mW (R32, runs 2 and 1). From the tree on the stages
+keep the logic. They size and buffer, and setup repair neither copies gates
+nor swaps pins.
 
 The sign-off extracts the routed wires once and scales their capacitance by
 1.12 at the slow corner and 0.88 at the fast one. The routed repairs and the
@@ -79,8 +126,9 @@ repairs aim for 0.10 ns of setup slack at the tree stage and on the routes.
 
 The reports in ``reports/`` are ``clock_tree.*`` (estimated wires) and
 ``route.*`` (extracted wires, scaled by corner): one file of setup and one of
-hold paths for each scene, an electrical report and a summary line for each
-scene.
+hold paths for each scene, an electrical report, and for each scene a summary
+line and a line with the worst setup and hold slack of the gating checks at
+the clock gates' enable pins.
 
 Ports
 -----
@@ -89,6 +137,31 @@ Every port that switches in some mode meets a buffer inside the block.
 ``buffer_ports`` leaves out the inputs that the functional mode holds by case
 analysis, so ``test_mode``, ``scan_en`` and ``scan_in[*]``, which change
 between the modes or in shift, get one by ``insert_buffer``. The clock ports feed their trees.
+
+Scan
+----
+
+``2_scan_swap`` replaces every register by its scan flop and connects the
+test enable (``SCE``) of every clock gate to ``scan_en``, so that shift
+clocks every register. Synthesis ties the test enables of its gates low, and
+a tie cell left without a load is removed. The scan stage moved 625 of the
+627 gates in R32, and the two gates of the RTL had ``scan_en`` already.
+``6_scan_stitch`` orders the chains by location after global placement,
+seven on ``sclk`` and one on ``hclk``.
+
+A synchronizer first stage is a register whose data comes from a port, a
+constant or the other clock domain. The stitch keeps each one just ahead of
+the register that it feeds, and the floorplan check fails a chain that ends on
+one. Gated, the 646 settings registers of ``hop_ctrl`` load straight from the
+``hclk`` snapshot with no multiplexer between, so they count as first stages,
+and a chain often holds several of them in a row. Swapping the last two
+members of a chain, as release 1.3 did, then left another first stage at the
+end, and three chains failed (R32, run 2). The stitch now closes a chain with
+its last register that is neither a first stage nor the register that one
+feeds. In R32 run 3 the scan simulation shifted every chain of both revisions,
+with the gated registers of every unit on complete chains. The chain trace
+(``scripts/scan_chains.py``) fails a netlist in which the gated registers of a
+unit lie on no complete chain (``make scan-sim-fails``).
 
 Power grid
 ----------
@@ -129,8 +202,9 @@ almost none of the core's current and took about 7% of the Metal5 tracks that
 the corner-turn read buses use. It was removed (run R12).
 
 The drop budget is 3% of 1.2 V, 36 mV on each net. At a full load of 200 mW
-each net carries 167 mA, 44 nA/um2 on average over the 3.8 mm2 of logic. A
-TopMetal1 strap (17.6 ohm over 1,841 um) fed only at both ends drops
+each net carries 167 mA, 44 nA/um2 on average over the 3.8 mm2 of logic of
+the first outline. One of its TopMetal1 straps (17.6 ohm over 1,841 um) fed
+only at both ends drops
 I R / 8, 5.4 mV at 37.8 um pitch. The rest lies between the straps: each
 crossing's via stack (four levels of five 20 ohm cuts and two 4 ohm TopVia1
 cuts, 18 ohm) carries the current of the rail between its neighbours, and a
@@ -166,15 +240,17 @@ was compared with the final one there.
      - 15.6 mV (1.45%)
      - 5.0 mV (0.46%)
 
-On the fixed outline (2,551.20 by 1,821.96 um core) the estimate takes the
-gates as open 23% of the time and gives 183 mW, close to full load. The final
+On the fixed outline of releases 1.0 to 1.3 (2,551.20 by 1,821.96 um core)
+the estimate takes the gates as open 23% of the time and gives 183 mW, close
+to full load. The final
 grid then drops 12.0 mV (1.11%) on VDD and 10.5 mV (0.97%) on VSS fed along
 the straps, and 26.2 mV (2.42%) and 24.4 mV (2.26%) fed at the strap ends
 alone, all within the 3% budget. The sign-off check, on its own extraction
 and the workload's power (127.8 mW at the typical corner), fed where the
 chip's TopMetal2 is assumed to cross (``doc/integration.rst``), measured
 0.054% on VDD and 0.043% on VSS on the outline derived from the synthesized
-area.
+area. ``make report-ir`` was not run on the layouts of release 2.0, and their
+sign-off drop comes with R33.
 
 The closer straps cost Metal2 to Metal4 room at the crossings: the global
 route's edges over their reduced capacity rose from 547 to 709, with free
@@ -193,10 +269,11 @@ eight where registers are sparse, and the tree's buffers stand up to 800 um
 apart, which removes the repeater levels that 300 um needed between the clock
 gates and their far registers (R15, R16).
 
-Figures from ``make check-clocks`` and ``make report-clock-tree`` on the
+The trees of releases 1.1 to 1.3 had the two gates of the RTL alone. Their
+figures from ``make check-clocks`` and ``make report-clock-tree`` on the
 routed databases, with extracted wires and without derates (levels count the
 tree cells between a sink and its port or clock gate), base of R16 and
-narrowed of release 1.2 (R21):
+narrowed of release 1.2 (R21), are kept for history:
 
 .. list-table::
    :header-rows: 1
@@ -232,16 +309,17 @@ narrowed of release 1.2 (R21):
      - 0.684 to 0.706 / 0.298 to 0.306
      - 0.725 to 0.752 / 0.314 to 0.328
 
-The sclk tree holds 1,833 cells in the base and 1,822 in the narrowed
-revision, all of them buffers: 1,619 leaves in the base at a mean fanout of 7.6, a trunk
-of ``sg13g2_buf_16`` cells from the south-edge port, and ``buf_4`` to
-``buf_16`` cells at the branch points. The builder places the two clock
-gates itself, 250 to 270 um from the centroids of their registers in the
-base. The nine SRAM clock pins are reached ahead of the registers (1.10 to
-1.72 ns at the slow corner in the base, 1.17 to 1.89 ns in the narrowed
-revision), which gives the SRAM read paths time and spares hold cells at
-their inputs; ``make check-clocks`` fails a tree that clocks an SRAM after
-its branch's registers, or not ahead of them on average.
+In release 1.1 the sclk tree held 1,833 cells in the base and 1,822 in the
+narrowed revision, all of them buffers: 1,619 leaves in the base at a mean
+fanout of 7.6, a trunk of ``sg13g2_buf_16`` cells from the south-edge port,
+and ``buf_4`` to ``buf_16`` cells at the branch points. The builder placed
+the two clock gates itself, 250 to 270 um from the centroids of their
+registers in the base. The nine SRAM clock pins are reached ahead of the
+registers (1.10 to 1.72 ns at the slow corner in the base of release 1.1,
+1.17 to 1.89 ns in the narrowed revision), which gives the SRAM read paths
+time and spares hold cells at their inputs. ``make check-clocks`` fails a
+tree that clocks an SRAM after its branch's registers, or not ahead of them
+on average.
 
 After the tree, both tree stages move registers later where that gains setup
 (``flow/useful_skew.tcl``). A register whose data pin misses the setup margin
@@ -250,11 +328,17 @@ by up to 0.20 ns, while every path that it launches keeps 0.45 ns, gets a
 clock pin, shared by the registers of one leaf, in up to three rounds. Port
 registers keep the tree's arrival, from which the port budgets count, and a
 register keeps its place where the hold at its data pin would fall under 0.20
-ns. The registers are found by query from each revision's own timing after
-its own tree, since the narrowed revision removes the base's buffers. In
-release 1.3 this moved 450 clock pins in the base and 425 in the narrowed
-revision, most of them the corner-turn SRAMs' capture registers and the
-multipliers' product registers (R27).
+ns. The enable pin of a clock gate counts as an endpoint too. A gate whose
+enable misses gets the buffer ahead of its own clock pin and so moves later
+with every register behind it, which is allowed only when none of them is a
+port register and all of them keep the launch and hold slack. The registers
+and gates are found by query from each revision's own timing after its own
+tree, since the narrowed revision removes the base's buffers. In release 1.3
+this moved 450 clock pins in the base and 425 in the narrowed revision, most
+of them the corner-turn SRAMs' capture registers and the multipliers'
+product registers (R27). In R32 run 3 it moved 188 clock pins in the base,
+three of them those of gates, and 446 in the narrowed revision, none of them
+a gate's.
 
 The chip takes either revision with one clock budget, so the narrowed routed
 ECO brings its mean ``sclk`` arrival at the slow corner within 0.025 ns of the
@@ -263,18 +347,71 @@ base's, which the base's finish stage writes to
 buffers ahead of its root, each sized by trial; a later tree is left as it
 is. In release 1.3 one ``sg13g2_buf_1`` took the narrowed mean from 1.585 to
 1.798 ns against the base's 1.822 ns in the flow, and the sign-off read 1.857
-and 1.853 ns (R27).
+and 1.853 ns (R27). In release 2.0 the sign-off read 1.893 ns in the narrowed
+revision and 1.917 ns in the base (R32, run 1).
 
-On the workload run of release 1.3 the tree cells take 18.2 mW in the base and
-18.0 mW in the narrowed revision at the standard grade, and 20.0 and 19.7 mW
-at the fast one (R28), against 17.6 and 18.2 mW in release 1.2 and 24.1 and
-24.0 mW in release 1.0 (R17, R21). Hold repair added 477 cells in the base and
-438 in the narrowed revision, against 410 and 324 in release 1.2 and 355 and
-402 in release 1.0; in the base of release 1.1 they took about 0.05 mW
-(R16). A launch or capture path now crosses at
-most 10 tree levels below the port, against 17 or 18 in release 1.0, so less
-of the 5% derate falls on the parts of the tree that two registers do not
-share.
+On the workload run of release 2.0 the clock tree, gates included, takes
+17.26 mW in the base and 17.22 mW in the narrowed revision at the standard
+grade, and 18.93 and 18.86 mW at the fast one (R32, run 1). Release 1.3 read
+18.2 and 18.0 mW at the standard grade and 20.0 and 19.7 mW at the fast one
+(R28), release 1.2 17.6 and 18.2 mW and release 1.0 24.1 and 24.0 mW (R17,
+R21). In release 1.3 hold repair added 477 cells in the base and 438 in the
+narrowed revision, against 410 and 324 in release 1.2 and 355 and 402 in
+release 1.0. In the base of release 1.1 they took about 0.05 mW (R16). In
+release 1.3 a launch or capture path crossed at most 10 tree levels below
+the port, against 17 or 18 in release 1.0, so less of the 5% derate fell on
+the parts of the tree that two registers do not share.
+
+Clock gates
+-----------
+
+The 625 gates of synthesis are placed with the logic, beside their
+registers, and the tree builder builds a tree behind each gate as it does
+behind a clock port. It leaves a gate of a few registers without a tree,
+with the registers on the gate's own output net, which ``make check-clocks``
+and the sign-off's clocks check fail. Both tree stages therefore put one
+``sg13g2_buf_2`` between every such gate and its registers
+(``flow/gate_buffers.tcl``).
+
+.. list-table:: Clock gates and trees, routed databases of R32 run 3
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Narrowed
+   * - clock gates, all with a tree
+     - 627
+     - 627
+   * - sinks behind a gate
+     - 11,185
+     - 11,185
+   * - gates given a buffer by ``flow/gate_buffers.tcl``
+     - 10
+     - 6
+   * - distance from a gate to its sinks' centroid, median / 90th
+       percentile / largest (um)
+     - 5 / 11 / 483
+     - 5 / 11 / 479
+   * - most tree levels below a gate
+     - 10
+     - 10
+   * - most tree levels of a free branch
+     - 13
+     - 13
+   * - tree cells, ``sclk`` / ``hclk``
+     - 2,326 / 103
+     - 2,493 / 107
+
+The largest distance is that of an idle gate of the RTL, which serves
+thousands of registers. The levels count tree cells from the branch's root,
+a clock port or a gate, as ``make report-clock-tree`` gives them.
+
+The timing reports give the worst gating check of each scene. In R32 run 3
+the base read +0.956 ns of gating setup slack at the slow corner and
++0.253 ns of gating hold slack at the fast corner after the tree, and +1.330
+and +0.241 ns on the extracted wires, at 7.398 ns. Setup repair at the tree
+stage and on the routed database counts the enable pins as it counts data
+pins, since the timer takes a gate's enable check as an endpoint.
 
 Routing
 -------
@@ -290,10 +427,52 @@ break the Metal1 spacing rule M1.b.
 Results
 -------
 
+Release 2.0, from the sign-off's slack, clocks, constraints, electrical and
+power checks of R32 run 1 (extracted wires, 5% derates), both revisions,
+setup at the slow corner and hold at the fast one. Run 1 kept the standard
+period up to placement. Run 3, with every stage at 7.398 ns and the new
+chain ends, gave the layouts of the recorded sign-off R33, whose figures
+replace these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, standard
+     - Base, fast
+     - Narrowed, standard
+     - Narrowed, fast
+   * - setup slack (ns)
+     - +0.902
+     - +0.162
+     - +0.941
+     - +0.201
+   * - hold slack (ns)
+     - +0.093
+     - +0.093
+     - +0.092
+     - +0.092
+   * - port skew, ``sclk`` (ns)
+     - 0.117
+     - 0.117
+     - 0.096
+     - 0.096
+   * - power, workload run (mW)
+     - 103.59
+     - 113.74
+     - 104.01
+     - 114.19
+
+Every check passed at all four levels. With every stage at 7.398 ns the base's
+fast level read +0.233 ns of setup and +0.088 ns of hold slack (R32, run 2).
+The routed base of run 3 has 67,712 cells besides fill (1,297,612 um2) and a
+utilization of 0.498 by ``scripts/check_floorplan.tcl``, and the narrowed
+revision 68,098 cells (1,298,945 um2) and 0.559.
+
 Release 1.3, from the whole sign-off R28 (commit 871caf7, extracted wires, 5%
-derates), base revision at the standard grade (sclk 8.138 ns); at the fast
-grade (7.398 ns) every functional setup slack is 0.740 ns less, and hold and
-shift are the same:
+derates), kept for history, base revision at the standard grade (sclk 8.138
+ns). At the fast grade (7.398 ns) every functional setup slack was 0.740 ns
+less, and hold and shift were the same:
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +493,7 @@ shift are the same:
      - +0.278
      - +0.095
 
-TNS is 0 in every scene at both grades. The routed design has 77,276 cells
+TNS was 0 in every scene at both grades. The routed design had 77,276 cells
 besides fill (1,357,091 um2), a utilization of 0.499 by
 ``scripts/check_floorplan.tcl``, no router violation and no antenna
 violation. Release 1.2 had +0.547 ns of setup and +0.083 ns of hold with
@@ -329,15 +508,15 @@ a die whose east edge has moved in. The height, the west, north and south
 edges, the keep-out and every pin but the east ones stay as in the base.
 ``make narrow`` builds it in ``build/flow/narrow/`` from
 ``build/flow/base/final.odb``, after the base, at eight threads of its own.
-The outline and the moves below are those of run R11
-(``runs/r11_narrow_outline.rst``), the trees those of release 1.1 (R16), the
-placement of the beam input registers that of R21, the fast period from
-the tree on, useful skew and the latency match those of R27, and the results
-those of release 1.3 (R28).
+The outline and the moves below follow run R11
+(``runs/r11_narrow_outline.rst``) with release 2.0's figures (R32), the trees
+follow release 1.1 (R16), the placement of the beam input registers R21, and
+useful skew and the latency match R27. Every stage times ``sclk`` at 7.398 ns,
+as in the base.
 
 .. figure:: images/dfb_narrow_routed.png
 
-   Narrowed layout, supply wires and fill hidden.
+   Narrowed layout of release 1.3, supply wires and fill hidden.
 
 .. list-table::
    :header-rows: 1
@@ -393,39 +572,41 @@ Outline
 ~~~~~~~
 
 The die is narrowed by 0.107 of the base width (``narrowing`` in
-``flow/settings.tcl``), 2,560.80 x 0.893 = 2,286.79 um. Less the two core
-margins of 4.80 um, the core is rounded to 4,744 sites of 0.48 um, so it is
-2,277.12 um wide and the die 2,286.72 um, 274.08 um narrower than the base.
-The keep-out covers 145.20 by 146.22 um of the core.
+``flow/settings.tcl``), 2,529.60 x 0.893 = 2,258.93 um. Less the two core
+margins of 4.80 um, the core is rounded to 4,686 sites of 0.48 um, so it is
+2,249.28 um wide and the die 2,258.88 um, 270.72 um narrower than the base
+(R32). The keep-out covers 145.20 by 146.22 um of the core.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Narrowed revision
+     - Narrowed revision, release 2.0
    * - die (um)
-     - 2,286.72 x 1,829.52 (4,183,600 um2, 1.25:1)
+     - 2,258.88 x 1,806.84 (4,081,435 um2, 1.25:1)
    * - core (um)
-     - 2,277.12 x 1,821.96
+     - 2,249.28 x 1,799.28
    * - core less keep-out (um2)
-     - 4,127,590
-   * - cells besides fill
-     - 76,627 (1,350,913 um2)
+     - 4,025,853
+   * - cells besides fill (R32, run 3)
+     - 68,098 (1,298,945 um2)
    * - macros (um2)
      - 950,467
-   * - utilization, ``scripts/check_floorplan.tcl``
-     - 0.558
+   * - utilization, ``scripts/check_floorplan.tcl`` (R32)
+     - 0.559
 
 Utilization counts cells and macros over the core less the keep-out, with
-fill excluded, as for the base. Release 1.0 stood at 0.561 with 77,199 cells
-(1,366,171 um2), before the smaller clock tree.
+fill excluded, as for the base. The sign-off holds the narrowed die to
+4,081,500 um2. Release 1.3's narrowed die was 2,286.72 by 1,829.52 um
+(4,183,600 um2), at 0.559 with 77,353 cells (1,357,547 um2, R28).
 
 What moved
 ~~~~~~~~~~
 
 The corner-turn column stays on the west edge. The other four macros keep
 their places relative to the line at 0.85 of the width, so they move
-232.80 um west, the 232.97 um shift of that line on the 0.48 um track pitch.
+229.92 um west, the 230.11 um shift of that line on the 0.48 um track pitch
+(R32).
 
 .. list-table::
    :header-rows: 1
@@ -434,34 +615,37 @@ their places relative to the line at 0.85 of the width, so they move
      - Base x (um)
      - Narrowed x (um)
    * - ``u_fft.u_stage_2`` delay
-     - 538.02
-     - 305.22
+     - 511.14
+     - 281.22
    * - ``u_fft.u_stage_1`` delay
-     - 1,382.34
-     - 1,149.54
+     - 1,355.94
+     - 1,126.02
    * - ``u_cfar.u_buffer_1``
-     - 1,273.38
-     - 1,040.58
+     - 1,246.98
+     - 1,017.06
    * - ``u_cfar.u_buffer_0``
-     - 1,750.02
-     - 1,517.22
+     - 1,723.62
+     - 1,493.70
 
-The stage-2 FFT delay now begins under the last four north pins
-(``scan_out[5]`` to ``scan_out[7]`` and ``test_mode``, x = 310 to 340 um).
-Their wires run west on Metal3 in the 7.5 um between the macro's top and the
-north edge to the port buffers beside it.
+The stage-2 FFT delay now begins under the last six north pins
+(``scan_out[3]`` to ``scan_out[7]`` and ``test_mode``, x = 290 to 340 um),
+with its top 7.5 um below the north edge as in release 1.3, where it began
+under the last four and their wires ran west on Metal3 in that gap to the
+port buffers beside the macro (R11).
 
-Every cell is placed again, and the clock trees are built anew, with 1,952
-cells (2,593 in release 1.0). At the slow corner ``make check-clocks`` has the
-``sclk`` registers clocked 1.76 to 1.97 ns after the port, up to 10 levels
-deep, and the ``hclk`` registers 0.71 to 0.73 ns after it, 4 levels deep
-(R16).
+Every cell is placed again, and the clock trees are built anew. In release
+2.0 they hold 2,600 cells, 2,493 on ``sclk`` and 107 on ``hclk`` (R32,
+run 3), against 1,952 in release 1.1 and 2,593 in release 1.0. In release 1.1
+``make check-clocks`` had the ``sclk`` registers clocked 1.76 to 1.97 ns after
+the port at the slow corner, up to 10 levels deep, and the ``hclk`` registers
+0.71 to 0.73 ns after it, 4 levels deep (R16).
 
 East pins
 ~~~~~~~~~
 
 The east pins follow the east edge and keep their order and their heights.
-Centre of each pin, um from the die's southwest corner:
+Centre of each pin, um from the die's southwest corner, from the pin tables
+that ``make check-pins`` writes for the routed databases of R32 run 3:
 
 .. list-table::
    :header-rows: 1
@@ -472,40 +656,40 @@ Centre of each pin, um from the die's southwest corner:
      - Narrowed x
    * - ``ping_index[0]``
      - 299.880
-     - 2,560.440
-     - 2,286.360
+     - 2,529.240
+     - 2,258.520
    * - ``ping_index[1]``
      - 309.960
-     - 2,560.440
-     - 2,286.360
+     - 2,529.240
+     - 2,258.520
    * - ``ping_index[2]``
      - 320.040
-     - 2,560.440
-     - 2,286.360
+     - 2,529.240
+     - 2,258.520
    * - ``ping_index[3]``
      - 330.120
-     - 2,560.440
-     - 2,286.360
+     - 2,529.240
+     - 2,258.520
    * - ``ping_index[4]``
      - 340.200
-     - 2,560.440
-     - 2,286.360
+     - 2,529.240
+     - 2,258.520
    * - ``ping_index[5]``
      - 349.860
-     - 2,560.440
-     - 2,286.360
+     - 2,529.240
+     - 2,258.520
    * - ``ping_index[6]``
      - 359.940
-     - 2,560.440
-     - 2,286.360
+     - 2,529.240
+     - 2,258.520
    * - ``ping_index[7]``
      - 370.020
-     - 2,560.440
-     - 2,286.360
+     - 2,529.240
+     - 2,258.520
    * - ``ping_start``
      - 380.100
-     - 2,560.440
-     - 2,286.360
+     - 2,529.240
+     - 2,258.520
 
 ``make check-pins VARIANT=narrow PIN_REFERENCE=build/flow/narrow/base_pins.csv``
 compares the narrowed pins with the base's table, and
@@ -515,9 +699,10 @@ compares the narrowed pins with the base's table, and
 Results
 ~~~~~~~
 
-Release 1.3, from the whole sign-off R28 (extracted wires, 5% derates), at the
-standard grade; at the fast grade every functional setup slack is 0.740 ns
-less:
+Release 2.0's figures of both revisions are given with the base's results
+(R32, run 1). Release 1.3, from the whole sign-off R28 (extracted wires, 5%
+derates), kept for history, at the standard grade. At the fast grade every
+functional setup slack was 0.740 ns less:
 
 .. list-table::
    :header-rows: 1
@@ -538,10 +723,10 @@ less:
      - +0.262
      - +0.102
 
-TNS is 0 in every scene at both grades, and the router left no violation and
-no antenna violation. The design holds 4.15 m of signal wire. Release 1.2 had
+TNS was 0 in every scene at both grades, and the router left no violation and
+no antenna violation. The design held 4.15 m of signal wire. Release 1.2 had
 +0.544 ns of setup and +0.101 ns of hold (R24), release 1.1 +0.484 and +0.089
 ns (R17), and release 1.0 +0.366 and +0.068 ns (R13). In release 1.1 the
 first global route put 1,828 gcell edges over their reduced capacity, against
-615 in the base, with free tracks on all of them; later releases' counts were
+615 in the base, with free tracks on all of them. Later releases' counts were
 not taken.
