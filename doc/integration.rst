@@ -10,11 +10,12 @@ revision in run R09 (``runs/r09_views_base.rst``) unless another run is named.
 Outline and keep-out
 --------------------
 
-The block is a rectangle about 1.4 times as wide as it is tall, 2,560.80 by
-1,829.52 um in the base revision. Its northwest corner holds a 150 by 150 um
-keep-out for the top's process monitor, free of cells, macros, pins and block
-wiring on every layer. The narrowed revision keeps the west edge and the
-height and moves the east edge in, to 2,286.72 by 1,829.52 um (run R11).
+The block is a rectangle about 1.4 times as wide as it is tall, 2,529.60 by
+1,806.84 um in the base revision of release 2.0 (R32). Its northwest corner
+holds a 150 by 150 um keep-out for the top's process monitor, free of cells,
+macros, pins and block wiring on every layer. The narrowed revision keeps the
+west edge and the height and moves the east edge in, to 2,258.88 by
+1,806.84 um (R32, as laid out in R11).
 
 Pins
 ----
@@ -52,7 +53,15 @@ its position in the narrowed revision. The east pins follow the east edge and
 keep their heights, 300 um and more above the south edge.
 ``make check-pins`` writes the pin table of a revision to
 ``build/flow/<variant>/pins.csv`` and, with ``PIN_REFERENCE`` naming the base's
-table, fails on any pin that moved against these rules.
+table, fails on any pin that moved against these rules. The pin positions in
+these notes are copied from those tables (``scripts/check_pins.tcl``), for
+release 2.0 from the routed databases of R32 run 3 and for release 1.3 from
+the routed base of R28.
+
+South pins run from ``ahb_haddr[0]`` at x 819.840 um to ``det_valid`` at
+1,915.200 um, 6.72 um apart. West pins run from ``beam_data[0]`` at
+y 1,524.180 um to ``beam_valid`` at 1,635.060 um, 3.36 um apart (see Changes
+from release 1.3).
 
 East pins, centre of each pin (um from the die's southwest corner):
 
@@ -65,79 +74,85 @@ East pins, centre of each pin (um from the die's southwest corner):
      - Narrowed x
      - Narrowed y
    * - ``ping_index[0]``
-     - 2,560.440
+     - 2,529.240
      - 299.880
-     - 2,286.360
+     - 2,258.520
      - 299.880
    * - ``ping_index[1]``
-     - 2,560.440
+     - 2,529.240
      - 309.960
-     - 2,286.360
+     - 2,258.520
      - 309.960
    * - ``ping_index[2]``
-     - 2,560.440
+     - 2,529.240
      - 320.040
-     - 2,286.360
+     - 2,258.520
      - 320.040
    * - ``ping_index[3]``
-     - 2,560.440
+     - 2,529.240
      - 330.120
-     - 2,286.360
+     - 2,258.520
      - 330.120
    * - ``ping_index[4]``
-     - 2,560.440
+     - 2,529.240
      - 340.200
-     - 2,286.360
+     - 2,258.520
      - 340.200
    * - ``ping_index[5]``
-     - 2,560.440
+     - 2,529.240
      - 349.860
-     - 2,286.360
+     - 2,258.520
      - 349.860
    * - ``ping_index[6]``
-     - 2,560.440
+     - 2,529.240
      - 359.940
-     - 2,286.360
+     - 2,258.520
      - 359.940
    * - ``ping_index[7]``
-     - 2,560.440
+     - 2,529.240
      - 370.020
-     - 2,286.360
+     - 2,258.520
      - 370.020
    * - ``ping_start``
-     - 2,560.440
+     - 2,529.240
      - 380.100
-     - 2,286.360
+     - 2,258.520
      - 380.100
 
-The narrowed columns are from the narrowed revision's own pin table, measured
-in run R11 (``runs/r11_narrow_outline.rst``). Its heights equal the base's.
+The narrowed columns are from the narrowed revision's own pin table, whose
+heights equal the base's.
 
 Supply
 ------
 
 The block's supply pins are its vertical TopMetal1 straps (``VDD`` and
-``VSS``, 2.2 um wide, 37.8 um apart for each net), 67 for ``VDD`` and 68 for
-``VSS`` in the base revision. They run the height of the core and stop short of
+``VSS``, 2.2 um wide, 37.8 um apart for each net), 67 for each net in the
+base revision and 59 for ``VDD`` and 60 for ``VSS`` in the narrowed one (routed
+DEFs of R32 run 3). They run the height of the core and stop short of
 the keep-out. The block uses no TopMetal2, which belongs to the chip. The chip
 is assumed to run horizontal TopMetal2 straps across the block, one ``VDD``
 and one ``VSS`` strap in every 200 um of height, ``VDD`` straps at 50 um plus a
 multiple of 200 um from the block's south edge and ``VSS`` straps 100 um above
-them, joined to every TopMetal1 strap that they cross. In the base revision
-these are 603 crossings on ``VDD`` and 608 on ``VSS``. The block's static drop
+them, joined to every TopMetal1 strap that they cross. In release 2.0 these
+are 603 crossings on ``VDD`` and 599 on ``VSS`` in the base revision, and 531
+and 536 in the narrowed one, as ``scripts/power_sources.py`` counts them in the
+routed DEFs of R32 run 3. The block's static drop
 is judged with feed points at exactly those crossings
 (``signoff/power_base.toml``, written by ``scripts/power_sources.py`` from the
 routed DEF). A sparser chip grid must be checked at the top level.
 
 The specification's limit of 3% static drop per rail is the block's share.
 The chip's own drop in its TopMetal2 straps and bumps comes on top of it.
-Static drop of release 1.3 with the feed points at the crossings, on the
-workload run at the typical corner (sign-off R28):
+The table gives the static drop of release 1.3, kept until the recorded
+sign-off R33 gives release 2.0's, with the feed points at the crossings, on
+the workload run at the typical corner (sign-off R28). Release 2.0 draws
+about 15% less power on a smaller die (see Changes from release 1.3), and
+its drop has not been measured yet.
 
 .. list-table::
    :header-rows: 1
 
-   * - Revision, grade
+   * - Revision, grade, release 1.3
      - Power (mW)
      - ``VDD`` drop (%)
      - ``VSS`` drop (%)
@@ -213,6 +228,8 @@ clock pin, views of run R28):
 
 At the slow corner both revisions' minimum ``sclk`` periods lie below the
 fast grade's 7.398 ns. In release 1.2 they were 7.521 and 7.525 ns (R24).
+The views of release 2.0 are built and read in R33, which gives their
+minimum periods.
 
 For the chip the fast grade changes the period of ``sclk`` and nothing else.
 The layout, abstract, GDS, parasitics and models are the same files at both
@@ -237,12 +254,19 @@ outside the ports does not get faster. At the fast grade an ``sclk`` port
 keeps its input or output delay in a cycle 0.740 ns shorter, and at the chip
 reading every ``sclk`` port group has that much less setup slack (R28).
 
+The port registers keep an ungated clock in release 2.0. Synthesis gates no
+register that a functional input reaches or that reaches a functional
+output, 1,040 registers in 35 words (R31), so every port budget still
+starts or ends at a register clocked straight from the tree. The budgets are
+those of release 1.3.
+
 Because they count from the mean arrival, the budgets move with the clock
 tree. The chip's clock must reach the block's clock pins early enough that
-the mean arrival at the port registers below falls where the chip's own
-registers expect it. Mean clock arrival at the port registers of release
-1.3, the same at both grades, from its sign-off R28 (extracted wires, 5%
-derates):
+the mean arrival at the port registers falls where the chip's own registers
+expect it. Release 2.0's means at the slow corner are given under Changes
+from release 1.3. Mean clock arrival at the port registers of release 1.3,
+the same at both grades, from its sign-off R28 (extracted wires, 5%
+derates), kept until R33 gives release 2.0's at every corner:
 
 .. list-table::
    :header-rows: 1
@@ -268,21 +292,24 @@ derates):
      - 0.394
      - 0.284
 
-The revisions' mean ``sclk`` arrivals differ by 4 ps at the slow corner,
-18 ps at the typical and 23 ps at the fast corner, because the narrowed
-routed ECO matches its mean ``sclk`` arrival at the slow corner to the
-base's (R27). A chip can therefore take either revision with one ``sclk``
+In release 1.3 the revisions' mean ``sclk`` arrivals differed by 4 ps at the
+slow corner, 18 ps at the typical and 23 ps at the fast corner, because the
+narrowed routed ECO matches its mean ``sclk`` arrival at the slow corner to
+the base's (R27). In release 2.0 they differ by 24 ps at the slow corner
+(R32, run 1). A chip can therefore take either revision with one ``sclk``
 budget. In release 1.2 the two differed by 0.169 ns at the slow corner, in
 release 1.1 by 26 ps and in release 1.0 by 0.265 ns. Nothing matches the
-``hclk`` trees. Their means differ by 0.133 ns at the slow corner, the
-narrowed revision's being the earlier, and a chip that is to take either
+``hclk`` trees. In release 2.0 their means differ by 0.071 ns at the slow
+corner, the narrowed revision's being the later (R32, run 1), where release
+1.3's narrowed mean was 0.133 ns the earlier. A chip that is to take either
 revision must allow for that in its ``hclk`` budget to the block.
 
 Port skew is the largest distance of a port register's clock arrival from
-that mean. It peaks at the slow corner, where it is 0.086 ns on ``sclk`` in
-the base and 0.177 ns in the narrowed revision, whose
-``u_hop_ctrl.word_count[1]`` is clocked that much late (R28). On ``hclk`` it
-is 0.013 ns at most. In release 1.2 the ``sclk`` figures were 0.103 and
+that mean. It peaks at the slow corner, where it is 0.117 ns on ``sclk`` in
+the base and 0.096 ns in the narrowed revision of release 2.0 (R32, run 1).
+In release 1.3 it was 0.086 and 0.177 ns, the narrowed revision's
+``u_hop_ctrl.word_count[1]`` being clocked that much late, and 0.013 ns at
+most on ``hclk`` (R28). In release 1.2 the ``sclk`` figures were 0.103 and
 0.097 ns (R24). The narrowed revision of release 1.1 read 0.273 ns, because
 the placer had moved its 66 beam input registers 300 um south of their pins,
 and the tree builder, which gives each branch about the same number of
@@ -309,7 +336,8 @@ The block has eight scan chains, stitched after placement. Chains 0 to 6 are
 clocked by ``sclk`` and chain 7 by ``hclk``. In shift both clocks run at
 25 MHz from the tester, ``test_mode`` and ``scan_en`` are high and both resets
 are held released. ``test_mode`` bypasses the ``sclk`` reset synchronizer and
-``scan_en`` is also the test enable of both clock gates.
+``scan_en`` is also the test enable of every clock gate, the two of the RTL
+and the 625 of synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -330,10 +358,10 @@ are held released. ``test_mode`` bypasses the ``sclk`` reset synchronizer and
      - ``hclk``
      - 675
 
-The test pins stand on the north edge, east of the keep-out, on a 10 um pitch
-(``scan_en`` at x 169.920 um, ``scan_in[0]`` to ``scan_in[7]`` from 180.000 to
-250.080 um, ``scan_out[0]`` to ``scan_out[7]`` from 260.160 to 330.240 um and
-``test_mode`` at 339.840 um).
+The test pins stand on the north edge at y 1,806.480 um, east of the keep-out,
+on a 10 um pitch (``scan_en`` at x 169.920 um, ``scan_in[0]`` to
+``scan_in[7]`` from 180.000 to 250.080 um, ``scan_out[0]`` to ``scan_out[7]``
+from 260.160 to 330.240 um and ``test_mode`` at 339.840 um).
 
 Views
 -----
@@ -514,12 +542,13 @@ reference registers of the narrowed revision are
      - 0.374 / 0.338
      - 0.260 / 0.236
 
-In run R28 the views of both revisions of release 1.3 were read at both
-grades. Every signal pin was routed with no violation, and every budget was
-met at every corner. Worst slack of each port group, setup at the slow corner
-and hold at the fast one, where each is smallest, with the setup slack at
-both grades (hold does not depend on the grade, and the readings of the
-release 1.0, 1.1 and 1.2 views are in R19, R22 and R24):
+The figures below are release 1.3's. The views of release 2.0 are read at the
+chip in R33. In run R28 the views of both revisions of release 1.3 were read
+at both grades. Every signal pin was routed with no violation, and every
+budget was met at every corner. Worst slack of each port group, setup at the
+slow corner and hold at the fast one, where each is smallest, with the setup
+slack at both grades (hold does not depend on the grade, and the readings of
+the release 1.0, 1.1 and 1.2 views are in R19, R22 and R24):
 
 .. list-table::
    :header-rows: 1
@@ -649,3 +678,172 @@ gave every group's worst slack within 0.134 ns of its model's, in both
 revisions and at both grades, and never more than 0.009 ns below it. The
 largest gap is the hold slack of the scan outputs in shift at the slow corner
 in the base, where the model is the more pessimistic.
+
+Changes from release 1.3
+------------------------
+
+Release 2.0 turns register enables into clock gates in synthesis, from the
+same RTL, and lays out both revisions again on a new outline. For the chip
+it changes the sizes, the positions of the west and north pins and of the
+east edge, the clock arrival at the port registers and the power. The pin
+layers and counts, the keep-out, the port budgets, the supply layers and
+pitch, and the scan chains and their lengths stay as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (R28)
+     - Release 2.0
+   * - die, base (um)
+     - 2,560.80 x 1,829.52 (4,685,035 um2)
+     - 2,529.60 x 1,806.84 (4,570,582 um2), R32
+   * - die, narrowed (um)
+     - 2,286.72 x 1,829.52 (4,183,600 um2)
+     - 2,258.88 x 1,806.84 (4,081,435 um2), R32
+   * - mean ``sclk`` arrival at the port registers, slow corner, base /
+       narrowed (ns)
+     - 1.853 / 1.857
+     - 1.917 / 1.893, R32 run 1
+   * - mean ``hclk`` arrival at the port registers, slow corner, base /
+       narrowed (ns)
+     - 0.725 / 0.592
+     - 0.728 / 0.799, R32 run 1
+   * - port skew, ``sclk``, slow corner, base / narrowed (ns)
+     - 0.086 / 0.177
+     - 0.117 / 0.096, R32 run 1
+   * - power, workload run, standard grade, base / narrowed (mW)
+     - 122.5 / 123.0
+     - 103.6 / 104.0, R32 run 1
+   * - power, workload run, fast grade, base / narrowed (mW)
+     - 134.5 / 135.1
+     - 113.7 / 114.2, R32 run 1
+
+The base die is 31.20 um narrower and 22.68 um lower, and the narrowed
+revision's east edge stands 27.84 um further west. The arrivals and the power
+were measured on the first layouts of R32, whose stages up to placement
+timed ``sclk`` at 8.138 ns. The delivered layouts are those of R32 run 3, and
+the recorded sign-off R33 gives their figures, the typical and fast
+corners' arrivals, the supply drop and the views' readings.
+
+Every port budget keeps its value and its reference, the mean arrival at the
+port registers, which synthesis leaves ungated. The chip's clock budget to the
+block must allow for the new means. The two revisions' ``sclk`` means stay
+within 50 ps of each other, while the narrowed revision's ``hclk`` mean is now
+the later one.
+
+The south pins keep their positions. The north pins keep their x and follow
+the north edge, 22.68 um lower, and the east pins keep their heights and
+follow the east edge. The west pins keep their edge, layer and order, but
+they stand between corner-turn bank 4 and the keep-out, which both come
+lower in the new die, and that span is 3.78 um shorter. They therefore move
+down by 18.90 to 32.76 um, and their pitch falls from 3.78 to 3.36 um.
+
+.. list-table:: West pins, centre y (um from the southwest corner), x 0.360 um
+   :header-rows: 1
+
+   * - Pin
+     - Release 1.3 (R28)
+     - Release 2.0 (R32, run 3)
+   * - ``beam_data[0]``
+     - 1,543.080
+     - 1,524.180
+   * - ``beam_data[1]``
+     - 1,546.860
+     - 1,527.540
+   * - ``beam_data[2]``
+     - 1,550.640
+     - 1,530.900
+   * - ``beam_data[3]``
+     - 1,554.420
+     - 1,534.260
+   * - ``beam_data[4]``
+     - 1,558.200
+     - 1,537.620
+   * - ``beam_data[5]``
+     - 1,561.980
+     - 1,540.980
+   * - ``beam_data[6]``
+     - 1,565.760
+     - 1,544.340
+   * - ``beam_data[7]``
+     - 1,569.540
+     - 1,547.700
+   * - ``beam_data[8]``
+     - 1,573.320
+     - 1,551.060
+   * - ``beam_data[9]``
+     - 1,577.100
+     - 1,554.420
+   * - ``beam_data[10]``
+     - 1,580.880
+     - 1,557.780
+   * - ``beam_data[11]``
+     - 1,584.660
+     - 1,561.140
+   * - ``beam_data[12]``
+     - 1,588.440
+     - 1,564.500
+   * - ``beam_data[13]``
+     - 1,592.220
+     - 1,567.860
+   * - ``beam_data[14]``
+     - 1,596.000
+     - 1,571.220
+   * - ``beam_data[15]``
+     - 1,599.780
+     - 1,574.580
+   * - ``beam_data[16]``
+     - 1,603.560
+     - 1,577.940
+   * - ``beam_data[17]``
+     - 1,607.340
+     - 1,581.300
+   * - ``beam_data[18]``
+     - 1,611.120
+     - 1,584.660
+   * - ``beam_data[19]``
+     - 1,614.900
+     - 1,588.020
+   * - ``beam_data[20]``
+     - 1,618.680
+     - 1,591.380
+   * - ``beam_data[21]``
+     - 1,622.460
+     - 1,594.740
+   * - ``beam_data[22]``
+     - 1,626.240
+     - 1,598.100
+   * - ``beam_data[23]``
+     - 1,630.020
+     - 1,601.460
+   * - ``beam_data[24]``
+     - 1,633.800
+     - 1,604.820
+   * - ``beam_data[25]``
+     - 1,637.580
+     - 1,608.180
+   * - ``beam_data[26]``
+     - 1,641.360
+     - 1,611.540
+   * - ``beam_data[27]``
+     - 1,645.140
+     - 1,614.900
+   * - ``beam_data[28]``
+     - 1,648.920
+     - 1,618.260
+   * - ``beam_data[29]``
+     - 1,652.700
+     - 1,621.620
+   * - ``beam_data[30]``
+     - 1,656.480
+     - 1,624.980
+   * - ``beam_data[31]``
+     - 1,660.260
+     - 1,628.340
+   * - ``beam_ready``
+     - 1,664.040
+     - 1,631.700
+   * - ``beam_valid``
+     - 1,667.820
+     - 1,635.060
