@@ -494,3 +494,71 @@ before layout work started. Each finding was handled as follows.
        stay. The fast period drives the tree, its repair and the routed
        repairs.
      - R27 (run 4), R28 (``equiv-release``)
+
+Review of the clock-gating work
+-------------------------------
+
+Release 2.0 takes up the register clock gating that row 27 dropped while the
+netlist was frozen. Its netlist is new, so rows 31, 39 and 45, which held the
+netlist to release 1.0's, apply to releases 1.1 to 1.3 alone. The clock-gating
+work was reviewed with these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 46
+     - The tree builder leaves a small gate beside its registers without a
+       tree, with the registers on the gate's own output net, which the
+       project's clock check and the sign-off both fail.
+     - high
+     - Both tree stages put one ``sg13g2_buf_2`` between every such gate and
+       its registers (``flow/gate_buffers.tcl``), so every gate has a
+       buffered tree behind it.
+     - ``make check-clocks`` on both revisions; the sign-off's clocks check
+       (R32, R33)
+   * - 47
+     - The fast configurations are generated from the standard ones and
+       would copy the standard grade's power goal of 110.0 mW, which the
+       fast grade's clock alone exceeds.
+     - medium
+     - ``scripts/fast_configs.py`` scales the goal by the period ratio,
+       110.0 x 8.138 / 7.398 = 121.0 mW.
+     - ``make check-fast-configs``, and ``check-fast-configs-fails``, which
+       must see a copied bound rejected
+   * - 48
+     - Enables chosen at 8.138 ns can miss their gating checks at 7.398 ns
+       once the logic is fixed after placement, and useful skew looked at
+       data pins alone, so it never moved a late gate.
+     - high
+     - Synthesis times every clock, and every layout stage ``sclk``, at
+       7.398 ns. Useful skew and setup repair count the gates' enable pins,
+       and the flow's timing reports give the gating slack of each scene
+       (``flow/report_timing.tcl``).
+     - R32 (gating slack after the tree); the fast levels' slack checks
+       (R32, R33)
+   * - 49
+     - The saving rests on how long the enables hold their registers, not
+       on how often the outputs change, and the clock power report counted
+       every gate as open in every cycle.
+     - medium
+     - ``make report-power`` splits the registers by the share of the
+       workload in which their enable is low. ``flow/report_clock_power.tcl``
+       runs each gate's branch at the share of the workload in which its
+       enable is high. Workload power goals bind all four levels.
+     - R30; the power goals of all four levels (R32, R33)
+   * - 50
+     - The outline moves with the new netlist, while the locked die-area goal
+       of 4,686,000 um2 is only a ceiling, so a die that changed below it
+       would pass unnoticed.
+     - medium
+     - The new base die (4,570,600 um2) and narrowed die (4,081,500 um2) are
+       goals of the configurations, from R32. The floorplan check holds each
+       routed revision at its utilization, and the integration notes give
+       the new sizes.
+     - R32; ``make check-floorplan-final``; ``doc/integration.rst``
