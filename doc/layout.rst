@@ -202,24 +202,23 @@ almost none of the core's current and took about 7% of the Metal5 tracks that
 the corner-turn read buses use. It was removed (run R12).
 
 The drop budget is 3% of 1.2 V, 36 mV on each net. At a full load of 200 mW
-each net carries 167 mA, 44 nA/um2 on average over the 3.8 mm2 of logic of
-the first outline. One of its TopMetal1 straps (17.6 ohm over 1,841 um) fed
-only at both ends drops
-I R / 8, 5.4 mV at 37.8 um pitch. The rest lies between the straps: each
-crossing's via stack (four levels of five 20 ohm cuts and two 4 ohm TopVia1
-cuts, 18 ohm) carries the current of the rail between its neighbours, and a
-rail end beyond the last strap is fed from one side only. The worst drop lies
-at the west ends of the rails in the channel between corner-turn banks 3 and
-4, where repeaters crowd.
+each net carries 167 mA, 44 nA/um2 on average over the 3.8 mm2 of logic of the
+first outline. One of its TopMetal1 straps (17.6 ohm over 1,841 um) fed only
+at both ends drops I R / 8, 5.4 mV at 37.8 um pitch. The rest lies between the
+straps: each crossing's via stack (four levels of five 20 ohm cuts and two 4
+ohm TopVia1 cuts, 18 ohm) carries the current of the rail between its
+neighbours, and a rail end beyond the last strap is fed from one side only.
+The worst drop lies at the west ends of the rails in the channel between
+corner-turn banks 3 and 4, where repeaters crowd.
 
 ``make report-ir`` reads the routed database at the slow corner with the
 placer's vectorless power estimate (an activity of 0.1 at the inputs) and
 reports the worst drop with the TopMetal1 straps as sources along their length
 and with their ends alone as sources. The estimate depends on how often it
-takes the two clock gates to be open. On the outline derived from the
-synthesized area it took them as closed and gave 46 mW, and the first grid,
-with straps every 75.6 um and the first VDD strap 51 um inside the west edge,
-was compared with the final one there.
+takes the clock gates to be open. With the two gates of the RTL, on the
+outline derived from the synthesized area it took them as closed and gave 46
+mW, and the first grid, with straps every 75.6 um and the first VDD strap 51
+um inside the west edge, was compared with the final one there.
 
 .. list-table::
    :header-rows: 1
@@ -240,17 +239,16 @@ was compared with the final one there.
      - 15.6 mV (1.45%)
      - 5.0 mV (0.46%)
 
-On the fixed outline of releases 1.0 to 1.3 (2,551.20 by 1,821.96 um core)
-the estimate takes the gates as open 23% of the time and gives 183 mW, close
-to full load. The final
-grid then drops 12.0 mV (1.11%) on VDD and 10.5 mV (0.97%) on VSS fed along
-the straps, and 26.2 mV (2.42%) and 24.4 mV (2.26%) fed at the strap ends
-alone, all within the 3% budget. The sign-off check, on its own extraction
-and the workload's power (127.8 mW at the typical corner), fed where the
-chip's TopMetal2 is assumed to cross (``doc/integration.rst``), measured
-0.054% on VDD and 0.043% on VSS on the outline derived from the synthesized
-area. ``make report-ir`` was not run on the layouts of release 2.0, and their
-sign-off drop comes with R33.
+On the fixed outline of releases 1.0 to 1.3 (2,551.20 by 1,821.96 um core) the
+estimate takes the gates as open 23% of the time and gives 183 mW, close to
+full load. The final grid then drops 12.0 mV (1.11%) on VDD and 10.5 mV
+(0.97%) on VSS fed along the straps, and 26.2 mV (2.42%) and 24.4 mV (2.26%)
+fed at the strap ends alone, all within the 3% budget. The sign-off check, on
+its own extraction and the workload's power (127.8 mW at the typical corner),
+fed where the chip's TopMetal2 is assumed to cross (``doc/integration.rst``),
+measured 0.054% on VDD and 0.043% on VSS on the outline derived from the
+synthesized area. ``make report-ir`` was not run on the layouts of release
+2.0, and their sign-off drop comes with R33.
 
 The closer straps cost Metal2 to Metal4 room at the crossings: the global
 route's edges over their reduced capacity rose from 547 to 709, with free
