@@ -26,7 +26,9 @@ proc skew_port_registers {} {
       dict set found [get_full_name $inst] 1
     }
   }
+  # the scan outputs carry only a bound outside shift, so the last register of a chain is no port register
   foreach port [get_ports -filter "direction == output"] {
+    if {[string match scan_out* [get_full_name $port]]} continue
     foreach inst [get_fanin -to $port -startpoints_only -only_cells] {
       dict set found [get_full_name $inst] 1
     }
