@@ -152,4 +152,5 @@ complete chains::
   gated registers of u_hop_ctrl: 1070 of 1070 on complete chains
   ...
 
-Run 3's layouts are those of the recorded sign-off (R33).
+Run 3's layouts are those of the first recorded sign-off (R33). The fix that
+R33 called for changed the tree stage on, and R34 gives those layouts.

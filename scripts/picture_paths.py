@@ -16,10 +16,11 @@ METAL_LAYERS = {8: 0x303030, 10: 0x383838, 30: 0x404040, 50: 0x484848, 67: 0x505
 
 
 def placements(def_file):
-    """Origin of every component in um, by its name without escapes."""
+    """Origin of every component and place of every port in um, by its name without escapes."""
     found = {}
     units = None
     inside = False
+    port = None
     with open(def_file) as handle:
         for line in handle:
             if units is None:
@@ -27,11 +28,25 @@ def placements(def_file):
                 if match:
                     units = int(match.group(1))
                 continue
+            if line.startswith('PINS'):
+                port = ''
+                continue
+            if line.startswith('END PINS'):
+                break
+            if port is not None:
+                match = re.match(r'\s*-\s+(\S+)\s+\+\s+NET', line)
+                if match:
+                    port = match.group(1).replace('\\', '')
+                match = re.search(r'\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)', line)
+                if match and port and port not in found:
+                    found[port] = (int(match.group(1)) / units, int(match.group(2)) / units)
+                continue
             if line.startswith('COMPONENTS'):
                 inside = True
                 continue
             if line.startswith('END COMPONENTS'):
-                break
+                inside = False
+                continue
             if inside:
                 match = re.match(r'\s*-\s+(\S+)\s+\S+.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)', line)
                 if match:
