@@ -298,3 +298,21 @@ unless a record says otherwise.
      - 0
      - n/a
      - 1,297,612, 1,298,945
+   * - :doc:`r33_recorded_signoff`
+     - 5d984f8
+     - first recorded sign-off of the gated layouts: standard levels SIGNOFF PASS, fast levels one endpoint short at the corner-turn read, whose capture register useful skew took for a port register as the last of a scan chain
+     - +0.693, +0.610 (fast grade -0.047, -0.130)
+     - -0.047 (fast grade)
+     - +0.085, +0.099 (fast corner)
+     - 0
+     - 0 markers, LVS clean
+     - 1,297,612, 1,298,945
+   * - :doc:`r34_recorded_signoff`
+     - 450ac70
+     - whole sign-off of release 2.0, both revisions at both grades from a clean build, SIGNOFF PASS for all four levels, recorded; power 104.2 and 103.1 mW (fast grade 114.4 and 113.2 mW)
+     - +0.848, +0.791 (fast grade +0.108, +0.106)
+     - 0
+     - +0.083, +0.097 (fast corner)
+     - 0
+     - 0 markers, LVS clean
+     - 1,298,267, 1,294,747
