@@ -181,6 +181,13 @@ tree builder; the cause stands and nothing bounds it but the 0.5 ns limit.
 Chip reading and worst paths
 ----------------------------
 
+The chip reading of both revisions' views at both grades (``make chip-read``
+and ``make chip-read GRADE=fast`` in the recorded clone, on R34's views)
+passed. Its worst port groups at the slow corner against the fast limits are
+``det_ready`` at +0.254 ns in the base and ``beam_valid`` at +0.438 ns in the
+narrowed revision (release 1.3: ``beam_valid`` +0.323 ns and ``det_ready``
++0.255 ns); against the standard limits they are 0.74 ns better.
+
 ``make report-paths`` ran on all four levels as part of ``make signoff``. The
 fast grade's worst path is a corner-turn SRAM read in both revisions
 (+0.107 ns base, ``u_bank_0`` to ``capture[54]``), followed in the base by the
