@@ -713,29 +713,29 @@ about 105.7 mW for the base at the standard grade.
 
    * - Revision, grade
      - Power, release 1.3 (R28)
-     - Power, release 2.0 (R32, run 1)
+     - Power, release 2.0 (R34)
      - Clock tree, release 1.3 (R28)
-     - Clock tree, release 2.0 (R32, run 1)
+     - Clock tree, release 2.0 (R34)
    * - base, standard
      - 122.5
-     - 103.6
+     - 104.25
      - 18.2
-     - 17.26
+     - 17.76
    * - base, fast
      - 134.5
-     - 113.7
+     - 114.44
      - 20.0
-     - 18.93
+     - 19.46
    * - narrowed, standard
      - 123.0
-     - 104.0
+     - 103.14
      - 18.0
-     - 17.22
+     - 16.65
    * - narrowed, fast
      - 135.1
-     - 114.2
+     - 113.25
      - 19.7
-     - 18.86
+     - 18.25
 
 The flow's own power report (``make report-power``) reads about 20% less
 than the sign-off. Nearly all of the gap is internal power of the register
