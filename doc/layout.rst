@@ -145,7 +145,7 @@ Scan
 test enable (``SCE``) of every clock gate to ``scan_en``, so that shift
 clocks every register. Synthesis ties the test enables of its gates low, and
 a tie cell left without a load is removed. The scan stage moved 625 of the
-627 gates in R32, and the two gates of the RTL had ``scan_en`` already.
+627 gates in R34, and the two gates of the RTL had ``scan_en`` already.
 ``6_scan_stitch`` orders the chains by location after global placement,
 seven on ``sclk`` and one on ``hclk``.
 
@@ -158,8 +158,9 @@ and a chain often holds several of them in a row. Swapping the last two
 members of a chain, as release 1.3 did, then left another first stage at the
 end, and three chains failed (R32, run 2). The stitch now closes a chain with
 its last register that is neither a first stage nor the register that one
-feeds. In R32 run 3 the scan simulation shifted every chain of both revisions,
-with the gated registers of every unit on complete chains. The chain trace
+feeds. The scan simulation shifted every chain of both revisions in R32 run 3
+and every chain of the base again in R34, with the gated registers of every
+unit on complete chains. The chain trace
 (``scripts/scan_chains.py``) fails a netlist in which the gated registers of a
 unit lie on no complete chain (``make scan-sim-fails``).
 
@@ -248,7 +249,9 @@ its own extraction and the workload's power (127.8 mW at the typical corner),
 fed where the chip's TopMetal2 is assumed to cross (``doc/integration.rst``),
 measured 0.054% on VDD and 0.043% on VSS on the outline derived from the
 synthesized area. ``make report-ir`` was not run on the layouts of release
-2.0, and their sign-off drop comes with R33.
+2.0. The sign-off drop of release 2.0 is at most 0.062% on VDD and 0.059% on
+VSS, both in the base at the fast grade (R34), and the integration notes give
+it for every level.
 
 The closer straps cost Metal2 to Metal4 room at the crossings: the global
 route's edges over their reduced capacity rose from 547 to 709, with free
@@ -334,9 +337,19 @@ and gates are found by query from each revision's own timing after its own
 tree, since the narrowed revision removes the base's buffers. In release 1.3
 this moved 450 clock pins in the base and 425 in the narrowed revision, most
 of them the corner-turn SRAMs' capture registers and the multipliers'
-product registers (R27). In R32 run 3 it moved 188 clock pins in the base,
-three of them those of gates, and 446 in the narrowed revision, none of them
-a gate's.
+product registers (R27). In R34 it moved 191 clock pins in the base, three
+of them those of gates, and 444 in the narrowed revision, none of them a
+gate's.
+
+The scan outputs carry only a bound outside shift and no budget, so useful
+skew leaves them out when it looks for port registers, and the last register
+of a chain, which drives ``scan_out``, can take a later clock. In R33 it was
+still taken for a port register, and ``u_corner_turn.capture[63]``, the last
+register of chain 0, missed the corner-turn SRAM read at the fast grade by
+0.047 ns in the base and 0.130 ns in the narrowed revision. In R34 useful
+skew moved it later. In shift it is clocked 0.258 ns after the mean
+port-register arrival in the base and 0.327 ns in the narrowed revision at
+the slow corner, within the sign-off's 1.2 ns for shift.
 
 The chip takes either revision with one clock budget, so the narrowed routed
 ECO brings its mean ``sclk`` arrival at the slow corner within 0.025 ns of the
@@ -345,20 +358,24 @@ base's, which the base's finish stage writes to
 buffers ahead of its root, each sized by trial; a later tree is left as it
 is. In release 1.3 one ``sg13g2_buf_1`` took the narrowed mean from 1.585 to
 1.798 ns against the base's 1.822 ns in the flow, and the sign-off read 1.857
-and 1.853 ns (R27). In release 2.0 the sign-off read 1.893 ns in the narrowed
-revision and 1.917 ns in the base (R32, run 1).
+and 1.853 ns (R27). In release 2.0 the narrowed mean was 1.800 ns against the
+base's 1.785 ns in the flow, 0.015 ns later, so the ECO added no buffer, and
+the sign-off read 1.836 and 1.827 ns (R34). Only ``sclk`` is matched. The
+narrowed ``hclk`` tree is the later one, 0.141 ns after the base's at the
+sign-off, and buffers ahead of its root could only delay it further.
 
 On the workload run of release 2.0 the clock tree, gates included, takes
-17.26 mW in the base and 17.22 mW in the narrowed revision at the standard
-grade, and 18.93 and 18.86 mW at the fast one (R32, run 1). Release 1.3 read
+17.76 mW in the base and 16.65 mW in the narrowed revision at the standard
+grade, and 19.46 and 18.25 mW at the fast one (R34). Release 1.3 read
 18.2 and 18.0 mW at the standard grade and 20.0 and 19.7 mW at the fast one
 (R28), release 1.2 17.6 and 18.2 mW and release 1.0 24.1 and 24.0 mW (R17,
-R21). In release 1.3 hold repair added 477 cells in the base and 438 in the
-narrowed revision, against 410 and 324 in release 1.2 and 355 and 402 in
-release 1.0. In the base of release 1.1 they took about 0.05 mW (R16). In
-release 1.3 a launch or capture path crossed at most 10 tree levels below
-the port, against 17 or 18 in release 1.0, so less of the 5% derate fell on
-the parts of the tree that two registers do not share.
+R21). In release 2.0 hold repair added 523 cells in the base and 439 in the
+narrowed revision (R34, ``make report-clock-tree``), against 477 and 438 in
+release 1.3, 410 and 324 in release 1.2 and 355 and 402 in release 1.0. In
+the base of release 1.1 they took about 0.05 mW (R16). In release 1.3 a
+launch or capture path crossed at most 10 tree levels below the port, against
+17 or 18 in release 1.0, so less of the 5% derate fell on the parts of the
+tree that two registers do not share.
 
 Clock gates
 -----------
@@ -371,7 +388,7 @@ and the sign-off's clocks check fail. Both tree stages therefore put one
 ``sg13g2_buf_2`` between every such gate and its registers
 (``flow/gate_buffers.tcl``).
 
-.. list-table:: Clock gates and trees, routed databases of R32 run 3
+.. list-table:: Clock gates and trees, routed databases of R34
    :header-rows: 1
 
    * - Figure
@@ -385,31 +402,50 @@ and the sign-off's clocks check fail. Both tree stages therefore put one
      - 11,185
    * - gates given a buffer by ``flow/gate_buffers.tcl``
      - 10
-     - 6
+     - 5
    * - distance from a gate to its sinks' centroid, median / 90th
        percentile / largest (um)
      - 5 / 11 / 483
-     - 5 / 11 / 479
+     - 5 / 11 / 470
    * - most tree levels below a gate
      - 10
-     - 10
+     - 9
    * - most tree levels of a free branch
      - 13
      - 13
    * - tree cells, ``sclk`` / ``hclk``
      - 2,326 / 103
-     - 2,493 / 107
+     - 2,304 / 111
 
 The largest distance is that of an idle gate of the RTL, which serves
 thousands of registers. The levels count tree cells from the branch's root,
 a clock port or a gate, as ``make report-clock-tree`` gives them.
 
-The timing reports give the worst gating check of each scene. In R32 run 3
-the base read +0.956 ns of gating setup slack at the slow corner and
-+0.253 ns of gating hold slack at the fast corner after the tree, and +1.330
-and +0.241 ns on the extracted wires, at 7.398 ns. Setup repair at the tree
-stage and on the routed database counts the enable pins as it counts data
-pins, since the timer takes a gate's enable check as an endpoint.
+The timing reports give the worst gating check of each scene. Setup repair
+at the tree stage and on the routed database counts the enable pins as it
+counts data pins, since the timer takes a gate's enable check as an endpoint.
+The reports of ``make clock-tree`` (estimated wires) and ``make route``
+(extracted wires), read on the databases of R34 at 7.398 ns, give these
+gating slacks, setup at the slow corner and hold at the fast one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gating check (ns)
+     - Base
+     - Narrowed
+   * - setup, after the tree
+     - +1.136
+     - +0.999
+   * - hold, after the tree
+     - +0.253
+     - +0.283
+   * - setup, routed
+     - +1.357
+     - +1.093
+   * - hold, routed
+     - +0.241
+     - +0.270
 
 Routing
 -------
