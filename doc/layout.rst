@@ -461,12 +461,10 @@ break the Metal1 spacing rule M1.b.
 Results
 -------
 
-Release 2.0, from the sign-off's slack, clocks, constraints, electrical and
-power checks of R32 run 1 (extracted wires, 5% derates), both revisions,
-setup at the slow corner and hold at the fast one. Run 1 kept the standard
-period up to placement. Run 3, with every stage at 7.398 ns and the new
-chain ends, gave the layouts of the recorded sign-off R33, whose figures
-replace these.
+Release 2.0, from the recorded sign-off R34 of both revisions at both grades,
+run from a clean checkout of commit 450ac70 (extracted wires, 5% derates),
+setup at the slow corner and hold at the fast one. Every check passed at all
+four levels.
 
 .. list-table::
    :header-rows: 1
@@ -477,31 +475,40 @@ replace these.
      - Narrowed, standard
      - Narrowed, fast
    * - setup slack (ns)
-     - +0.902
-     - +0.162
-     - +0.941
-     - +0.201
+     - +0.848
+     - +0.108
+     - +0.791
+     - +0.106
    * - hold slack (ns)
-     - +0.093
-     - +0.093
-     - +0.092
-     - +0.092
-   * - port skew, ``sclk`` (ns)
-     - 0.117
-     - 0.117
-     - 0.096
-     - 0.096
+     - +0.083
+     - +0.083
+     - +0.097
+     - +0.097
+   * - setup slack in shift (ns)
+     - +2.699
+     - +2.699
+     - +2.357
+     - +2.357
+   * - port skew, ``sclk``, functional mode (ns)
+     - 0.120
+     - 0.120
+     - 0.114
+     - 0.114
    * - power, workload run (mW)
-     - 103.59
-     - 113.74
-     - 104.01
-     - 114.19
+     - 104.25
+     - 114.44
+     - 103.14
+     - 113.25
 
-Every check passed at all four levels. With every stage at 7.398 ns the base's
-fast level read +0.233 ns of setup and +0.088 ns of hold slack (R32, run 2).
-The routed base of run 3 has 67,712 cells besides fill (1,297,612 um2) and a
-utilization of 0.498 by ``scripts/check_floorplan.tcl``, and the narrowed
-revision 68,098 cells (1,298,945 um2) and 0.559.
+Hold slack in shift is the same as in the functional mode. The sign-off's port
+skew figure (``port_skew_ns``) is that of shift, set by the last register of
+chain 0 (see Clock tree). The worst path at the fast grade is a corner-turn
+SRAM read in both revisions, from bank 0 into ``u_corner_turn.capture[54]`` at
++0.107 ns in the base and from bank 1 into ``u_corner_turn.capture[108]`` at
++0.106 ns in the narrowed revision. The base's next is ``det_ready`` into
+``u_det_out.entry[1][6]``, 13 levels at +0.181 ns (``make report-paths
+GRADE=fast``). The routed base has 67,809 cells besides fill and macros
+(1,298,267 um2) and a utilization of 0.498 by ``scripts/check_floorplan.tcl``.
 
 Release 1.3, from the whole sign-off R28 (commit 871caf7, extracted wires, 5%
 derates), kept for history, base revision at the standard grade (sclk 8.138
@@ -622,12 +629,12 @@ margins of 4.80 um, the core is rounded to 4,686 sites of 0.48 um, so it is
      - 2,249.28 x 1,799.28
    * - core less keep-out (um2)
      - 4,025,853
-   * - cells besides fill (R32, run 3)
-     - 68,098 (1,298,945 um2)
+   * - cells besides fill and macros (R34)
+     - 67,795 (1,294,747 um2)
    * - macros (um2)
      - 950,467
-   * - utilization, ``scripts/check_floorplan.tcl`` (R32)
-     - 0.559
+   * - utilization, ``scripts/check_floorplan.tcl`` (R34)
+     - 0.558
 
 Utilization counts cells and macros over the core less the keep-out, with
 fill excluded, as for the base. The sign-off holds the narrowed die to
@@ -668,8 +675,8 @@ under the last four and their wires ran west on Metal3 in that gap to the
 port buffers beside the macro (R11).
 
 Every cell is placed again, and the clock trees are built anew. In release
-2.0 they hold 2,600 cells, 2,493 on ``sclk`` and 107 on ``hclk`` (R32,
-run 3), against 1,952 in release 1.1 and 2,593 in release 1.0. In release 1.1
+2.0 they hold 2,415 cells, 2,304 on ``sclk`` and 111 on ``hclk`` (R34),
+against 1,952 in release 1.1 and 2,593 in release 1.0. In release 1.1
 ``make check-clocks`` had the ``sclk`` registers clocked 1.76 to 1.97 ns after
 the port at the slow corner, up to 10 levels deep, and the ``hclk`` registers
 0.71 to 0.73 ns after it, 4 levels deep (R16).
@@ -679,7 +686,7 @@ East pins
 
 The east pins follow the east edge and keep their order and their heights.
 Centre of each pin, um from the die's southwest corner, from the pin tables
-that ``make check-pins`` writes for the routed databases of R32 run 3:
+that ``make check-pins`` writes for the routed databases of R34:
 
 .. list-table::
    :header-rows: 1
@@ -734,7 +741,7 @@ Results
 ~~~~~~~
 
 Release 2.0's figures of both revisions are given with the base's results
-(R32, run 1). Release 1.3, from the whole sign-off R28 (extracted wires, 5%
+(R34). Release 1.3, from the whole sign-off R28 (extracted wires, 5%
 derates), kept for history, at the standard grade. At the fast grade every
 functional setup slack was 0.740 ns less:
 
