@@ -11,11 +11,11 @@ Outline and keep-out
 --------------------
 
 The block is a rectangle about 1.4 times as wide as it is tall, 2,529.60 by
-1,806.84 um in the base revision of release 2.0 (R32). Its northwest corner
+1,806.84 um in the base revision of release 2.0 (R34). Its northwest corner
 holds a 150 by 150 um keep-out for the top's process monitor, free of cells,
 macros, pins and block wiring on every layer. The narrowed revision keeps the
 west edge and the height and moves the east edge in, to 2,258.88 by
-1,806.84 um (R32, as laid out in R11).
+1,806.84 um (R34, narrowed by the rule of R11).
 
 Pins
 ----
@@ -55,8 +55,8 @@ keep their heights, 300 um and more above the south edge.
 ``build/flow/<variant>/pins.csv`` and, with ``PIN_REFERENCE`` naming the base's
 table, fails on any pin that moved against these rules. The pin positions in
 these notes are copied from those tables (``scripts/check_pins.tcl``), for
-release 2.0 from the routed databases of R32 run 3 and for release 1.3 from
-the routed base of R28.
+release 2.0 from the routed databases of R34 and for release 1.3 from the
+routed base of R28.
 
 South pins run from ``ahb_haddr[0]`` at x 819.840 um to ``det_valid`` at
 1,915.200 um, 6.72 um apart. West pins run from ``beam_data[0]`` at
@@ -128,7 +128,7 @@ Supply
 The block's supply pins are its vertical TopMetal1 straps (``VDD`` and
 ``VSS``, 2.2 um wide, 37.8 um apart for each net), 67 for each net in the
 base revision and 59 for ``VDD`` and 60 for ``VSS`` in the narrowed one (routed
-DEFs of R32 run 3). They run the height of the core and stop short of
+DEFs of R34). They run the height of the core and stop short of
 the keep-out. The block uses no TopMetal2, which belongs to the chip. The chip
 is assumed to run horizontal TopMetal2 straps across the block, one ``VDD``
 and one ``VSS`` strap in every 200 um of height, ``VDD`` straps at 50 um plus a
@@ -136,42 +136,41 @@ multiple of 200 um from the block's south edge and ``VSS`` straps 100 um above
 them, joined to every TopMetal1 strap that they cross. In release 2.0 these
 are 603 crossings on ``VDD`` and 599 on ``VSS`` in the base revision, and 531
 and 536 in the narrowed one, as ``scripts/power_sources.py`` counts them in the
-routed DEFs of R32 run 3. The block's static drop
+routed DEFs of R34. The block's static drop
 is judged with feed points at exactly those crossings
 (``signoff/power_base.toml``, written by ``scripts/power_sources.py`` from the
 routed DEF). A sparser chip grid must be checked at the top level.
 
 The specification's limit of 3% static drop per rail is the block's share.
 The chip's own drop in its TopMetal2 straps and bumps comes on top of it.
-The table gives the static drop of release 1.3, kept until the recorded
-sign-off R33 gives release 2.0's, with the feed points at the crossings, on
-the workload run at the typical corner (sign-off R28). Release 2.0 draws
-about 15% less power on a smaller die (see Changes from release 1.3), and
-its drop has not been measured yet.
+The table gives the static drop of release 2.0 from the recorded sign-off
+R34, with the feed points at the crossings, on the workload run at the
+typical corner. Release 1.3 read 0.047% to 0.055% on ``VDD`` and 0.043% to
+0.056% on ``VSS`` at 122.5 to 135.1 mW (R28).
 
 .. list-table::
    :header-rows: 1
 
-   * - Revision, grade, release 1.3
+   * - Revision, grade
      - Power (mW)
      - ``VDD`` drop (%)
      - ``VSS`` drop (%)
    * - base, standard
-     - 122.5
-     - 0.050
-     - 0.043
-   * - base, fast
-     - 134.5
-     - 0.055
-     - 0.047
-   * - narrowed, standard
-     - 123.0
-     - 0.047
-     - 0.051
-   * - narrowed, fast
-     - 135.1
-     - 0.051
+     - 104.25
      - 0.056
+     - 0.053
+   * - base, fast
+     - 114.44
+     - 0.062
+     - 0.059
+   * - narrowed, standard
+     - 103.14
+     - 0.052
+     - 0.045
+   * - narrowed, fast
+     - 113.25
+     - 0.057
+     - 0.050
 
 Clocks and resets
 -----------------
