@@ -197,9 +197,9 @@ Clocks and resets
 
 The clock trees are built inside the block, so the chip sees each clock's
 insertion delay in the models' arcs and needs no latency of its own for the
-block's registers. The functional models of release 1.3 give the shortest
+block's registers. The functional models of release 2.0 give the shortest
 periods that the block's internal paths allow (``minimum_period`` of each
-clock pin, views of run R28):
+clock pin, views of run R34):
 
 .. list-table::
    :header-rows: 1
@@ -210,25 +210,24 @@ clock pin, views of run R28):
      - ``hclk``, base (ns)
      - ``hclk``, narrowed (ns)
    * - slow
-     - 7.235
-     - 7.311
-     - 6.291
-     - 7.258
+     - 7.291
+     - 7.242
+     - 5.794
+     - 5.989
    * - typical
-     - 4.613
-     - 4.640
-     - 4.099
-     - 4.702
+     - 4.615
+     - 4.628
+     - 3.790
+     - 3.910
    * - fast
-     - 3.124
-     - 3.146
-     - 2.833
-     - 3.214
+     - 3.125
+     - 3.144
+     - 2.660
+     - 2.725
 
 At the slow corner both revisions' minimum ``sclk`` periods lie below the
-fast grade's 7.398 ns. In release 1.2 they were 7.521 and 7.525 ns (R24).
-The views of release 2.0 are built and read in R33, which gives their
-minimum periods.
+fast grade's 7.398 ns. In release 1.3 they were 7.235 and 7.311 ns (R28), and
+in release 1.2 7.521 and 7.525 ns (R24).
 
 For the chip the fast grade changes the period of ``sclk`` and nothing else.
 The layout, abstract, GDS, parasitics and models are the same files at both
@@ -262,10 +261,9 @@ those of release 1.3.
 Because they count from the mean arrival, the budgets move with the clock
 tree. The chip's clock must reach the block's clock pins early enough that
 the mean arrival at the port registers falls where the chip's own registers
-expect it. Release 2.0's means at the slow corner are given under Changes
-from release 1.3. Mean clock arrival at the port registers of release 1.3,
-the same at both grades, from its sign-off R28 (extracted wires, 5%
-derates), kept until R33 gives release 2.0's at every corner:
+expect it. Mean clock arrival at the port registers of release 2.0, the same
+at both grades, from the recorded sign-off R34 (extracted wires, 5%
+derates):
 
 .. list-table::
    :header-rows: 1
@@ -275,38 +273,66 @@ derates), kept until R33 gives release 2.0's at every corner:
      - Typical (ns)
      - Fast (ns)
    * - base, ``sclk``
-     - 1.853
-     - 1.179
-     - 0.797
+     - 1.827
+     - 1.163
+     - 0.784
    * - base, ``hclk``
-     - 0.725
-     - 0.459
-     - 0.308
+     - 0.694
+     - 0.442
+     - 0.297
    * - narrowed, ``sclk``
-     - 1.857
-     - 1.197
-     - 0.820
+     - 1.836
+     - 1.161
+     - 0.776
    * - narrowed, ``hclk``
-     - 0.592
-     - 0.394
-     - 0.284
+     - 0.835
+     - 0.528
+     - 0.358
 
-In release 1.3 the revisions' mean ``sclk`` arrivals differed by 4 ps at the
-slow corner, 18 ps at the typical and 23 ps at the fast corner, because the
-narrowed routed ECO matches its mean ``sclk`` arrival at the slow corner to
-the base's (R27). In release 2.0 they differ by 24 ps at the slow corner
-(R32, run 1). A chip can therefore take either revision with one ``sclk``
-budget. In release 1.2 the two differed by 0.169 ns at the slow corner, in
-release 1.1 by 26 ps and in release 1.0 by 0.265 ns. Nothing matches the
-``hclk`` trees. In release 2.0 their means differ by 0.071 ns at the slow
-corner, the narrowed revision's being the later (R32, run 1), where release
-1.3's narrowed mean was 0.133 ns the earlier. A chip that is to take either
-revision must allow for that in its ``hclk`` budget to the block.
+The narrowed routed ECO matches its mean ``sclk`` arrival at the slow corner
+to the base's. In release 2.0 the two differ by 8 ps at the slow corner, 2 ps
+at the typical and 7 ps at the fast corner (R34), so a chip can take either
+revision with one ``sclk`` budget. In release 1.3 they differed by 4, 18 and
+23 ps (R27), in release 1.2 by 0.169 ns at the slow corner, in release 1.1
+by 26 ps and in release 1.0 by 0.265 ns.
+
+Nothing matches the ``hclk`` trees. The narrowed routed ECO can only put
+buffers ahead of a root, which makes a tree later, and the narrowed ``hclk``
+tree is already the later one. In release 2.0 the two means differ by 0.141 ns
+at the slow corner, the narrowed revision's being the later (R34), where
+release 1.3's narrowed mean was 0.133 ns the earlier (R28). A chip that is to
+take either revision must allow for that in its ``hclk`` budget to the block.
 
 Port skew is the largest distance of a port register's clock arrival from
-that mean. It peaks at the slow corner, where it is 0.117 ns on ``sclk`` in
-the base and 0.096 ns in the narrowed revision of release 2.0 (R32, run 1).
-In release 1.3 it was 0.086 and 0.177 ns, the narrowed revision's
+that mean. In the functional mode it peaks at the slow corner, as follows
+(R34):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, clock
+     - Port skew (ns)
+     - Register
+   * - base, ``sclk``
+     - 0.120
+     - ``u_det_out.advance``
+   * - base, ``hclk``
+     - 0.009
+     - ``u_cfg_sync.snapshot[73]``
+   * - narrowed, ``sclk``
+     - 0.114
+     - ``u_hop_ctrl.beam_ready``
+   * - narrowed, ``hclk``
+     - 0.019
+     - ``u_ahb_regs.regs[5]``
+
+In shift the last register of chain 0, ``u_corner_turn.capture[63]``, is
+clocked 0.258 ns after the mean in the base and 0.327 ns in the narrowed
+revision at the slow corner, against a limit of 1.2 ns in shift. Useful skew
+moved it later for the corner-turn SRAM read at the fast grade, because the
+scan outputs have no budget outside shift. The sign-off's port skew figure
+(``port_skew_ns``) is this shift figure. In release 1.3 the functional
+``sclk`` port skew was 0.086 and 0.177 ns, the narrowed revision's
 ``u_hop_ctrl.word_count[1]`` being clocked that much late, and 0.013 ns at
 most on ``hclk`` (R28). In release 1.2 the ``sclk`` figures were 0.103 and
 0.097 ns (R24). The narrowed revision of release 1.1 read 0.273 ns, because
@@ -376,10 +402,12 @@ made from changes, and the target fails when a view is missing or empty.
 ``make views GRADE=fast`` writes the fast grade's views to ``views_fast/``
 beside them, from the same routed files, with the timing sessions at the fast
 grade's sclk period of 7.398 ns. The abstract, GDS, parasitics and models do
-not depend on the period, and in R28 they came out identical to the standard
-set's. The functional constraints ``dfb_func.sdc`` differ in the sclk period
-and in the bound on the crossings between sclk and hclk, which is the shorter
-of 8.0 ns and the period. ``make signoff`` builds both sets.
+not depend on the period. In R28 they came out identical to the standard
+set's. In R34 they did too, except for one value in a table of the narrowed
+revision's fast-corner functional model, written as 0.30801 in one set and
+0.308 in the other. The functional constraints ``dfb_func.sdc`` differ in the
+sclk period and in the bound on the crossings between sclk and hclk, which is
+the shorter of 8.0 ns and the period. ``make signoff`` builds both sets.
 
 .. list-table::
    :header-rows: 1
@@ -541,13 +569,14 @@ reference registers of the narrowed revision are
      - 0.374 / 0.338
      - 0.260 / 0.236
 
-The figures below are release 1.3's. The views of release 2.0 are read at the
-chip in R33. In run R28 the views of both revisions of release 1.3 were read
-at both grades. Every signal pin was routed with no violation, and every
-budget was met at every corner. Worst slack of each port group, setup at the
-slow corner and hold at the fast one, where each is smallest, with the setup
-slack at both grades (hold does not depend on the grade, and the readings of
-the release 1.0, 1.1 and 1.2 views are in R19, R22 and R24):
+The figures below are release 1.3's, because no recorded run has yet read the
+views of release 2.0 at the chip. In run R28 the views of both revisions of
+release 1.3 were read at both grades. Every signal pin was routed with no
+violation, and every budget was met at every corner. Worst slack of each port
+group, setup at the slow corner and hold at the fast one, where each is
+smallest, with the setup slack at both grades (hold does not depend on the
+grade, and the readings of the release 1.0, 1.1 and 1.2 views are in R19, R22
+and R24):
 
 .. list-table::
    :header-rows: 1
@@ -693,37 +722,35 @@ pitch, and the scan chains and their lengths stay as they were.
 
    * - Figure
      - Release 1.3 (R28)
-     - Release 2.0
+     - Release 2.0 (R34)
    * - die, base (um)
      - 2,560.80 x 1,829.52 (4,685,035 um2)
-     - 2,529.60 x 1,806.84 (4,570,582 um2), R32
+     - 2,529.60 x 1,806.84 (4,570,582 um2)
    * - die, narrowed (um)
      - 2,286.72 x 1,829.52 (4,183,600 um2)
-     - 2,258.88 x 1,806.84 (4,081,435 um2), R32
+     - 2,258.88 x 1,806.84 (4,081,435 um2)
    * - mean ``sclk`` arrival at the port registers, slow corner, base /
        narrowed (ns)
      - 1.853 / 1.857
-     - 1.917 / 1.893, R32 run 1
+     - 1.827 / 1.836
    * - mean ``hclk`` arrival at the port registers, slow corner, base /
        narrowed (ns)
      - 0.725 / 0.592
-     - 0.728 / 0.799, R32 run 1
-   * - port skew, ``sclk``, slow corner, base / narrowed (ns)
+     - 0.694 / 0.835
+   * - port skew, ``sclk``, functional mode, slow corner, base / narrowed
+       (ns)
      - 0.086 / 0.177
-     - 0.117 / 0.096, R32 run 1
+     - 0.120 / 0.114
    * - power, workload run, standard grade, base / narrowed (mW)
      - 122.5 / 123.0
-     - 103.6 / 104.0, R32 run 1
+     - 104.25 / 103.14
    * - power, workload run, fast grade, base / narrowed (mW)
      - 134.5 / 135.1
-     - 113.7 / 114.2, R32 run 1
+     - 114.44 / 113.25
 
 The base die is 31.20 um narrower and 22.68 um lower, and the narrowed
-revision's east edge stands 27.84 um further west. The arrivals and the power
-were measured on the first layouts of R32, whose stages up to placement
-timed ``sclk`` at 8.138 ns. The delivered layouts are those of R32 run 3, and
-the recorded sign-off R33 gives their figures, the typical and fast
-corners' arrivals, the supply drop and the views' readings.
+revision's east edge stands 27.84 um further west. The recorded sign-off
+R34 was run from a clean checkout of commit 450ac70.
 
 Every port budget keeps its value and its reference, the mean arrival at the
 port registers, which synthesis leaves ungated. The chip's clock budget to the
@@ -743,7 +770,7 @@ down by 18.90 to 32.76 um, and their pitch falls from 3.78 to 3.36 um.
 
    * - Pin
      - Release 1.3 (R28)
-     - Release 2.0 (R32, run 3)
+     - Release 2.0 (R34)
    * - ``beam_data[0]``
      - 1,543.080
      - 1,524.180
