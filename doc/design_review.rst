@@ -521,7 +521,7 @@ work was reviewed with these findings.
        its registers (``flow/gate_buffers.tcl``), so every gate has a
        buffered tree behind it.
      - ``make check-clocks`` on both revisions; the sign-off's clocks check
-       (R32, R33)
+       (R32, R34)
    * - 47
      - The fast configurations are generated from the standard ones and
        would copy the standard grade's power goal of 110.0 mW, which the
@@ -540,8 +540,8 @@ work was reviewed with these findings.
        7.398 ns. Useful skew and setup repair count the gates' enable pins,
        and the flow's timing reports give the gating slack of each scene
        (``flow/report_timing.tcl``).
-     - R32 (gating slack after the tree); the fast levels' slack checks
-       (R32, R33)
+     - R32 and R34 (gating slack after the tree and on the routes); the
+       fast levels' slack checks (R32, R34)
    * - 49
      - The saving rests on how long the enables hold their registers, not
        on how often the outputs change, and the clock power report counted
@@ -551,7 +551,7 @@ work was reviewed with these findings.
        workload in which their enable is low. ``flow/report_clock_power.tcl``
        runs each gate's branch at the share of the workload in which its
        enable is high. Workload power goals bind all four levels.
-     - R30; the power goals of all four levels (R32, R33)
+     - R30; the power goals of all four levels (R32, R34)
    * - 50
      - The outline moves with the new netlist, while the locked die-area goal
        of 4,686,000 um2 is only a ceiling, so a die that changed below it
@@ -561,4 +561,4 @@ work was reviewed with these findings.
        goals of the configurations, from R32. The floorplan check holds each
        routed revision at its utilization, and the integration notes give
        the new sizes.
-     - R32; ``make check-floorplan-final``; ``doc/integration.rst``
+     - R32, R34; ``make check-floorplan-final``; ``doc/integration.rst``
