@@ -145,7 +145,7 @@ Scan
 test enable (``SCE``) of every clock gate to ``scan_en``, so that shift
 clocks every register. Synthesis ties the test enables of its gates low, and
 a tie cell left without a load is removed. The scan stage moved 625 of the
-627 gates in R32, and the two gates of the RTL had ``scan_en`` already.
+627 gates in R34, and the two gates of the RTL had ``scan_en`` already.
 ``6_scan_stitch`` orders the chains by location after global placement,
 seven on ``sclk`` and one on ``hclk``.
 
@@ -158,8 +158,9 @@ and a chain often holds several of them in a row. Swapping the last two
 members of a chain, as release 1.3 did, then left another first stage at the
 end, and three chains failed (R32, run 2). The stitch now closes a chain with
 its last register that is neither a first stage nor the register that one
-feeds. In R32 run 3 the scan simulation shifted every chain of both revisions,
-with the gated registers of every unit on complete chains. The chain trace
+feeds. The scan simulation shifted every chain of both revisions in R32 run 3
+and every chain of the base again in R34, with the gated registers of every
+unit on complete chains. The chain trace
 (``scripts/scan_chains.py``) fails a netlist in which the gated registers of a
 unit lie on no complete chain (``make scan-sim-fails``).
 
@@ -248,7 +249,9 @@ its own extraction and the workload's power (127.8 mW at the typical corner),
 fed where the chip's TopMetal2 is assumed to cross (``doc/integration.rst``),
 measured 0.054% on VDD and 0.043% on VSS on the outline derived from the
 synthesized area. ``make report-ir`` was not run on the layouts of release
-2.0, and their sign-off drop comes with R33.
+2.0. The sign-off drop of release 2.0 is at most 0.062% on VDD and 0.059% on
+VSS, both in the base at the fast grade (R34), and the integration notes give
+it for every level.
 
 The closer straps cost Metal2 to Metal4 room at the crossings: the global
 route's edges over their reduced capacity rose from 547 to 709, with free
@@ -334,9 +337,19 @@ and gates are found by query from each revision's own timing after its own
 tree, since the narrowed revision removes the base's buffers. In release 1.3
 this moved 450 clock pins in the base and 425 in the narrowed revision, most
 of them the corner-turn SRAMs' capture registers and the multipliers'
-product registers (R27). In R32 run 3 it moved 188 clock pins in the base,
-three of them those of gates, and 446 in the narrowed revision, none of them
-a gate's.
+product registers (R27). In R34 it moved 191 clock pins in the base, three
+of them those of gates, and 444 in the narrowed revision, none of them a
+gate's.
+
+The scan outputs carry only a bound outside shift and no budget, so useful
+skew leaves them out when it looks for port registers, and the last register
+of a chain, which drives ``scan_out``, can take a later clock. In R33 it was
+still taken for a port register, and ``u_corner_turn.capture[63]``, the last
+register of chain 0, missed the corner-turn SRAM read at the fast grade by
+0.047 ns in the base and 0.130 ns in the narrowed revision. In R34 useful
+skew moved it later. In shift it is clocked 0.258 ns after the mean
+port-register arrival in the base and 0.327 ns in the narrowed revision at
+the slow corner, within the sign-off's 1.2 ns for shift.
 
 The chip takes either revision with one clock budget, so the narrowed routed
 ECO brings its mean ``sclk`` arrival at the slow corner within 0.025 ns of the
@@ -345,20 +358,24 @@ base's, which the base's finish stage writes to
 buffers ahead of its root, each sized by trial; a later tree is left as it
 is. In release 1.3 one ``sg13g2_buf_1`` took the narrowed mean from 1.585 to
 1.798 ns against the base's 1.822 ns in the flow, and the sign-off read 1.857
-and 1.853 ns (R27). In release 2.0 the sign-off read 1.893 ns in the narrowed
-revision and 1.917 ns in the base (R32, run 1).
+and 1.853 ns (R27). In release 2.0 the narrowed mean was 1.800 ns against the
+base's 1.785 ns in the flow, 0.015 ns later, so the ECO added no buffer, and
+the sign-off read 1.836 and 1.827 ns (R34). Only ``sclk`` is matched. The
+narrowed ``hclk`` tree is the later one, 0.141 ns after the base's at the
+sign-off, and buffers ahead of its root could only delay it further.
 
 On the workload run of release 2.0 the clock tree, gates included, takes
-17.26 mW in the base and 17.22 mW in the narrowed revision at the standard
-grade, and 18.93 and 18.86 mW at the fast one (R32, run 1). Release 1.3 read
+17.76 mW in the base and 16.65 mW in the narrowed revision at the standard
+grade, and 19.46 and 18.25 mW at the fast one (R34). Release 1.3 read
 18.2 and 18.0 mW at the standard grade and 20.0 and 19.7 mW at the fast one
 (R28), release 1.2 17.6 and 18.2 mW and release 1.0 24.1 and 24.0 mW (R17,
-R21). In release 1.3 hold repair added 477 cells in the base and 438 in the
-narrowed revision, against 410 and 324 in release 1.2 and 355 and 402 in
-release 1.0. In the base of release 1.1 they took about 0.05 mW (R16). In
-release 1.3 a launch or capture path crossed at most 10 tree levels below
-the port, against 17 or 18 in release 1.0, so less of the 5% derate fell on
-the parts of the tree that two registers do not share.
+R21). In release 2.0 hold repair added 523 cells in the base and 439 in the
+narrowed revision (R34, ``make report-clock-tree``), against 477 and 438 in
+release 1.3, 410 and 324 in release 1.2 and 355 and 402 in release 1.0. In
+the base of release 1.1 they took about 0.05 mW (R16). In release 1.3 a
+launch or capture path crossed at most 10 tree levels below the port, against
+17 or 18 in release 1.0, so less of the 5% derate fell on the parts of the
+tree that two registers do not share.
 
 Clock gates
 -----------
@@ -371,7 +388,7 @@ and the sign-off's clocks check fail. Both tree stages therefore put one
 ``sg13g2_buf_2`` between every such gate and its registers
 (``flow/gate_buffers.tcl``).
 
-.. list-table:: Clock gates and trees, routed databases of R32 run 3
+.. list-table:: Clock gates and trees, routed databases of R34
    :header-rows: 1
 
    * - Figure
@@ -385,31 +402,50 @@ and the sign-off's clocks check fail. Both tree stages therefore put one
      - 11,185
    * - gates given a buffer by ``flow/gate_buffers.tcl``
      - 10
-     - 6
+     - 5
    * - distance from a gate to its sinks' centroid, median / 90th
        percentile / largest (um)
      - 5 / 11 / 483
-     - 5 / 11 / 479
+     - 5 / 11 / 470
    * - most tree levels below a gate
      - 10
-     - 10
+     - 9
    * - most tree levels of a free branch
      - 13
      - 13
    * - tree cells, ``sclk`` / ``hclk``
      - 2,326 / 103
-     - 2,493 / 107
+     - 2,304 / 111
 
 The largest distance is that of an idle gate of the RTL, which serves
 thousands of registers. The levels count tree cells from the branch's root,
 a clock port or a gate, as ``make report-clock-tree`` gives them.
 
-The timing reports give the worst gating check of each scene. In R32 run 3
-the base read +0.956 ns of gating setup slack at the slow corner and
-+0.253 ns of gating hold slack at the fast corner after the tree, and +1.330
-and +0.241 ns on the extracted wires, at 7.398 ns. Setup repair at the tree
-stage and on the routed database counts the enable pins as it counts data
-pins, since the timer takes a gate's enable check as an endpoint.
+The timing reports give the worst gating check of each scene. Setup repair
+at the tree stage and on the routed database counts the enable pins as it
+counts data pins, since the timer takes a gate's enable check as an endpoint.
+The reports of ``make clock-tree`` (estimated wires) and ``make route``
+(extracted wires), read on the databases of R34 at 7.398 ns, give these
+gating slacks, setup at the slow corner and hold at the fast one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gating check (ns)
+     - Base
+     - Narrowed
+   * - setup, after the tree
+     - +1.136
+     - +0.999
+   * - hold, after the tree
+     - +0.253
+     - +0.283
+   * - setup, routed
+     - +1.357
+     - +1.093
+   * - hold, routed
+     - +0.241
+     - +0.270
 
 Routing
 -------
@@ -425,12 +461,10 @@ break the Metal1 spacing rule M1.b.
 Results
 -------
 
-Release 2.0, from the sign-off's slack, clocks, constraints, electrical and
-power checks of R32 run 1 (extracted wires, 5% derates), both revisions,
-setup at the slow corner and hold at the fast one. Run 1 kept the standard
-period up to placement. Run 3, with every stage at 7.398 ns and the new
-chain ends, gave the layouts of the recorded sign-off R33, whose figures
-replace these.
+Release 2.0, from the recorded sign-off R34 of both revisions at both grades,
+run from a clean checkout of commit 450ac70 (extracted wires, 5% derates),
+setup at the slow corner and hold at the fast one. Every check passed at all
+four levels.
 
 .. list-table::
    :header-rows: 1
@@ -441,31 +475,40 @@ replace these.
      - Narrowed, standard
      - Narrowed, fast
    * - setup slack (ns)
-     - +0.902
-     - +0.162
-     - +0.941
-     - +0.201
+     - +0.848
+     - +0.108
+     - +0.791
+     - +0.106
    * - hold slack (ns)
-     - +0.093
-     - +0.093
-     - +0.092
-     - +0.092
-   * - port skew, ``sclk`` (ns)
-     - 0.117
-     - 0.117
-     - 0.096
-     - 0.096
+     - +0.083
+     - +0.083
+     - +0.097
+     - +0.097
+   * - setup slack in shift (ns)
+     - +2.699
+     - +2.699
+     - +2.357
+     - +2.357
+   * - port skew, ``sclk``, functional mode (ns)
+     - 0.120
+     - 0.120
+     - 0.114
+     - 0.114
    * - power, workload run (mW)
-     - 103.59
-     - 113.74
-     - 104.01
-     - 114.19
+     - 104.25
+     - 114.44
+     - 103.14
+     - 113.25
 
-Every check passed at all four levels. With every stage at 7.398 ns the base's
-fast level read +0.233 ns of setup and +0.088 ns of hold slack (R32, run 2).
-The routed base of run 3 has 67,712 cells besides fill (1,297,612 um2) and a
-utilization of 0.498 by ``scripts/check_floorplan.tcl``, and the narrowed
-revision 68,098 cells (1,298,945 um2) and 0.559.
+Hold slack in shift is the same as in the functional mode. The sign-off's port
+skew figure (``port_skew_ns``) is that of shift, set by the last register of
+chain 0 (see Clock tree). The worst path at the fast grade is a corner-turn
+SRAM read in both revisions, from bank 0 into ``u_corner_turn.capture[54]`` at
++0.107 ns in the base and from bank 1 into ``u_corner_turn.capture[108]`` at
++0.106 ns in the narrowed revision. The base's next is ``det_ready`` into
+``u_det_out.entry[1][6]``, 13 levels at +0.181 ns (``make report-paths
+GRADE=fast``). The routed base has 67,809 cells besides fill and macros
+(1,298,267 um2) and a utilization of 0.498 by ``scripts/check_floorplan.tcl``.
 
 Release 1.3, from the whole sign-off R28 (commit 871caf7, extracted wires, 5%
 derates), kept for history, base revision at the standard grade (sclk 8.138
@@ -586,12 +629,12 @@ margins of 4.80 um, the core is rounded to 4,686 sites of 0.48 um, so it is
      - 2,249.28 x 1,799.28
    * - core less keep-out (um2)
      - 4,025,853
-   * - cells besides fill (R32, run 3)
-     - 68,098 (1,298,945 um2)
+   * - cells besides fill and macros (R34)
+     - 67,795 (1,294,747 um2)
    * - macros (um2)
      - 950,467
-   * - utilization, ``scripts/check_floorplan.tcl`` (R32)
-     - 0.559
+   * - utilization, ``scripts/check_floorplan.tcl`` (R34)
+     - 0.558
 
 Utilization counts cells and macros over the core less the keep-out, with
 fill excluded, as for the base. The sign-off holds the narrowed die to
@@ -632,8 +675,8 @@ under the last four and their wires ran west on Metal3 in that gap to the
 port buffers beside the macro (R11).
 
 Every cell is placed again, and the clock trees are built anew. In release
-2.0 they hold 2,600 cells, 2,493 on ``sclk`` and 107 on ``hclk`` (R32,
-run 3), against 1,952 in release 1.1 and 2,593 in release 1.0. In release 1.1
+2.0 they hold 2,415 cells, 2,304 on ``sclk`` and 111 on ``hclk`` (R34),
+against 1,952 in release 1.1 and 2,593 in release 1.0. In release 1.1
 ``make check-clocks`` had the ``sclk`` registers clocked 1.76 to 1.97 ns after
 the port at the slow corner, up to 10 levels deep, and the ``hclk`` registers
 0.71 to 0.73 ns after it, 4 levels deep (R16).
@@ -643,7 +686,7 @@ East pins
 
 The east pins follow the east edge and keep their order and their heights.
 Centre of each pin, um from the die's southwest corner, from the pin tables
-that ``make check-pins`` writes for the routed databases of R32 run 3:
+that ``make check-pins`` writes for the routed databases of R34:
 
 .. list-table::
    :header-rows: 1
@@ -698,7 +741,7 @@ Results
 ~~~~~~~
 
 Release 2.0's figures of both revisions are given with the base's results
-(R32, run 1). Release 1.3, from the whole sign-off R28 (extracted wires, 5%
+(R34). Release 1.3, from the whole sign-off R28 (extracted wires, 5%
 derates), kept for history, at the standard grade. At the fast grade every
 functional setup slack was 0.740 ns less:
 
