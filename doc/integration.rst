@@ -569,14 +569,13 @@ reference registers of the narrowed revision are
      - 0.374 / 0.338
      - 0.260 / 0.236
 
-The figures below are release 1.3's, because no recorded run has yet read the
-views of release 2.0 at the chip. In run R28 the views of both revisions of
-release 1.3 were read at both grades. Every signal pin was routed with no
-violation, and every budget was met at every corner. Worst slack of each port
-group, setup at the slow corner and hold at the fast one, where each is
-smallest, with the setup slack at both grades (hold does not depend on the
-grade, and the readings of the release 1.0, 1.1 and 1.2 views are in R19, R22
-and R24):
+The views of both revisions of release 2.0 were read at both grades on R34's
+views (``make chip-read`` and ``make chip-read GRADE=fast`` in R34's clone).
+Every signal pin was routed with no violation, and every budget was met at
+every corner. Worst slack of each port group, setup at the slow corner and
+hold at the fast one, where each is smallest, with the setup slack at both
+grades (hold does not depend on the grade; the readings of release 1.3's views
+are in R28, and of earlier releases in R19, R22 and R24):
 
 .. list-table::
    :header-rows: 1
@@ -591,77 +590,78 @@ and R24):
      - Hold, narrowed (ns)
    * - ``beam_*`` inputs
      - 0.0 to 3.3
-     - +1.063
-     - +0.323
-     - +1.032
-     - +0.292
-     - +0.205
-     - +0.133
+     - +1.275
+     - +0.535
+     - +1.178
+     - +0.438
+     - +0.170
+     - +0.126
    * - ``beam_*`` outputs
      - 0.0 to 3.3
-     - +2.767
-     - +2.027
-     - +2.432
-     - +1.692
-     - +0.473
-     - +0.555
+     - +2.669
+     - +1.929
+     - +1.951
+     - +1.211
+     - +0.442
+     - +0.751
    * - ``ping_*`` inputs
      - 0.0 to 3.7
-     - +2.220
-     - +1.480
-     - +2.198
-     - +1.458
-     - +0.249
-     - +0.255
+     - +2.581
+     - +1.841
+     - +2.813
+     - +2.073
+     - +0.194
+     - +0.151
    * - ``det_*`` inputs
      - 0.0 to 4.1
-     - +1.325
-     - +0.585
-     - +0.995
-     - +0.255
-     - +0.134
-     - +0.164
+     - +0.994
+     - +0.254
+     - +1.188
+     - +0.448
+     - +0.184
+     - +0.160
    * - ``det_*`` outputs
      - 0.0 to 4.1
-     - +2.543
-     - +1.803
-     - +2.504
-     - +1.764
-     - +0.099
-     - +0.096
+     - +2.831
+     - +2.091
+     - +2.408
+     - +1.668
+     - +0.105
+     - +0.112
    * - ``ahb_*`` inputs
      - 0.0 to 10.0
-     - +6.712
-     - +6.712
-     - +6.724
-     - +6.724
-     - +0.117
-     - +0.126
+     - +6.955
+     - +6.955
+     - +6.800
+     - +6.800
+     - +0.107
+     - +0.109
    * - ``ahb_*`` outputs
      - 0.0 to 10.0
-     - +4.782
-     - +4.782
-     - +3.989
-     - +3.989
-     - +0.219
-     - +0.256
+     - +5.073
+     - +5.073
+     - +4.849
+     - +4.849
+     - +0.257
+     - +0.253
    * - ``hresetn``
      - 0.0 to 10.0
-     - +7.477
-     - +7.477
-     - +7.718
-     - +7.718
-     - +0.163
-     - +0.139
+     - +8.090
+     - +8.090
+     - +7.381
+     - +7.381
+     - +0.188
+     - +0.276
 
-Against the fast limits the worst port at the slow corner is ``beam_valid``
-at +0.323 ns in the base and ``det_ready`` at +0.255 ns in the narrowed
-revision.
+Against the fast limits the worst port at the slow corner is ``det_ready``
+at +0.254 ns in the base and ``beam_valid`` at +0.438 ns in the narrowed
+revision (``beam_valid`` +0.323 ns and ``det_ready`` +0.255 ns in release
+1.3).
 
 The shift models of both revisions met the scan budgets at every corner
 (setup at the slow corner and hold at the fast one below, where each is
 smallest), and both GDS files passed the reading with all 225 signal pins
-and both supply pins drawn and labelled (R28). The shift models and the GDS
+and both supply pins drawn and labelled (R34). The shift models and the GDS
 are the same files at both grades and read the same against either limits.
 
 .. list-table::
@@ -675,16 +675,16 @@ are the same files at both grades and read the same against either limits.
      - Hold, narrowed (ns)
    * - ``scan_in*`` inputs
      - 0.0 to 10.0
-     - +28.401
-     - +28.436
-     - +0.147
-     - +0.131
+     - +28.194
+     - +28.085
+     - +0.105
+     - +0.111
    * - ``scan_out*`` outputs
      - 0.0 to 10.0
-     - +25.815
-     - +25.637
-     - +0.598
-     - +0.746
+     - +26.666
+     - +24.563
+     - +0.590
+     - +0.692
 
 ``scan_en`` and ``test_mode`` are held high by case analysis in shift and
 have no budget, so no reading times them. The GDS reading compares the cells
@@ -701,11 +701,10 @@ The block is flat, so the chip can time it through its models, or flat with
 ``dfb.v``, the corner's SPEF and the mode's constraints. No flat timing across
 a hierarchy of levels applies inside it.
 
-The chip reading times each port group both ways. In R28 the flat netlist
-gave every group's worst slack within 0.134 ns of its model's, in both
-revisions and at both grades, and never more than 0.009 ns below it. The
-largest gap is the hold slack of the scan outputs in shift at the slow corner
-in the base, where the model is the more pessimistic.
+The chip reading times each port group both ways. In R34 the flat netlist
+gave every group's worst slack within 0.097 ns of its model's, in both
+revisions and at both grades (0.134 ns in R28). The largest gap is at the
+scan outputs in shift, where the model is the more pessimistic.
 
 Changes from release 1.3
 ------------------------

@@ -103,7 +103,7 @@ fast one.
      - 1,294,747
    * - utilization, die (um)
      - 0.559, 2,286.72 x 1,829.52
-     - 0.559, 2,258.88 x 1,806.84
+     - 0.558, 2,258.88 x 1,806.84
    * - setup slack, standard / fast (ns)
      - +0.821 / +0.081
      - +0.791 / +0.106
