@@ -316,3 +316,12 @@ unless a record says otherwise.
      - 0
      - 0 markers, LVS clean
      - 1,298,267, 1,294,747
+   * - :doc:`r35_release`
+     - 14771bf
+     - signoff run --release on all four levels of release 2.0, SIGNOFF PASS for each, every figure within its record (17 of 17) and every goal met
+     - +0.848, +0.791 (fast grade +0.108, +0.106)
+     - 0
+     - +0.083, +0.097 (fast corner)
+     - n/a
+     - 0 markers, LVS clean
+     - 1,298,267, 1,294,747
