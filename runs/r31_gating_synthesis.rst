@@ -7,19 +7,19 @@ clock gates of the kit's scan gate ``sg13g2_slgcp_1`` in synthesis, with the
 RTL left at its freeze (ba0002a). Each trial used the synthesis script of
 release 1.3 with the gating settings added, at 4 threads, in a build folder of
 its own (about 3.5 minutes each). The figures come from the synthesis tool's
-own summary of gating (SEQ-011) and its estimate of the layout (FLOW-040).
+own summary of gating and its estimate of the layout, both in its log (the
+messages are named in ``tools/README.rst``).
 
 Register policy and gates
 -------------------------
 
 The script keeps every register under its RTL name (register policy ``keep``
 with every register kept), so that the sign-off can pair the registers with
-the RTL. The tool's help says that a kept register's enable keeps its
+the RTL. The tool's notes say that a kept register's enable keeps its
 multiplexer. The first trial showed that this holds only for the enable's
 multiplexer inside the register and not for the gate: with both settings in
-place, registers keep their names and go behind gates named
-``clockgate$_N``, and the register record says so for each one ("behind the
-clock gate clockgate$_367").
+place, registers keep their names and go behind new gates, and the register
+record of synthesis names the gate of each one.
 
 Timing of the enables
 ---------------------
@@ -63,11 +63,12 @@ and one period for every clock, no enable was late:
 The SDC's clocks alone are enough to leave most enables ungated, so the
 cause lies in how the tool times an enable against a defined clock, not in
 the exceptions or budgets of the SDC. This was not traced further. The
-chosen script reads no SDC before the build, gives ``synthesize -period
-7.398`` (every clock at the fast grade's sclk period, inputs and outputs at a
-fifth of it) and reads the functional SDC after the build for its reports.
-Every later stage times the full constraints, and the gating checks of all
-four levels are the sign-off's (R32, R33).
+chosen script reads no SDC before the build, times every clock at the fast
+grade's sclk period of 7.398 ns with inputs and outputs at a fifth of it, and
+reads the functional SDC after the build for its reports
+(``tools/synth.tcl``, described in ``tools/README.rst``). Every later stage
+times the full constraints, and the gating checks of all four levels are the
+sign-off's (R32, R34).
 
 Choice of the gated enables
 ---------------------------
@@ -123,12 +124,9 @@ Result
      - +0.10 ns
 
 The netlist (sha256 994eb4e5...) is proved equal to the RTL with the
-synthesis hints, the gates taken as the enables of their registers
-(``clock_gates: as_enables``), scan held off::
-
-  make equiv-synth
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace ...
-  clock_gates: as_enables (a library clock gate may stand for the enable of its flip-flops)
+synthesis hints, the gates taken as the enables of their registers, scan held
+off (``make equiv-synth``, exit 0; the equivalence tool's verdict is quoted in
+``tools/README.rst``).
 
 Estimate of the saving
 ----------------------
