@@ -283,7 +283,7 @@ unless a record says otherwise.
    * - :doc:`r31_gating_synthesis`
      - 58db36b
      - synthesis with clock gates: 625 gates for 4,639 register bits, port registers ungated, one period of 7.398 ns; proved equal to the RTL
-     - +0.10 (estimate)
+     - +0.14 (estimate)
      - n/a
      - n/a
      - n/a

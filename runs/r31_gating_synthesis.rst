@@ -121,7 +121,7 @@ Result
      - 1,976,325
    * - estimated clock margin
      - +0.16 ns
-     - +0.10 ns
+     - +0.14 ns
 
 The netlist (sha256 994eb4e5...) is proved equal to the RTL with the
 synthesis hints, the gates taken as the enables of their registers, scan held
