@@ -114,6 +114,7 @@ stage_input_10_finish = $(FLOW_DIR)/9_route.odb
 # the tool's own settings that a stage sources
 stage_tools_8_clock_tree = $(PNR_TREE_OPTIONS)
 # scripts of the flow's own that a stage sources
+stage_scripts_5_global_place = flow/spares.tcl flow/ties.tcl
 stage_scripts_8_clock_tree = flow/useful_skew.tcl flow/gate_buffers.tcl
 
 $(foreach stage,$(STAGES),$(eval $(FLOW_DIR)/$(stage).key: $(stage_input_$(stage)) FORCE))

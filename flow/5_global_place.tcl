@@ -55,6 +55,19 @@ foreach macro [$block getInsts] {
   }
 }
 puts "capture: [llength $captured] registers placed at their macro pins"
+
+# spare groups
+source flow/spares.tcl
+spare_place
+
+# ties beside their loads, made once in the base from a first placement, because the timing-driven
+# placement repairs the netlist and would buffer a tie of thousands of loads
+source flow/ties.tcl
+if {$::env(VARIANT) eq "base"} {
+  global_placement -density $place_density -random_seed $place_seed
+  distribute_ties
+}
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # slew, capacitance and fanout repair on estimated wires

@@ -43,9 +43,10 @@ proc clock_port {iterm} {
   }
 }
 
+# spares stay out of the chains until a late change takes one
 proc is_register {inst} {
   global scan_masters
-  expr {[[$inst getMaster] getName] in $scan_masters}
+  expr {[[$inst getMaster] getName] in $scan_masters && ![string match spare_* [$inst getName]]}
 }
 
 proc center {inst} {

@@ -84,6 +84,38 @@ array set scan_master {
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 
+# spares
+# groups of spare cells for late changes in metal, the kinds and counts of each group by line
+set spare_kinds {
+  sdff sg13g2_sdfrbpq_1
+  aoi sg13g2_a21oi_1
+  nand sg13g2_nand2_1
+  mux sg13g2_mux2_1
+  buf sg13g2_buf_8
+  nor sg13g2_nor2_1
+  inv sg13g2_inv_1
+  diode sg13g2_antennanp
+}
+set spare_lines {
+  {sdff 1 aoi 1 nand 1}
+  {mux 1 buf 1 nor 1 inv 2 diode 1 tie 3}
+}
+set spare_tie_cell sg13g2_tielo
+set spare_tie_fanout 8
+# a checkerboard of this pitch puts every place within that distance (x plus y) of a point, and
+# groups are added where the macros leave a place farther than the target from every group
+set spare_pitch 140.0
+set spare_reach_target 140.0
+set spare_search_rows 40
+set spare_sample_step 10.0
+set spare_sample_rows 2
+
+# ties
+# the kit's default fanout limit
+set tie_fanout 8
+set tie_band 40.0
+set tie_span 80.0
+
 # global placement
 set place_density 0.60
 set place_seed 1

@@ -50,6 +50,11 @@ proc scan_sources {} {
 
 set scan_before [scan_sources]
 set registers_before [llength [lmap inst [$block getInsts] { if {![[$inst getMaster] isSequential]} continue; set inst }]]
+proc spare_cells {} {
+  global block
+  lsort [lmap inst [$block getInsts] { if {![string match spare_* [$inst getName]]} continue; list [$inst getName] [[$inst getMaster] getName] }]
+}
+set spares_before [spare_cells]
 
 # base layout: fill, antenna diodes, wires and the supply grid
 remove_fillers
@@ -141,6 +146,10 @@ foreach name [dict keys $scan_before] {
   }
 }
 puts "outline: $registers registers, [dict size $scan_after] scan links kept"
+if {[spare_cells] ne $spares_before} {
+  error "outline: the base's spare cells were not all kept ([llength [spare_cells]] of [llength $spares_before])"
+}
+puts "outline: [llength $spares_before] spare cells kept"
 
 # narrowed outline on the site grid
 set base_die [$block getDieArea]
