@@ -652,6 +652,39 @@ check-pins-fails: $(PIN_DB)
 	done
 	@echo "check_pins rejected the moved pins"
 
+# spare cells of a routed layout: every kind in every group, every logic cell within reach of a group,
+# spare inputs held by tie cells, spare outputs and diodes left open
+.PHONY: check-spares check-spares-fails
+SPARE_REACH_UM = 150
+CHECK_DIR = $(BUILD)/checks/$(VARIANT)
+check_spares = python3 scripts/check_spares.py --def $(1) --lef $(CELL_LEF) $(MACRO_LEFS) --reach $(SPARE_REACH_UM)
+
+check-spares:
+	$(call routed,$(FLOW_DIR)/final.def)
+	mkdir -p $(CHECK_DIR)
+	$(call check_spares,$(FLOW_DIR)/final.def) 2>&1 | tee $(CHECK_DIR)/check_spares.log
+
+# the check must pass the synthetic layout of two groups and reject eight bad copies of it, each for its fault
+SPARE_CASE ?= tests/cases/spare_groups.def
+SPARE_CASE_DIR = $(CASE_DIR)/spares
+SPARE_FAULTS = 'far_group:logic cell .* um from the nearest spare group [0-9]*, beyond $(SPARE_REACH_UM) um' \
+  'loaded_output:output Y of spare_g000_nand0 is loaded on net' 'missing_kind:group 000 holds 0 mux spares' \
+  'unknown_kind:spare_g001_ebuf0 is of no known spare kind' 'untied_input:input A of spare_g000_inv0 is on net .*, not by a tie cell' \
+  'connected_diode:diode spare_g001_diode0 is connected' 'no_spares:no spares' 'cut:the DEF ends inside NETS'
+
+check-spares-fails:
+	rm -rf $(SPARE_CASE_DIR) && mkdir -p $(SPARE_CASE_DIR)
+	$(call check_spares,$(SPARE_CASE)) > $(SPARE_CASE_DIR)/good.log 2>&1 || { cat $(SPARE_CASE_DIR)/good.log; echo "check_spares rejected $(SPARE_CASE) itself"; exit 1; }
+	python3 tests/cases/bad_spares.py $(SPARE_CASE) $(SPARE_CASE_DIR)
+	for fault in $(SPARE_FAULTS); do \
+	  name=$${fault%%:*}; \
+	  if $(call check_spares,$(SPARE_CASE_DIR)/$$name.def) > $(SPARE_CASE_DIR)/$$name.log 2>&1; then \
+	    echo "check_spares passed $$name.def"; exit 1; fi; \
+	  grep '^FAIL' $(SPARE_CASE_DIR)/$$name.log; \
+	  grep -q "^FAIL $${fault#*:}" $(SPARE_CASE_DIR)/$$name.log || { echo "check_spares missed: $$fault"; exit 1; }; \
+	done
+	@echo "check_spares rejected the eight bad layouts"
+
 # equivalence of the last netlist of the flow with the RTL
 equiv: $(FLOW_DIR)/6_scan_stitch.odb
 	$(EQUIV_RUN) $(FLOW_DIR)/6_scan_stitch.v
