@@ -685,6 +685,46 @@ check-spares-fails:
 	done
 	@echo "check_spares rejected the eight bad layouts"
 
+# the frozen outline: die, rows, tracks, pins, macros, keep-out and supply wiring of a routed layout,
+# line by line against release 2.0's table of the same revision
+.PHONY: check-outline check-outline-fails record-outline
+OUTLINE_TABLE = tests/cases/release_2_0_outline_$(VARIANT).txt
+outline_table = python3 scripts/outline_table.py $(1) --cell-lef $(CELL_LEF)
+
+check-outline:
+	$(call routed,$(FLOW_DIR)/final.def)
+	mkdir -p $(CHECK_DIR)
+	$(call outline_table,$(FLOW_DIR)/final.def) --output $(CHECK_DIR)/outline.txt --compare $(OUTLINE_TABLE) 2>&1 | tee $(CHECK_DIR)/check_outline.log
+
+# writes the table of a routed DEF that becomes the reference, named in the table's first line by OUTLINE_SOURCE
+OUTLINE_DEF ?= $(FLOW_DIR)/final.def
+record-outline:
+	@test -n "$(OUTLINE_SOURCE)" || { echo "OUTLINE_SOURCE must name the DEF for the table's first line"; exit 1; }
+	$(call outline_table,$(OUTLINE_DEF)) --source "$(OUTLINE_SOURCE)" --output $(OUTLINE_TABLE)
+
+# the check must find a pin moved by one track and a macro moved by one site in a copy of the routed DEF,
+# and fail without its table
+OUTLINE_CASE_DIR = $(CASE_DIR)/outline/$(VARIANT)
+OUTLINE_MOVED_PIN = beam_valid
+OUTLINE_MOVED_MACRO = u_corner_turn.u_bank_0.u_macro
+
+check-outline-fails:
+	$(call routed,$(FLOW_DIR)/final.def)
+	rm -rf $(OUTLINE_CASE_DIR) && mkdir -p $(OUTLINE_CASE_DIR)
+	python3 tests/cases/moved_outline.py $(FLOW_DIR)/final.def $(OUTLINE_CASE_DIR)/moved.def --pin $(OUTLINE_MOVED_PIN) --macro $(OUTLINE_MOVED_MACRO)
+	if $(call outline_table,$(OUTLINE_CASE_DIR)/moved.def) --compare $(OUTLINE_TABLE) > $(OUTLINE_CASE_DIR)/moved.log 2>&1; then \
+	  echo "the outline check passed a moved pin and macro"; exit 1; fi
+	grep '^FAIL' $(OUTLINE_CASE_DIR)/moved.log
+	for item in 'pin $(OUTLINE_MOVED_PIN) ' 'macro $(OUTLINE_MOVED_MACRO) '; do \
+	  grep -q "^FAIL .* is not in the DEF.s table: $$item" $(OUTLINE_CASE_DIR)/moved.log || { echo "the outline check missed the old $$item"; exit 1; }; \
+	  grep -q "^FAIL the DEF.s table has line [0-9]* in its place: $$item" $(OUTLINE_CASE_DIR)/moved.log || { echo "the outline check missed the new $$item"; exit 1; }; \
+	done
+	test "$$(grep -c '^FAIL' $(OUTLINE_CASE_DIR)/moved.log)" -eq 4
+	if $(call outline_table,$(FLOW_DIR)/final.def) --compare $(OUTLINE_CASE_DIR)/no_table.txt > $(OUTLINE_CASE_DIR)/no_table.log 2>&1; then \
+	  echo "the outline check passed without its table"; exit 1; fi
+	grep '^FAIL table .*no_table.txt is missing' $(OUTLINE_CASE_DIR)/no_table.log
+	@echo "the outline check found the moved pin and macro and failed without its table"
+
 # equivalence of the last netlist of the flow with the RTL
 equiv: $(FLOW_DIR)/6_scan_stitch.odb
 	$(EQUIV_RUN) $(FLOW_DIR)/6_scan_stitch.v
