@@ -653,6 +653,79 @@ check-pins-fails: $(PIN_DB)
 	done
 	@echo "check_pins rejected the moved pins"
 
+# spare cells of a routed layout: every kind in every group, every logic cell within reach of a group,
+# spare inputs held by tie cells, spare outputs and diodes left open
+.PHONY: check-spares check-spares-fails
+SPARE_REACH_UM = 150
+CHECK_DIR = $(BUILD)/checks/$(VARIANT)
+check_spares = python3 scripts/check_spares.py --def $(1) --lef $(CELL_LEF) $(MACRO_LEFS) --reach $(SPARE_REACH_UM)
+
+check-spares:
+	$(call routed,$(FLOW_DIR)/final.def)
+	mkdir -p $(CHECK_DIR)
+	$(call check_spares,$(FLOW_DIR)/final.def) 2>&1 | tee $(CHECK_DIR)/check_spares.log
+
+# the check must pass the synthetic layout of two groups and reject eight bad copies of it, each for its fault
+SPARE_CASE ?= tests/cases/spare_groups.def
+SPARE_CASE_DIR = $(CASE_DIR)/spares
+SPARE_FAULTS = 'far_group:logic cell .* um from the nearest spare group [0-9]*, beyond $(SPARE_REACH_UM) um' \
+  'loaded_output:output Y of spare_g000_nand0 is loaded on net' 'missing_kind:group 000 holds 0 mux spares' \
+  'unknown_kind:spare_g001_ebuf0 is of no known spare kind' 'untied_input:input A of spare_g000_inv0 is on net .*, not by a tie cell' \
+  'connected_diode:diode spare_g001_diode0 is connected' 'no_spares:no spares' 'cut:the DEF ends inside NETS'
+
+check-spares-fails:
+	rm -rf $(SPARE_CASE_DIR) && mkdir -p $(SPARE_CASE_DIR)
+	$(call check_spares,$(SPARE_CASE)) > $(SPARE_CASE_DIR)/good.log 2>&1 || { cat $(SPARE_CASE_DIR)/good.log; echo "check_spares rejected $(SPARE_CASE) itself"; exit 1; }
+	python3 tests/cases/bad_spares.py $(SPARE_CASE) $(SPARE_CASE_DIR)
+	for fault in $(SPARE_FAULTS); do \
+	  name=$${fault%%:*}; \
+	  if $(call check_spares,$(SPARE_CASE_DIR)/$$name.def) > $(SPARE_CASE_DIR)/$$name.log 2>&1; then \
+	    echo "check_spares passed $$name.def"; exit 1; fi; \
+	  grep '^FAIL' $(SPARE_CASE_DIR)/$$name.log; \
+	  grep -q "^FAIL $${fault#*:}" $(SPARE_CASE_DIR)/$$name.log || { echo "check_spares missed: $$fault"; exit 1; }; \
+	done
+	@echo "check_spares rejected the eight bad layouts"
+
+# the frozen outline: die, rows, tracks, pins, macros, keep-out and supply wiring of a routed layout,
+# line by line against release 2.0's table of the same revision
+.PHONY: check-outline check-outline-fails record-outline
+OUTLINE_TABLE = tests/cases/release_2_0_outline_$(VARIANT).txt
+outline_table = python3 scripts/outline_table.py $(1) --cell-lef $(CELL_LEF)
+
+check-outline:
+	$(call routed,$(FLOW_DIR)/final.def)
+	mkdir -p $(CHECK_DIR)
+	$(call outline_table,$(FLOW_DIR)/final.def) --output $(CHECK_DIR)/outline.txt --compare $(OUTLINE_TABLE) 2>&1 | tee $(CHECK_DIR)/check_outline.log
+
+# writes the table of a routed DEF that becomes the reference, named in the table's first line by OUTLINE_SOURCE
+OUTLINE_DEF ?= $(FLOW_DIR)/final.def
+record-outline:
+	@test -n "$(OUTLINE_SOURCE)" || { echo "OUTLINE_SOURCE must name the DEF for the table's first line"; exit 1; }
+	$(call outline_table,$(OUTLINE_DEF)) --source "$(OUTLINE_SOURCE)" --output $(OUTLINE_TABLE)
+
+# the check must find a pin moved by one track and a macro moved by one site in a copy of the routed DEF,
+# and fail without its table
+OUTLINE_CASE_DIR = $(CASE_DIR)/outline/$(VARIANT)
+OUTLINE_MOVED_PIN = beam_valid
+OUTLINE_MOVED_MACRO = u_corner_turn.u_bank_0.u_macro
+
+check-outline-fails:
+	$(call routed,$(FLOW_DIR)/final.def)
+	rm -rf $(OUTLINE_CASE_DIR) && mkdir -p $(OUTLINE_CASE_DIR)
+	python3 tests/cases/moved_outline.py $(FLOW_DIR)/final.def $(OUTLINE_CASE_DIR)/moved.def --pin $(OUTLINE_MOVED_PIN) --macro $(OUTLINE_MOVED_MACRO)
+	if $(call outline_table,$(OUTLINE_CASE_DIR)/moved.def) --compare $(OUTLINE_TABLE) > $(OUTLINE_CASE_DIR)/moved.log 2>&1; then \
+	  echo "the outline check passed a moved pin and macro"; exit 1; fi
+	grep '^FAIL' $(OUTLINE_CASE_DIR)/moved.log
+	for item in 'pin $(OUTLINE_MOVED_PIN) ' 'macro $(OUTLINE_MOVED_MACRO) '; do \
+	  grep -q "^FAIL .* is not in the DEF.s table: $$item" $(OUTLINE_CASE_DIR)/moved.log || { echo "the outline check missed the old $$item"; exit 1; }; \
+	  grep -q "^FAIL the DEF.s table has line [0-9]* in its place: $$item" $(OUTLINE_CASE_DIR)/moved.log || { echo "the outline check missed the new $$item"; exit 1; }; \
+	done
+	test "$$(grep -c '^FAIL' $(OUTLINE_CASE_DIR)/moved.log)" -eq 4
+	if $(call outline_table,$(FLOW_DIR)/final.def) --compare $(OUTLINE_CASE_DIR)/no_table.txt > $(OUTLINE_CASE_DIR)/no_table.log 2>&1; then \
+	  echo "the outline check passed without its table"; exit 1; fi
+	grep '^FAIL table .*no_table.txt is missing' $(OUTLINE_CASE_DIR)/no_table.log
+	@echo "the outline check found the moved pin and macro and failed without its table"
+
 # equivalence of the last netlist of the flow with the RTL
 equiv: $(FLOW_DIR)/6_scan_stitch.odb
 	$(EQUIV_RUN) $(FLOW_DIR)/6_scan_stitch.v
