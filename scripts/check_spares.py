@@ -10,15 +10,13 @@ import numpy
 # spare kinds: master, fewest and most in a group (None for no bound), role
 SPARE_KINDS = {
     "sdff": ("sg13g2_sdfrbpq_1", 1, 1, "logic"),
-    "nand": ("sg13g2_nand2_1", 2, 2, "logic"),
-    "nor": ("sg13g2_nor2_1", 2, 2, "logic"),
+    "nand": ("sg13g2_nand2_1", 1, 1, "logic"),
+    "nor": ("sg13g2_nor2_1", 1, 1, "logic"),
     "inv": ("sg13g2_inv_1", 2, 2, "logic"),
     "mux": ("sg13g2_mux2_1", 1, 1, "logic"),
     "aoi": ("sg13g2_a21oi_1", 1, 1, "logic"),
-    "oai": ("sg13g2_o21ai_1", 1, 1, "logic"),
-    "xnor": ("sg13g2_xnor2_1", 1, 1, "logic"),
     "buf": ("sg13g2_buf_8", 1, 1, "logic"),
-    "diode": ("sg13g2_antennanp", 2, 2, "diode"),
+    "diode": ("sg13g2_antennanp", 1, 2, "diode"),
     "tie": ("sg13g2_tielo", 1, None, "tie"),
 }
 SPARE_PREFIX = "spare_"

@@ -14,7 +14,7 @@ ROW ROW_32 CoreSite 4800 120960 N DO 1240 BY 1 STEP 480 0 ;
 ROW ROW_33 CoreSite 4800 124740 FS DO 1240 BY 1 STEP 480 0 ;
 ROW ROW_41 CoreSite 4800 154980 FS DO 1240 BY 1 STEP 480 0 ;
 ROW ROW_75 CoreSite 4800 283500 FS DO 1240 BY 1 STEP 480 0 ;
-COMPONENTS 45 ;
+COMPONENTS 35 ;
     - ANTENNA_1 sg13g2_antennanp + PLACED ( 520320 102060 ) FS ;
     - DECAP_0 sg13g2_decap_8 + SOURCE DIST + PLACED ( 10080 283500 ) FS ;
     - FILLER_0 sg13g2_fill_8 + SOURCE DIST + PLACED ( 580320 283500 ) FS ;
@@ -31,34 +31,24 @@ COMPONENTS 45 ;
     - spare_g000_aoi0 sg13g2_a21oi_1 + PLACED ( 147840 102060 ) FS ;
     - spare_g000_buf0 sg13g2_buf_8 + PLACED ( 156480 102060 ) FS ;
     - spare_g000_diode0 sg13g2_antennanp + PLACED ( 162720 102060 ) FS ;
-    - spare_g000_diode1 sg13g2_antennanp + PLACED ( 140160 105840 ) N ;
     - spare_g000_inv0 sg13g2_inv_1 + PLACED ( 140160 102060 ) FS ;
     - spare_g000_inv1 sg13g2_inv_1 + PLACED ( 141600 102060 ) FS ;
     - spare_g000_mux0 sg13g2_mux2_1 + PLACED ( 143040 102060 ) FS ;
     - spare_g000_nand0 sg13g2_nand2_1 + PLACED ( 156960 98280 ) N ;
-    - spare_g000_nand1 sg13g2_nand2_1 + PLACED ( 158880 98280 ) N ;
     - spare_g000_nor0 sg13g2_nor2_1 + PLACED ( 160800 98280 ) N ;
-    - spare_g000_nor1 sg13g2_nor2_1 + PLACED ( 162720 98280 ) N ;
-    - spare_g000_oai0 sg13g2_o21ai_1 + PLACED ( 150240 102060 ) FS ;
     - spare_g000_sdff0 sg13g2_sdfrbpq_1 + PLACED ( 140160 98280 ) N ;
     - spare_g000_tie0 sg13g2_tielo + PLACED ( 141600 105840 ) N ;
     - spare_g000_tie1 sg13g2_tielo + PLACED ( 143520 105840 ) N ;
-    - spare_g000_xnor0 sg13g2_xnor2_1 + PLACED ( 152640 102060 ) FS ;
     - spare_g001_aoi0 sg13g2_a21oi_1 + PLACED ( 447840 102060 ) FS ;
     - spare_g001_buf0 sg13g2_buf_8 + PLACED ( 456480 102060 ) FS ;
     - spare_g001_diode0 sg13g2_antennanp + PLACED ( 462720 102060 ) FS ;
-    - spare_g001_diode1 sg13g2_antennanp + PLACED ( 440160 105840 ) N ;
     - spare_g001_inv0 sg13g2_inv_1 + PLACED ( 440160 102060 ) FS ;
     - spare_g001_inv1 sg13g2_inv_1 + PLACED ( 441600 102060 ) FS ;
     - spare_g001_mux0 sg13g2_mux2_1 + PLACED ( 443040 102060 ) FS ;
     - spare_g001_nand0 sg13g2_nand2_1 + PLACED ( 456960 98280 ) N ;
-    - spare_g001_nand1 sg13g2_nand2_1 + PLACED ( 458880 98280 ) N ;
     - spare_g001_nor0 sg13g2_nor2_1 + PLACED ( 460800 98280 ) N ;
-    - spare_g001_nor1 sg13g2_nor2_1 + PLACED ( 462720 98280 ) N ;
-    - spare_g001_oai0 sg13g2_o21ai_1 + PLACED ( 450240 102060 ) FS ;
     - spare_g001_sdff0 sg13g2_sdfrbpq_1 + PLACED ( 440160 98280 ) N ;
     - spare_g001_tie0 sg13g2_tielo + PLACED ( 441600 105840 ) N ;
-    - spare_g001_xnor0 sg13g2_xnor2_1 + PLACED ( 452640 102060 ) FS ;
     - u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 90000 175000 ) N ;
 END COMPONENTS
 PINS 4 ;
@@ -105,18 +95,17 @@ NETS 18 ;
     - sclk ( PIN sclk ) ( _003_ CLK ) ( _007_ CLK ) ( u_macro A_CLK ) + USE CLOCK ;
     - spare_g000_buf0_X ( spare_g000_buf0 X ) + USE SIGNAL ;
     - spare_g000_tie0_L_LO ( spare_g000_tie0 L_LO ) ( spare_g000_sdff0 D ) ( spare_g000_sdff0 SCD ) ( spare_g000_sdff0 SCE )
-      ( spare_g000_sdff0 RESET_B ) ( spare_g000_sdff0 CLK ) ( spare_g000_nand0 A ) ( spare_g000_nand0 B ) ( spare_g000_nand1 A )
-      ( spare_g000_nand1 B ) ( spare_g000_nor0 A ) ( spare_g000_nor0 B ) ( spare_g000_nor1 A ) ( spare_g000_nor1 B ) + USE SIGNAL ;
+      ( spare_g000_sdff0 RESET_B ) ( spare_g000_sdff0 CLK ) ( spare_g000_nand0 A ) ( spare_g000_nand0 B )
+      ( spare_g000_nor0 A ) ( spare_g000_nor0 B ) + USE SIGNAL ;
     - spare_g000_tie1_L_LO ( spare_g000_tie1 L_LO ) ( spare_g000_inv0 A ) ( spare_g000_inv1 A ) ( spare_g000_mux0 A0 )
       ( spare_g000_mux0 A1 ) ( spare_g000_mux0 S ) ( spare_g000_aoi0 A1 ) ( spare_g000_aoi0 A2 ) ( spare_g000_aoi0 B1 )
-      ( spare_g000_oai0 A1 ) ( spare_g000_oai0 A2 ) ( spare_g000_oai0 B1 ) ( spare_g000_xnor0 A ) ( spare_g000_xnor0 B )
       ( spare_g000_buf0 A ) + USE SIGNAL ;
     - spare_g001_tie0_L_LO ( spare_g001_tie0 L_LO ) ( spare_g001_sdff0 D ) ( spare_g001_sdff0 SCD ) ( spare_g001_sdff0 SCE )
-      ( spare_g001_sdff0 RESET_B ) ( spare_g001_sdff0 CLK ) ( spare_g001_nand0 A ) ( spare_g001_nand0 B ) ( spare_g001_nand1 A )
-      ( spare_g001_nand1 B ) ( spare_g001_nor0 A ) ( spare_g001_nor0 B ) ( spare_g001_nor1 A ) ( spare_g001_nor1 B )
+      ( spare_g001_sdff0 RESET_B ) ( spare_g001_sdff0 CLK ) ( spare_g001_nand0 A ) ( spare_g001_nand0 B )
+      ( spare_g001_nor0 A ) ( spare_g001_nor0 B )
       ( spare_g001_inv0 A ) ( spare_g001_inv1 A ) ( spare_g001_mux0 A0 ) ( spare_g001_mux0 A1 ) ( spare_g001_mux0 S )
-      ( spare_g001_aoi0 A1 ) ( spare_g001_aoi0 A2 ) ( spare_g001_aoi0 B1 ) ( spare_g001_oai0 A1 ) ( spare_g001_oai0 A2 )
-      ( spare_g001_oai0 B1 ) ( spare_g001_xnor0 A ) ( spare_g001_xnor0 B ) ( spare_g001_buf0 A ) + USE SIGNAL
+      ( spare_g001_aoi0 A1 ) ( spare_g001_aoi0 A2 ) ( spare_g001_aoi0 B1 )
+      ( spare_g001_buf0 A ) + USE SIGNAL
       + ROUTED Metal1 ( 442560 107730 ) ( 458000 * )
       NEW Metal2 ( 458000 107730 ) ( * 100170 ) ;
     - spare_g001_nand0_Y ( spare_g001_nand0 Y ) + USE SIGNAL ;
