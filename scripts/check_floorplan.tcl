@@ -398,11 +398,31 @@ proc scan_successor {net scan_out} {
   return ""
 }
 
+# a spare register whose scan input is still tied waits for a late change, outside the chains
+proc unused_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm SCD] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set scan_registers 0
 set plain_registers 0
+set spare_registers 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && [unused_spare $inst]} {
+    incr spare_registers
+  } elseif {[$inst findITerm SCD] ne "NULL"} {
     incr scan_registers
   } elseif {[string match sg13g2_df* $master]} {
     incr plain_registers
@@ -411,6 +431,7 @@ foreach inst [$block getInsts] {
 if {$plain_registers} {
   fail "$plain_registers registers have no scan input"
 }
+puts "scan registers: $scan_registers, and $spare_registers unused spares"
 set chained 0
 set chains 0
 for {set index 0} {$index < $chain_count_target} {incr index} {
