@@ -115,6 +115,8 @@ stage_input_10_finish = $(FLOW_DIR)/9_route.odb
 stage_tools_8_clock_tree = $(PNR_TREE_OPTIONS)
 # scripts of the flow's own that a stage sources
 stage_scripts_5_global_place = flow/spares.tcl flow/ties.tcl
+stage_scripts_9_eco = flow/latency.tcl
+stage_scripts_10_finish = flow/latency.tcl
 stage_scripts_8_clock_tree = flow/useful_skew.tcl flow/gate_buffers.tcl
 
 $(foreach stage,$(STAGES),$(eval $(FLOW_DIR)/$(stage).key: $(stage_input_$(stage)) FORCE))
@@ -941,6 +943,7 @@ signoff-base: gds power-sources
 	$(MAKE) views GRADE=standard
 	$(MAKE) views GRADE=fast
 	$(MAKE) check-floorplan-final check-floorplan-final-fails check-floorplan-utilization-fails check-pins check-clocks check-clocks-sram-fails report-clock-tree scan-sim four-state
+	$(MAKE) check-spares check-spares-fails check-outline check-outline-fails
 	$(call signoff_level,standard,base)
 	$(MAKE) report-paths GRADE=standard
 	$(MAKE) report-paths-fails GRADE=standard
@@ -1020,6 +1023,7 @@ $(NARROW_PIN_REFERENCE): $(BASE_DIR)/final.odb scripts/check_pins.tcl
 narrow-checks: $(NARROW_DIR)/10_finish.odb $(NARROW_PIN_REFERENCE)
 	$(MAKE) $(NARROW_VARIANT) check-pins PIN_REFERENCE=$(NARROW_PIN_REFERENCE)
 	$(MAKE) $(NARROW_VARIANT) check-clocks report-clock-tree scan-sim four-state check-floorplan-final check-floorplan-utilization-fails SIM_DIR=$(NARROW_DIR)/sim
+	$(MAKE) $(NARROW_VARIANT) check-spares check-outline check-outline-fails
 
 # the comparison must reject an east pin that has moved in height
 check-pins-narrow-fails: $(NARROW_DIR)/10_finish.odb $(NARROW_PIN_REFERENCE)
@@ -1147,3 +1151,61 @@ signoff-narrow: $(NARROW_DIR)/10_finish.odb
 	$(MAKE) $(NARROW_VARIANT) report-paths GRADE=fast
 
 signoff: signoff-narrow
+
+# late change in metal alone, on the routed databases of both revisions: the new cells of a netlist
+# patch take the spares that one mapping chose for both, and the release databases are only read
+.PHONY: metal-eco metal-eco-fails
+ECO_PATCH ?= tests/eco/trial_netlist.patch
+ECO_DIR ?= $(BUILD)/eco_trial
+# farthest spare from the pins of its new cell, x plus y
+ECO_REACH_UM ?= 300
+ECO_ANTENNA_ROUNDS ?= 3
+ECO_MAP = $(ECO_DIR)/mapping.txt
+
+$(ECO_MAP): $(BASE_DIR)/final.def $(NARROW_DIR)/final.def $(ECO_PATCH) scripts/eco_map.py
+	mkdir -p $(ECO_DIR)
+	python3 scripts/eco_map.py $(ECO_PATCH) --def base=$(BASE_DIR)/final.def --def narrow=$(NARROW_DIR)/final.def \
+	  --reach $(ECO_REACH_UM) --output $@.tmp 2>&1 | tee $(ECO_DIR)/mapping.log
+	mv $@.tmp $@
+
+# the stage writes into a folder of its own, which takes the revision's name only when the stage ends well
+$(ECO_DIR)/%/final.def: $(ECO_MAP) $(BUILD)/flow/%/final.odb flow/metal_eco.tcl flow/settings.tcl flow/timing.tcl
+	rm -rf $(ECO_DIR)/$* $(ECO_DIR)/$*.new
+	mkdir -p $(ECO_DIR)/$*.new
+	ECO_START=$(BUILD)/flow/$*/final.odb ECO_PATCH=$(ECO_PATCH) ECO_MAP=$(ECO_MAP) ECO_DIR=$(ECO_DIR)/$*.new \
+	  ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) FLOW_DIR=$(ECO_DIR)/$*.new $(layout_period) \
+	  $(PNR_RUN) flow/metal_eco.tcl 2>&1 | tee $(ECO_DIR)/$*.log
+	cp $(BUILD)/flow/$*/final.def $(ECO_DIR)/$*.new/release.def
+	mv $(ECO_DIR)/$*.new $(ECO_DIR)/$*
+
+$(ECO_DIR)/%/final.gds: $(ECO_DIR)/%/final.def flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd def_file=$< -rd output=$@.tmp -rd layer_map=$(LAYER_MAP) \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds_files="$(GDS_FILES)" 2>&1 | tee $(ECO_DIR)/$*/stream_gds.log
+	mv $@.tmp $@
+
+metal-eco: $(ECO_DIR)/base/final.gds $(ECO_DIR)/narrow/final.gds
+
+# the stage must stop, leaving the release database as it was, where no spare of a kind lies within
+# reach and where an antenna fault is left with no spare diode to take
+ECO_CASE_DIR = $(CASE_DIR)/eco
+metal-eco-fails: $(BASE_DIR)/final.odb $(NARROW_DIR)/final.odb
+	mkdir -p $(ECO_CASE_DIR)
+	sha256sum $(BASE_DIR)/final.odb > $(ECO_CASE_DIR)/release.sha256
+	if $(MAKE) --no-print-directory $(ECO_CASE_DIR)/reach/mapping.txt ECO_DIR=$(ECO_CASE_DIR)/reach ECO_REACH_UM=1 \
+	  > $(ECO_CASE_DIR)/reach.log 2>&1; then echo "the mapping took a spare out of reach"; exit 1; fi
+	grep '^eco_map: STOP no free [a-z]* spare within 1 um' $(ECO_CASE_DIR)/reach.log
+	if $(MAKE) --no-print-directory $(ECO_CASE_DIR)/antenna/base/final.def ECO_DIR=$(ECO_CASE_DIR)/antenna \
+	  ECO_PATCH=tests/cases/eco_far_pins.patch ECO_ANTENNA_ROUNDS=0 > $(ECO_CASE_DIR)/antenna.log 2>&1; then \
+	  echo "the stage passed an antenna fault with no spare diode"; exit 1; fi
+	grep '^metal_eco: STOP antenna faults left on' $(ECO_CASE_DIR)/antenna.log
+	test ! -e $(ECO_CASE_DIR)/antenna/base
+	sha256sum -c $(ECO_CASE_DIR)/release.sha256
+	@echo "the stage stopped on a spare out of reach and on an uncured antenna fault"
+
+# one spare of every kind put into a routed layout without spares (release 2.0's, R36), for the
+# sign-off's logic and timing checks of signoff/trial/spares.toml
+.PHONY: spare-trial
+SPARE_TRIAL_SOURCE ?= $(BASE_DIR)/final.odb
+spare-trial:
+	mkdir -p $(BUILD)/trial/spares
+	TRIAL_SOURCE=$(SPARE_TRIAL_SOURCE) TRIAL_DIR=$(BUILD)/trial/spares $(PNR_RUN) scripts/spare_trial.tcl 2>&1 | tee $(BUILD)/trial/spares.log

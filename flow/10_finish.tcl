@@ -28,6 +28,21 @@ proc repair_routed {args} {
   lassign [split $signal_layers -] bottom top
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $report_dir/eco_drc.rpt -verbose 1
 }
+# mean hclk arrival brought up to its target in the base, which the narrowed revision then matches
+# its own to; the narrowed hclk tree came out later than the base's (0.805 against 0.739 ns here)
+source flow/latency.tcl
+read_extracted
+read_modes
+global_route -start_incremental
+if {[pad_clock hclk $hclk_arrival_target]} {
+  detailed_placement
+  global_route -end_incremental
+  lassign [split $signal_layers -] bottom top
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $report_dir/latency_drc.rpt -verbose 1
+} else {
+  global_route -end_incremental
+}
+
 repair_routed -max_wire_length $eco_wire_length
 
 # the buffers of the first round are sized on estimated wires, so their routed loads are checked once
@@ -40,11 +55,13 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# mean sclk arrival at the slow corner, to which the narrowed revision's is brought
+# mean clock arrivals at the slow corner, to which the narrowed revision's are brought
 read_extracted
 read_modes
 set handle [open $report_dir/clock_arrival.txt w]
-puts $handle [format "sclk ${main_mode}_slow %.6f" [mean_clock_arrival sclk ${main_mode}_slow]]
+foreach clock {sclk hclk} {
+  puts $handle [format "$clock ${main_mode}_slow %.6f" [mean_clock_arrival $clock ${main_mode}_slow]]
+}
 close $handle
 
 save_stage

@@ -174,6 +174,9 @@ array set extraction_scale {slow 1.12 fast 0.88}
 set latency_tolerance 0.025
 set latency_pad_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set latency_pads_most 4
+# the base's hclk tree is brought up to this mean arrival, above what either revision's tree reaches
+# alone (0.739 and 0.805 ns in the flow's extraction), so that both revisions can meet it
+set hclk_arrival_target 0.84
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 

@@ -216,71 +216,110 @@ proc spare_samples {spans} {
   return $samples
 }
 
-proc spare_place {} {
-  global block units spare_pitch spare_reach_target base_core_width
-  set widths [lmap cells [spare_lines] { spare_line_width $cells }]
-  set spans [spare_spans]
+# places for groups: a checkerboard of at most spare_pitch between rows and columns, with its outer rows
+# and columns on the core's edges, so that every place lies within the pitch (x plus y) of a point, and
+# more places where the macros leave a place farther than spare_reach_target from every group
+proc spare_targets {spans samples widths} {
+  global block units row_height spare_pitch spare_reach_target
   set core [$block getCoreArea]
-  set samples [spare_samples $spans]
+  set row_step [expr {round($row_height * $units)}]
+  set width [tcl::mathfunc::max {*}$widths]
+  set columns [expr {int(ceil([$core dx] / ($spare_pitch * $units)))}]
+  set lines [expr {int(ceil([$core dy] / ($spare_pitch * $units)))}]
+  set pitch [expr {round($spare_pitch * $units)}]
+  set fits {}
   set centres {}
-
-  set groups [spare_groups]
-  if {![llength $groups]} {
-    # checkerboard of at most spare_pitch between rows and columns, with its outer rows and columns on
-    # the core's edges, so that every place lies within the pitch (x plus y) of a point
-    set columns [expr {int(ceil([$core dx] / ($spare_pitch * $units)))}]
-    set lines [expr {int(ceil([$core dy] / ($spare_pitch * $units)))}]
-    set pitch [expr {round($spare_pitch * $units)}]
-    set targets {}
-    for {set j 0} {$j <= $lines} {incr j} {
-      for {set i [expr {$j % 2}]} {$i <= $columns} {incr i 2} {
-        lappend targets [list [expr {[$core xMin] + $i * [$core dx] / $columns}] [expr {[$core yMin] + $j * [$core dy] / $lines}]]
-      }
-    }
-    set made 0
-    foreach target $targets {
-      lassign $target x y
+  set points 0
+  for {set j 0} {$j <= $lines} {incr j} {
+    for {set i [expr {$j % 2}]} {$i <= $columns} {incr i 2} {
+      incr points
+      set x [expr {[$core xMin] + $i * [$core dx] / $columns}]
+      set y [expr {[$core yMin] + $j * [$core dy] / $lines}]
       set fit [spare_fit $spans $x $y $widths]
       if {![llength $fit] || [lindex $fit 2] > $pitch / 2} continue
-      set group [format spare_g%03d $made]
-      spare_make $group
-      spare_set $group [lindex $fit 0] [lindex $fit 1] $spans
+      lappend fits [lrange $fit 0 1]
+      lappend centres [list [expr {[lindex $fit 0] + $width / 2}] [expr {[lindex $fit 1] + $row_step}]]
       set spans [spare_take $spans [lindex $fit 0] [lindex $fit 1] $widths]
-      incr made
     }
-    puts "spares: $made groups on the checkerboard of [llength $targets] points"
+  }
+  puts "spares: [llength $fits] places on the checkerboard of $points points"
+  set reach [expr {round($spare_reach_target * $units)}]
+  while {1} {
+    lassign [spare_farthest $samples $centres] distance x y
+    if {$distance <= $reach} break
+    set fit [spare_fit $spans $x $y $widths]
+    if {![llength $fit]} {
+      error "spares: no room for a group near [expr {$x / $units}] [expr {$y / $units}]"
+    }
+    lappend fits [lrange $fit 0 1]
+    lappend centres [list [expr {[lindex $fit 0] + $width / 2}] [expr {[lindex $fit 1] + $row_step}]]
+    set spans [spare_take $spans [lindex $fit 0] [lindex $fit 1] $widths]
+    puts [format "spares: a place added at %.1f %.1f for a place %.1f um from every group" [expr {[lindex $fit 0] / double($units)}] [expr {[lindex $fit 1] / double($units)}] [expr {$distance / double($units)}]]
+  }
+  return $fits
+}
 
-    # more groups at the places that the checkerboard leaves out of reach
-    set reach [expr {round($spare_reach_target * $units)}]
-    while {1} {
-      set centres [spare_centres]
-      lassign [spare_farthest $samples $centres] distance x y
-      if {$distance <= $reach} break
-      set fit [spare_fit $spans $x $y $widths]
-      if {![llength $fit]} {
-        error "spares: no room for a group near [expr {$x / $units}] [expr {$y / $units}]"
-      }
+proc spare_place {} {
+  global block units row_height base_core_width
+  set row_step [expr {round($row_height * $units)}]
+  set widths [lmap cells [spare_lines] { spare_line_width $cells }]
+  set width [tcl::mathfunc::max {*}$widths]
+  set core [$block getCoreArea]
+  set groups [spare_groups]
+  foreach inst [$block getInsts] {
+    if {[string match spare_g* [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set spans [spare_spans]
+  set samples [spare_samples $spans]
+  set fits [spare_targets $spans $samples $widths]
+
+  if {![llength $groups]} {
+    set made 0
+    foreach fit $fits {
       set group [format spare_g%03d $made]
       spare_make $group
-      spare_set $group [lindex $fit 0] [lindex $fit 1] $spans
-      set spans [spare_take $spans [lindex $fit 0] [lindex $fit 1] $widths]
+      spare_set $group {*}$fit $spans
       incr made
-      puts [format "spares: %s added at %.1f %.1f for a place %.1f um from its group" $group [expr {[lindex $fit 0] / double($units)}] [expr {[lindex $fit 1] / double($units)}] [expr {$distance / double($units)}]]
     }
   } else {
-    # the base's groups, each as far across the narrowed core as it stood across the base's
-    set scale [expr {[$core dx] / ($base_core_width * $units)}]
-    foreach group $groups {
-      foreach inst [$block getInsts] {
-        if {[string match ${group}_* [$inst getName]]} {
-          $inst setPlacementStatus PLACED
-        }
-      }
+    # the base's groups go to the places nearest to where they stood, as far across the narrowed core
+    # as across the base's, nearest pairs first; a group left over keeps that scaled place
+    if {[llength $groups] < [llength $fits]} {
+      error "spares: the base has [llength $groups] groups and the narrowed core needs [llength $fits]"
     }
-    set spans [spare_spans]
+    set scale [expr {[$core dx] / ($base_core_width * $units)}]
+    set wanted {}
     foreach group $groups centre [spare_centres] {
       lassign $centre x y
-      set x [expr {round([$core xMin] + ($x - [$core xMin]) * $scale)}]
+      dict set wanted $group [list [expr {round([$core xMin] + ($x - [$core xMin]) * $scale)}] $y]
+    }
+    set pairs {}
+    foreach group $groups {
+      lassign [dict get $wanted $group] x y
+      set index 0
+      foreach fit $fits {
+        lassign $fit fit_x fit_bottom
+        lappend pairs [list [expr {abs($fit_x + $width / 2 - $x) + abs($fit_bottom + $row_step - $y)}] $group $index]
+        incr index
+      }
+    }
+    set placed {}
+    set filled {}
+    foreach pair [lsort -integer -index 0 $pairs] {
+      lassign $pair - group index
+      if {[dict exists $placed $group] || [dict exists $filled $index]} continue
+      spare_set $group {*}[lindex $fits $index] $spans
+      dict set placed $group 1
+      dict set filled $index 1
+    }
+    foreach fit $fits {
+      set spans [spare_take $spans {*}$fit $widths]
+    }
+    foreach group $groups {
+      if {[dict exists $placed $group]} continue
+      lassign [dict get $wanted $group] x y
       set fit [spare_fit $spans $x $y $widths]
       if {![llength $fit]} {
         error "spares: no room for $group near [expr {$x / $units}] [expr {$y / $units}]"
@@ -288,7 +327,7 @@ proc spare_place {} {
       spare_set $group [lindex $fit 0] [lindex $fit 1] $spans
       set spans [spare_take $spans [lindex $fit 0] [lindex $fit 1] $widths]
     }
-    puts "spares: [llength $groups] groups of the base placed again"
+    puts "spares: [llength $groups] groups of the base placed again, [expr {[llength $groups] - [llength $fits]}] beyond the places needed"
   }
 
   set centres [spare_centres]

@@ -59,15 +59,23 @@ set spares_before [spare_cells]
 # base layout: fill, antenna diodes, wires and the supply grid
 remove_fillers
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $antenna_cell} {
+  if {[[$inst getMaster] getName] eq $antenna_cell && ![string match spare_* [$inst getName]]} {
     odb::dbInst_destroy $inst
   }
+}
+# the tie nets stay under dont_touch, which only their wires leave
+set held_nets [lmap net [$block getNets] { if {![$net isDoNotTouch]} continue; set net }]
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   $net clearGuides
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
 }
 foreach name {VDD VSS} {
   set net [$block findNet $name]
@@ -150,6 +158,12 @@ if {[spare_cells] ne $spares_before} {
   error "outline: the base's spare cells were not all kept ([llength [spare_cells]] of [llength $spares_before])"
 }
 puts "outline: [llength $spares_before] spare cells kept"
+# the spare groups are placed again over the narrowed core before global placement
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # narrowed outline on the site grid
 set base_die [$block getDieArea]

@@ -17,45 +17,27 @@ set eco_margin 12
 # and the hold that these buffers take is repaired
 set eco_wire_length 1000
 
-# mean sclk arrival brought to the base's
-# the chip takes either revision with one clock budget, so the narrowed tree, which can reach its
-# registers earlier than the base's, gets buffers ahead of its root; one that is later stays as it is
-proc mean_arrival {} {
-  global main_mode
-  mean_clock_arrival sclk ${main_mode}_slow
-}
+# mean sclk and hclk arrival brought to the base's
+# the chip takes either revision with one clock budget, so a narrowed tree that reaches its registers
+# earlier than the base's gets buffers ahead of its root
+source flow/latency.tcl
+set base_arrivals {}
 set handle [open $::env(BASE_ARRIVAL)]
-set base_arrival [lindex [read $handle] 2]
+while {[gets $handle line] >= 0} {
+  dict set base_arrivals [lindex $line 0] [lindex $line 2]
+}
 close $handle
 read_extracted
 read_modes
-set arrival [mean_arrival]
-puts [format "latency: mean sclk arrival %.4f ns, the base's %.4f ns" $arrival $base_arrival]
-set pads {}
+set pads 0
 global_route -start_incremental
-while {$base_arrival - $arrival > $latency_tolerance && [llength $pads] < $latency_pads_most} {
-  set root [get_nets -of_objects [get_ports sclk]]
-  set pad [insert_buffer -buffer_cell [lindex $latency_pad_cells 0] -net $root \
-    -buffer_name latency_pad -net_name latency_net]
-  set best {}
-  foreach cell $latency_pad_cells {
-    replace_cell $pad $cell
-    set trial [mean_arrival]
-    if {![llength $best] || abs($base_arrival - $trial) < abs($base_arrival - [lindex $best 1])} {
-      set best [list $cell $trial]
-    }
+foreach clock {sclk hclk} {
+  if {![dict exists $base_arrivals $clock]} {
+    error "latency: $::env(BASE_ARRIVAL) holds no $clock arrival"
   }
-  lassign $best cell trial
-  if {abs($base_arrival - $trial) >= abs($base_arrival - $arrival)} {
-    remove_buffers [list [get_full_name $pad]]
-    break
-  }
-  set arrival $trial
-  replace_cell $pad $cell
-  lappend pads [list [get_full_name $pad] $cell]
-  puts [format "latency: %s of %s ahead of the root, mean sclk arrival %.4f ns" [get_full_name $pad] $cell $arrival]
+  incr pads [pad_clock $clock [dict get $base_arrivals $clock]]
 }
-if {[llength $pads]} {
+if {$pads} {
   detailed_placement
   global_route -end_incremental
   lassign [split $signal_layers -] bottom top
@@ -63,7 +45,6 @@ if {[llength $pads]} {
 } else {
   global_route -end_incremental
 }
-puts [format "latency: %d buffers ahead of the root, %.4f ns from the base's mean arrival" [llength $pads] [expr {$arrival - $base_arrival}]]
 
 proc repair_routed {args} {
   global eco_margin routed_setup_margin routed_hold_margin setup_repair_options signal_layers report_dir
