@@ -1209,3 +1209,9 @@ SPARE_TRIAL_SOURCE ?= $(BASE_DIR)/final.odb
 spare-trial:
 	mkdir -p $(BUILD)/trial/spares
 	TRIAL_SOURCE=$(SPARE_TRIAL_SOURCE) TRIAL_DIR=$(BUILD)/trial/spares $(PNR_RUN) scripts/spare_trial.tcl 2>&1 | tee $(BUILD)/trial/spares.log
+
+# tie cells and any repeaters behind them in the routed database
+.PHONY: report-ties
+report-ties: $(FLOW_DIR)/final.odb
+	REPORT_DB=$< $(PNR_RUN) scripts/report_ties.tcl 2>&1 | tee $(FLOW_DIR)/report_ties.log
+	grep -q '^ties: ' $(FLOW_DIR)/report_ties.log
