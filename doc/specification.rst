@@ -298,7 +298,9 @@ Arithmetic
 
 All values are two's complement unless stated. ``>>`` is an arithmetic shift
 to the right (rounding towards minus infinity). ``sat16`` clips to -32,768 to
-32,767. W is ``COEF_WIDTH`` (16 by default, 14 to 18 allowed).
+32,767. W is ``COEF_WIDTH``, 14 by default at the top (``rtl/dfb.sv``) and in
+the model, the width chosen after the first synthesis (R01). 14 to 18 are
+allowed.
 
 Coefficients
 ~~~~~~~~~~~~
