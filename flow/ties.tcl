@@ -72,7 +72,7 @@ proc distribute_ties {} {
     foreach run $runs {
       set name ${prefix}_$made
       set inst [odb::dbInst_create $block $cell $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       [$inst findITerm [dict get $masters $master]] connect $net
       set x_sum 0
       set y_sum 0
