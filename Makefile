@@ -1215,3 +1215,9 @@ spare-trial:
 report-ties: $(FLOW_DIR)/final.odb
 	REPORT_DB=$< $(PNR_RUN) scripts/report_ties.tcl 2>&1 | tee $(FLOW_DIR)/report_ties.log
 	grep -q '^ties: ' $(FLOW_DIR)/report_ties.log
+
+# the spare groups over the routed base, each with its reach of 150 um (x plus y)
+.PHONY: spares-picture
+spares-picture: doc/images/dfb_spares.png
+doc/images/dfb_spares.png: $(BASE_DIR)/final.def $(BASE_DIR)/final.gds scripts/picture_spares.py
+	$(PYTHON_EXE) scripts/picture_spares.py --def $(BASE_DIR)/final.def --gds $(BASE_DIR)/final.gds --output $@
