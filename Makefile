@@ -1073,3 +1073,37 @@ signoff-narrow: $(NARROW_DIR)/10_finish.odb
 	$(MAKE) $(NARROW_VARIANT) report-paths GRADE=fast
 
 signoff: signoff-narrow
+
+# trial of the metal-only ECO: a late change to det_out as a patch of the frozen RTL and as a netlist
+# patch of spare kinds on release 2.0's routed netlists, each proved against the other
+.PHONY: eco-trial-rtl eco-trial-design eco-trial-synth eco-trial-netlist eco-trial-netlist-fails
+ECO_DIR = $(BUILD)/eco_trial
+ECO_RTL_PATCH = tests/eco/trial_rtl.patch
+ECO_NETLIST_PATCH = tests/eco/trial_netlist.patch
+ECO_RTL_FILES = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+RELEASE20_DIR ?= /var/cache/release20
+ECO_VARIANTS = base narrow
+
+eco-trial-rtl: $(ECO_RTL_FILES)
+
+# a copy of the frozen RTL with the change, never rtl/ itself
+$(ECO_RTL_FILES) &: $(RTL_FILES) $(ECO_RTL_PATCH)
+	rm -rf $(ECO_DIR)/rtl
+	mkdir -p $(ECO_DIR)/rtl
+	cp $(RTL_FILES) $(ECO_DIR)/rtl/
+	patch -d $(ECO_DIR) -p1 --forward --no-backup-if-mismatch < $(ECO_RTL_PATCH)
+	if diff -rq rtl $(ECO_DIR)/rtl > /dev/null; then echo "the patch changed no RTL file"; exit 1; fi
+
+# the design file of the trial's sign-off, which reads the patched RTL
+eco-trial-design: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/design.json: design.json $(ECO_RTL_FILES)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["files"] = ["$(ECO_DIR)/" + name for name in design["files"]]; \
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@
+
+# the patched RTL synthesized as the release's was, and proved equal to it with the hints
+eco-trial-synth: $(ECO_RTL_FILES)
+	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) equiv-synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" EQUIV_DIR=$(ECO_DIR)/equiv
