@@ -62,4 +62,12 @@ log_file: 'equiv.log'
 JOB
 
 cd "$work"
-$EQUIV_TOOL --config job.yaml
+status=0
+$EQUIV_TOOL --config job.yaml || status=$?
+case $status in
+  0) echo "equiv: $1 equals the RTL" ;;
+  1) echo "equiv: $1 differs from the RTL" ;;
+  2) echo "equiv: no answer for $1 within the budget" ;;
+  *) echo "equiv: the proof of $1 did not run (exit $status)" ;;
+esac
+exit $status
