@@ -1107,3 +1107,86 @@ $(ECO_DIR)/design.json: design.json $(ECO_RTL_FILES)
 eco-trial-synth: $(ECO_RTL_FILES)
 	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
 	$(MAKE) equiv-synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" EQUIV_DIR=$(ECO_DIR)/equiv
+
+# the netlist patch on each revision's routed netlist of release 2.0, as plain new instances, for the
+# proofs; the layout stage maps the same patch onto spares
+ECO_LIBERTY = $(addprefix --liberty ,$(SLOW_LIBS))
+
+eco-trial-netlist: $(foreach variant,$(ECO_VARIANTS),$(ECO_DIR)/$(variant)/patched.v)
+
+$(ECO_DIR)/%/patched.v: $(RELEASE20_DIR)/%/final.v $(ECO_NETLIST_PATCH) scripts/apply_netlist_patch.py
+	mkdir -p $(dir $@)
+	python3 scripts/apply_netlist_patch.py $(ECO_NETLIST_PATCH) $< $@.tmp $(ECO_LIBERTY) 2>&1 | tee $(ECO_DIR)/$*/apply_netlist_patch.log
+	mv $@.tmp $@
+
+# the patcher must stop on a patch with an unknown instance, pin, kind and net, an output moved, a register
+# behind a clock gate and a line it cannot read, and write nothing
+ECO_BAD_PATCH = tests/cases/eco_bad_netlist.patch
+
+eco-trial-netlist-fails: $(RELEASE20_DIR)/base/final.v
+	mkdir -p $(CASE_DIR)/eco
+	rm -f $(CASE_DIR)/eco/bad_patch.v
+	if python3 scripts/apply_netlist_patch.py $(ECO_BAD_PATCH) $< $(CASE_DIR)/eco/bad_patch.v $(ECO_LIBERTY) \
+	  > $(CASE_DIR)/eco/bad_patch.log 2>&1; then echo "the patcher applied the bad patch"; exit 1; fi
+	test ! -e $(CASE_DIR)/eco/bad_patch.v || { echo "the patcher wrote a netlist from the bad patch"; exit 1; }
+	grep '^FAIL' $(CASE_DIR)/eco/bad_patch.log
+	for fault in 'unknown instance u_det_out.advanced\$$_DFF_PP0_' 'unknown pin QN of u_det_out.valid\[2\]' \
+	  'unknown kind and2' 'unknown net spare_net' 'is an output, and only inputs are moved' \
+	  'comes through a clock gate' 'unread line: cell broken_gate nand A B Y'; do \
+	  grep -q "^FAIL .*$$fault" $(CASE_DIR)/eco/bad_patch.log || { echo "the patcher missed: $$fault"; exit 1; }; \
+	done
+	@echo "the patcher rejected the bad patch"
+
+# proofs of the patch: each patched netlist against the patched RTL's synthesized netlist, register by
+# register, and against the patched RTL, with scan and test mode held off as the sign-off's inserted
+# entry holds them
+.PHONY: eco-trial-equiv eco-trial-equiv-synth eco-trial-equiv-rtl eco-trial-equiv-synth-fails eco-trial-equiv-rtl-fails
+ECO_HOLD = scan_en=0 test_mode=0
+ECO_EQUIV_DIR = $(ECO_DIR)/equiv
+eco_equiv_rtl = EQUIV_DIR=$(2) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(EQUIV_RUN) $(1)
+
+eco-trial-equiv: eco-trial-equiv-synth eco-trial-equiv-rtl
+
+eco-trial-equiv-synth: eco-trial-netlist
+	@test -s $(ECO_SYNTH_DIR)/synth.v || { echo "$(ECO_SYNTH_DIR)/synth.v is missing: run make eco-trial-synth first"; exit 1; }
+	status=0; \
+	for variant in $(ECO_VARIANTS); do \
+	  EQUIV_HOLD="$(ECO_HOLD)" $(call equiv_netlists_run,$(ECO_SYNTH_DIR)/synth.v,$(ECO_DIR)/$$variant/patched.v,$(ECO_EQUIV_DIR)/synth_$$variant) || status=1; \
+	done; \
+	exit $$status
+
+eco-trial-equiv-rtl: eco-trial-netlist $(ECO_RTL_FILES)
+	@test -d $(ECO_SYNTH_DIR)/hints || { echo "$(ECO_SYNTH_DIR)/hints is missing: run make eco-trial-synth first"; exit 1; }
+	status=0; \
+	for variant in $(ECO_VARIANTS); do \
+	  $(call eco_equiv_rtl,$(ECO_DIR)/$$variant/patched.v,$(ECO_EQUIV_DIR)/rtl_$$variant) || status=1; \
+	done; \
+	exit $$status
+
+# a netlist that holds the new register but keeps the release's advance must differ from the patched
+# RTL's synthesized netlist, register by register, which shows the change where it is made
+ECO_UNMOVED_PATCH = tests/cases/eco_unmoved_netlist.patch
+
+eco-trial-equiv-synth-fails: $(RELEASE20_DIR)/base/final.v
+	@test -s $(ECO_SYNTH_DIR)/synth.v || { echo "$(ECO_SYNTH_DIR)/synth.v is missing: run make eco-trial-synth first"; exit 1; }
+	mkdir -p $(CASE_DIR)/eco
+	python3 scripts/apply_netlist_patch.py $(ECO_UNMOVED_PATCH) $< $(CASE_DIR)/eco/unmoved.v $(ECO_LIBERTY)
+	if EQUIV_HOLD="$(ECO_HOLD)" $(call equiv_netlists_run,$(ECO_SYNTH_DIR)/synth.v,$(CASE_DIR)/eco/unmoved.v,$(CASE_DIR)/eco/equiv_unmoved) \
+	  > $(CASE_DIR)/eco/equiv_unmoved.log 2>&1; then echo "the proof passed a netlist without the change"; exit 1; fi
+	grep '^equiv_netlists: ' $(CASE_DIR)/eco/equiv_unmoved.log
+	grep -q '^equiv_netlists: $(CASE_DIR)/eco/unmoved.v differs from' $(CASE_DIR)/eco/equiv_unmoved.log
+	@echo "the proof found the netlist without the change unequal to the patched design"
+
+# the unpatched routed base must not be proved equal to the patched RTL. The queue fills only once the
+# first spectra leave, hundreds of thousands of cycles after the reset, so no search from the reset
+# reaches a difference and the proof ends without an answer; a shorter budget ends it sooner.
+ECO_FAILS_WALL_S = 600
+
+eco-trial-equiv-rtl-fails: $(ECO_RTL_FILES)
+	@test -d $(ECO_SYNTH_DIR)/hints || { echo "$(ECO_SYNTH_DIR)/hints is missing: run make eco-trial-synth first"; exit 1; }
+	mkdir -p $(CASE_DIR)/eco
+	if EQUIV_WALL_S=$(ECO_FAILS_WALL_S) $(call eco_equiv_rtl,$(RELEASE20_DIR)/base/final.v,$(CASE_DIR)/eco/equiv_unpatched) \
+	  > $(CASE_DIR)/eco/equiv_unpatched.log 2>&1; then echo "the proof passed the unpatched netlist"; exit 1; fi
+	grep '^equiv: ' $(CASE_DIR)/eco/equiv_unpatched.log
+	grep -q "^equiv: \(no answer for .* within the budget\|.* differs from the RTL\)" $(CASE_DIR)/eco/equiv_unpatched.log
+	@echo "the proof did not prove the unpatched netlist equal to the patched RTL"
