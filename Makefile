@@ -1190,3 +1190,38 @@ eco-trial-equiv-rtl-fails: $(ECO_RTL_FILES)
 	grep '^equiv: ' $(CASE_DIR)/eco/equiv_unpatched.log
 	grep -q "^equiv: \(no answer for .* within the budget\|.* differs from the RTL\)" $(CASE_DIR)/eco/equiv_unpatched.log
 	@echo "the proof did not prove the unpatched netlist equal to the patched RTL"
+
+# the testbench's runs on the patched RTL in the simulator: the change moves records in time under
+# back-pressure and must keep every record, its order and every port rule. A monitor around the bench
+# counts the records, the cycle of the last and the cycles with a full queue, and ECO_BENCH_RTL gives
+# the release's figures with the frozen RTL.
+ECO_MONITOR = tests/cases/eco_bench_monitor.sv
+.PHONY: eco-trial-bench eco-trial-bench-fails
+ECO_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.split("=", 1)[1] for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+ECO_BENCH_RTL ?= $(ECO_RTL_FILES)
+ECO_BENCH_DIR ?= $(ECO_DIR)/sim
+
+eco-trial-bench: $(ECO_BENCH_RTL)
+	mkdir -p $(ECO_BENCH_DIR)
+	failed=""; \
+	for run in $(ECO_BENCH_RUNS); do \
+	  if $(call sim_run,$(ECO_BENCH_RTL) $(BENCH_FILES) $(ECO_MONITOR) +test=$$run,$(SIM_LIBRARIES),eco_bench_monitor) \
+	    > $(ECO_BENCH_DIR)/$$run.log 2>&1 && grep -q '^BENCH PASS' $(ECO_BENCH_DIR)/$$run.log; then \
+	    echo "eco-trial-bench: $$run passed, $$(grep '^eco_bench_monitor: ' $(ECO_BENCH_DIR)/$$run.log | cut -d' ' -f2-)"; \
+	  else failed="$$failed $$run"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-trial-bench: failed runs:$$failed"; exit 1; fi
+
+# the runs must fail on a copy of the patched RTL that drops the overflow event
+eco-trial-bench-fails: $(ECO_RTL_FILES)
+	rm -rf $(CASE_DIR)/eco/no_overflow_event
+	mkdir -p $(CASE_DIR)/eco/no_overflow_event
+	cp -r $(ECO_DIR)/rtl $(CASE_DIR)/eco/no_overflow_event/
+	sed -i -f tests/cases/no_overflow_event.sed $(CASE_DIR)/eco/no_overflow_event/rtl/dfb.sv
+	if cmp -s $(ECO_DIR)/rtl/dfb.sv $(CASE_DIR)/eco/no_overflow_event/rtl/dfb.sv; then echo "no overflow event was dropped"; exit 1; fi
+	if $(MAKE) --no-print-directory eco-trial-bench ECO_BENCH_RTL="$(addprefix $(CASE_DIR)/eco/no_overflow_event/,$(RTL_FILES))" \
+	  ECO_BENCH_DIR=$(CASE_DIR)/eco/no_overflow_event/sim > $(CASE_DIR)/eco/no_overflow_event.log 2>&1; then \
+	  echo "the runs passed without the overflow event"; exit 1; fi
+	grep '^eco-trial-bench: failed runs:' $(CASE_DIR)/eco/no_overflow_event.log
+	grep -q 'STATUS.fft_overflow 0 at the end, expected 1' $(CASE_DIR)/eco/no_overflow_event/sim/bfp.log
+	@echo "the runs found STATUS.fft_overflow clear"

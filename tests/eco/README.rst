@@ -170,6 +170,48 @@ difference needs the registers paired, which a netlist without ``draining``
 cannot be, hence the second failing case, which adds the register and
 leaves ``advance`` as the release has it.
 
+Simulation
+----------
+
+``make eco-trial-bench`` runs the testbench's twelve runs on the patched RTL in
+the simulator, inside ``tests/cases/eco_bench_monitor.sv``, which counts the
+records, the cycle of the last record and the cycles with a full queue.
+``ECO_BENCH_RTL='$(RTL_FILES)'`` runs the release's RTL in the same way. All
+twelve runs pass on both. Seven runs never fill the queue and give the same
+figures on both, and in the five that fill it the same records leave at other
+times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Records
+     - Last record, release / patched (cycle)
+     - Queue full, release / patched (cycles)
+   * - ``backpressure``
+     - 432
+     - 211,325 / 211,333
+     - 155,660 / 155,646
+   * - ``store_full``
+     - 2,772
+     - 541,574 / 553,756
+     - 426,301 / 426,889
+   * - ``cfar_wrap``
+     - 12,894
+     - 47,825 / 48,362
+     - 1,408 / 707
+   * - ``ridge``
+     - 608
+     - 53,794 / 53,810
+     - 18 / 11
+   * - ``settings_hreset``
+     - 1,300
+     - 257,217 / 257,220
+     - 203,327 / 203,265
+
+``make eco-trial-bench-fails`` must see the ``bfp`` run fail on a copy of the
+patched RTL that drops the overflow event.
+
 Sign-off configurations
 -----------------------
 
