@@ -1221,3 +1221,154 @@ report-ties: $(FLOW_DIR)/final.odb
 spares-picture: doc/images/dfb_spares.png
 doc/images/dfb_spares.png: $(BASE_DIR)/final.def $(BASE_DIR)/final.gds scripts/picture_spares.py
 	$(PYTHON_EXE) scripts/picture_spares.py --def $(BASE_DIR)/final.def --gds $(BASE_DIR)/final.gds --output $@
+
+# trial of the metal-only ECO: a late change to det_out as a patch of the frozen RTL and as a netlist
+# patch of spare kinds on the routed netlists, each proved against the other
+.PHONY: eco-trial-rtl eco-trial-design eco-trial-synth eco-trial-netlist eco-trial-netlist-fails
+ECO_RTL_PATCH = tests/eco/trial_rtl.patch
+ECO_NETLIST_PATCH = tests/eco/trial_netlist.patch
+ECO_RTL_FILES = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_VARIANTS = base narrow
+ECO_PATCHED_DIR = $(ECO_DIR)/patched
+
+eco-trial-rtl: $(ECO_RTL_FILES)
+
+# a copy of the frozen RTL with the change, never rtl/ itself
+$(ECO_RTL_FILES) &: $(RTL_FILES) $(ECO_RTL_PATCH)
+	rm -rf $(ECO_DIR)/rtl
+	mkdir -p $(ECO_DIR)/rtl
+	cp $(RTL_FILES) $(ECO_DIR)/rtl/
+	patch -d $(ECO_DIR) -p1 --forward --no-backup-if-mismatch < $(ECO_RTL_PATCH)
+	if diff -rq rtl $(ECO_DIR)/rtl > /dev/null; then echo "the patch changed no RTL file"; exit 1; fi
+
+# the design file of the trial's sign-off, which reads the patched RTL
+eco-trial-design: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/design.json: design.json $(ECO_RTL_FILES)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["files"] = ["$(ECO_DIR)/" + name for name in design["files"]]; \
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@
+
+# the patched RTL synthesized as the release's was, and proved equal to it with the hints
+eco-trial-synth: $(ECO_RTL_FILES)
+	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) equiv-synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" EQUIV_DIR=$(ECO_DIR)/equiv
+
+# the netlist patch on each revision's routed netlist, as plain new instances, for the proofs; the
+# layout stage maps the same patch onto spares
+ECO_LIBERTY = $(addprefix --liberty ,$(SLOW_LIBS))
+
+eco-trial-netlist: $(foreach variant,$(ECO_VARIANTS),$(ECO_PATCHED_DIR)/$(variant).v)
+
+$(ECO_PATCHED_DIR)/%.v: $(BUILD)/flow/%/final.v $(ECO_NETLIST_PATCH) scripts/apply_netlist_patch.py
+	mkdir -p $(dir $@)
+	python3 scripts/apply_netlist_patch.py $(ECO_NETLIST_PATCH) $< $@.tmp $(ECO_LIBERTY) 2>&1 | tee $(ECO_PATCHED_DIR)/$*.log
+	mv $@.tmp $@
+
+# the patcher must stop on a patch with an unknown instance, pin, kind and net, an output moved, a register
+# behind a clock gate and a line it cannot read, and write nothing
+ECO_BAD_PATCH = tests/cases/eco_bad_netlist.patch
+
+eco-trial-netlist-fails: $(BASE_DIR)/final.v
+	mkdir -p $(CASE_DIR)/eco
+	rm -f $(CASE_DIR)/eco/bad_patch.v
+	if python3 scripts/apply_netlist_patch.py $(ECO_BAD_PATCH) $< $(CASE_DIR)/eco/bad_patch.v $(ECO_LIBERTY) \
+	  > $(CASE_DIR)/eco/bad_patch.log 2>&1; then echo "the patcher applied the bad patch"; exit 1; fi
+	test ! -e $(CASE_DIR)/eco/bad_patch.v || { echo "the patcher wrote a netlist from the bad patch"; exit 1; }
+	grep '^FAIL' $(CASE_DIR)/eco/bad_patch.log
+	for fault in 'unknown instance u_det_out.advanced\$$_DFF_PP0_' 'unknown pin QN of u_det_out.valid\[2\]' \
+	  'unknown kind and2' 'unknown net spare_net' 'is an output, and only inputs are moved' \
+	  'comes through a clock gate' 'unread line: cell broken_gate nand A B Y'; do \
+	  grep -q "^FAIL .*$$fault" $(CASE_DIR)/eco/bad_patch.log || { echo "the patcher missed: $$fault"; exit 1; }; \
+	done
+	@echo "the patcher rejected the bad patch"
+
+# proofs of the patch: each patched netlist against the patched RTL's synthesized netlist, register by
+# register, and against the patched RTL, with scan and test mode held off as the sign-off's inserted
+# entry holds them
+.PHONY: eco-trial-equiv eco-trial-equiv-synth eco-trial-equiv-rtl eco-trial-equiv-synth-fails eco-trial-equiv-rtl-fails
+ECO_HOLD = scan_en=0 test_mode=0
+ECO_EQUIV_DIR = $(ECO_DIR)/equiv
+eco_equiv_rtl = EQUIV_DIR=$(2) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(EQUIV_RUN) $(1)
+
+eco-trial-equiv: eco-trial-equiv-synth eco-trial-equiv-rtl
+
+eco-trial-equiv-synth: eco-trial-netlist
+	@test -s $(ECO_SYNTH_DIR)/synth.v || { echo "$(ECO_SYNTH_DIR)/synth.v is missing: run make eco-trial-synth first"; exit 1; }
+	status=0; \
+	for variant in $(ECO_VARIANTS); do \
+	  EQUIV_HOLD="$(ECO_HOLD)" $(call equiv_netlists_run,$(ECO_SYNTH_DIR)/synth.v,$(ECO_PATCHED_DIR)/$$variant.v,$(ECO_EQUIV_DIR)/synth_$$variant) || status=1; \
+	done; \
+	exit $$status
+
+eco-trial-equiv-rtl: eco-trial-netlist $(ECO_RTL_FILES)
+	@test -d $(ECO_SYNTH_DIR)/hints || { echo "$(ECO_SYNTH_DIR)/hints is missing: run make eco-trial-synth first"; exit 1; }
+	status=0; \
+	for variant in $(ECO_VARIANTS); do \
+	  $(call eco_equiv_rtl,$(ECO_PATCHED_DIR)/$$variant.v,$(ECO_EQUIV_DIR)/rtl_$$variant) || status=1; \
+	done; \
+	exit $$status
+
+# a netlist that holds the new register but keeps the release's advance must differ from the patched
+# RTL's synthesized netlist, register by register, which shows the change where it is made
+ECO_UNMOVED_PATCH = tests/cases/eco_unmoved_netlist.patch
+
+eco-trial-equiv-synth-fails: $(BASE_DIR)/final.v
+	@test -s $(ECO_SYNTH_DIR)/synth.v || { echo "$(ECO_SYNTH_DIR)/synth.v is missing: run make eco-trial-synth first"; exit 1; }
+	mkdir -p $(CASE_DIR)/eco
+	python3 scripts/apply_netlist_patch.py $(ECO_UNMOVED_PATCH) $< $(CASE_DIR)/eco/unmoved.v $(ECO_LIBERTY)
+	if EQUIV_HOLD="$(ECO_HOLD)" $(call equiv_netlists_run,$(ECO_SYNTH_DIR)/synth.v,$(CASE_DIR)/eco/unmoved.v,$(CASE_DIR)/eco/equiv_unmoved) \
+	  > $(CASE_DIR)/eco/equiv_unmoved.log 2>&1; then echo "the proof passed a netlist without the change"; exit 1; fi
+	grep '^equiv_netlists: ' $(CASE_DIR)/eco/equiv_unmoved.log
+	grep -q '^equiv_netlists: $(CASE_DIR)/eco/unmoved.v differs from' $(CASE_DIR)/eco/equiv_unmoved.log
+	@echo "the proof found the netlist without the change unequal to the patched design"
+
+# the unpatched routed base must not be proved equal to the patched RTL. The queue fills only once the
+# first spectra leave, hundreds of thousands of cycles after the reset, so no search from the reset
+# reaches a difference and the proof ends without an answer; a shorter budget ends it sooner.
+ECO_FAILS_WALL_S = 600
+
+eco-trial-equiv-rtl-fails: $(ECO_RTL_FILES)
+	@test -d $(ECO_SYNTH_DIR)/hints || { echo "$(ECO_SYNTH_DIR)/hints is missing: run make eco-trial-synth first"; exit 1; }
+	mkdir -p $(CASE_DIR)/eco
+	if EQUIV_WALL_S=$(ECO_FAILS_WALL_S) $(call eco_equiv_rtl,$(BASE_DIR)/final.v,$(CASE_DIR)/eco/equiv_unpatched) \
+	  > $(CASE_DIR)/eco/equiv_unpatched.log 2>&1; then echo "the proof passed the unpatched netlist"; exit 1; fi
+	grep '^equiv: ' $(CASE_DIR)/eco/equiv_unpatched.log
+	grep -q "^equiv: \(no answer for .* within the budget\|.* differs from the RTL\)" $(CASE_DIR)/eco/equiv_unpatched.log
+	@echo "the proof did not prove the unpatched netlist equal to the patched RTL"
+
+# the testbench's runs on the patched RTL in the simulator: the change moves records in time under
+# back-pressure and must keep every record, its order and every port rule. A monitor around the bench
+# counts the records, the cycle of the last and the cycles with a full queue, and ECO_BENCH_RTL gives
+# the release's figures with the frozen RTL.
+ECO_MONITOR = tests/cases/eco_bench_monitor.sv
+.PHONY: eco-trial-bench eco-trial-bench-fails
+ECO_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.split("=", 1)[1] for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+ECO_BENCH_RTL ?= $(ECO_RTL_FILES)
+ECO_BENCH_DIR ?= $(ECO_DIR)/sim
+
+eco-trial-bench: $(ECO_BENCH_RTL)
+	mkdir -p $(ECO_BENCH_DIR)
+	failed=""; \
+	for run in $(ECO_BENCH_RUNS); do \
+	  if $(call sim_run,$(ECO_BENCH_RTL) $(BENCH_FILES) $(ECO_MONITOR) +test=$$run,$(SIM_LIBRARIES),eco_bench_monitor) \
+	    > $(ECO_BENCH_DIR)/$$run.log 2>&1 && grep -q '^BENCH PASS' $(ECO_BENCH_DIR)/$$run.log; then \
+	    echo "eco-trial-bench: $$run passed, $$(grep '^eco_bench_monitor: ' $(ECO_BENCH_DIR)/$$run.log | cut -d' ' -f2-)"; \
+	  else failed="$$failed $$run"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-trial-bench: failed runs:$$failed"; exit 1; fi
+
+# the runs must fail on a copy of the patched RTL that drops the overflow event
+eco-trial-bench-fails: $(ECO_RTL_FILES)
+	rm -rf $(CASE_DIR)/eco/no_overflow_event
+	mkdir -p $(CASE_DIR)/eco/no_overflow_event
+	cp -r $(ECO_DIR)/rtl $(CASE_DIR)/eco/no_overflow_event/
+	sed -i -f tests/cases/no_overflow_event.sed $(CASE_DIR)/eco/no_overflow_event/rtl/dfb.sv
+	if cmp -s $(ECO_DIR)/rtl/dfb.sv $(CASE_DIR)/eco/no_overflow_event/rtl/dfb.sv; then echo "no overflow event was dropped"; exit 1; fi
+	if $(MAKE) --no-print-directory eco-trial-bench ECO_BENCH_RTL="$(addprefix $(CASE_DIR)/eco/no_overflow_event/,$(RTL_FILES))" \
+	  ECO_BENCH_DIR=$(CASE_DIR)/eco/no_overflow_event/sim > $(CASE_DIR)/eco/no_overflow_event.log 2>&1; then \
+	  echo "the runs passed without the overflow event"; exit 1; fi
+	grep '^eco-trial-bench: failed runs:' $(CASE_DIR)/eco/no_overflow_event.log
+	grep -q 'STATUS.fft_overflow 0 at the end, expected 1' $(CASE_DIR)/eco/no_overflow_event/sim/bfp.log
+	@echo "the runs found STATUS.fft_overflow clear"
