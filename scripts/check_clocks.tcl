@@ -100,6 +100,7 @@ array set sinks {}
 array set shallowest {}
 array set deepest {}
 set unclocked 0
+set spares_tied 0
 foreach pin [get_pins -hierarchical {*/CLK */A_CLK}] {
   set name [get_full_name $pin]
   set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
@@ -110,6 +111,20 @@ foreach pin [get_pins -hierarchical {*/CLK */A_CLK}] {
   set master [$inst getMaster]
   if {[$master getName] eq $clock_gate_master} continue
   set kind [expr {[$master isBlock] ? "macro" : "register"}]
+  # an unused spare register keeps its clock on a tie, with no clock power
+  if {[string match spare_* [$inst getName]]} {
+    set net [[$inst findITerm [get_property $pin name]] getNet]
+    set tied 0
+    foreach other [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+      if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      incr spares_tied
+      continue
+    }
+  }
   lassign [trace_clock [$inst findITerm [get_property $pin name]]] port gate levels
   if {$port eq ""} {
     incr unclocked
@@ -126,6 +141,7 @@ foreach pin [get_pins -hierarchical {*/CLK */A_CLK}] {
   set shallowest($branch) [expr {[info exists shallowest($branch)] ? min($shallowest($branch), $levels) : $levels}]
   set deepest($branch) [expr {[info exists deepest($branch)] ? max($deepest($branch), $levels) : $levels}]
 }
+puts "spare registers with their clock on a tie: $spares_tied"
 if {$unclocked} {
   fail "$unclocked register or macro clock pins reach no clock port"
 }
