@@ -1185,8 +1185,14 @@ $(ECO_DIR)/%/final.gds: $(ECO_DIR)/%/final.def flow/stream_gds.py
 
 metal-eco: $(ECO_DIR)/base/final.gds $(ECO_DIR)/narrow/final.gds
 
+# the changed DEF is the sign-off's input too, so make keeps it
+.SECONDARY: $(ECO_DIR)/base/final.def $(ECO_DIR)/narrow/final.def
+
 # the stage must stop, leaving the release database as it was, where no spare of a kind lies within
-# reach and where an antenna fault is left with no spare diode to take
+# reach and where an antenna fault is left once no spare diode may be taken; the detailed router
+# cured every long wire tried, a floating net of 3 mm included, so that case has the kit's antenna
+# ratios cut to a hundredth after routing. A wire of 1.5 mm that the global router finds over the
+# rules must come out of the detailed router cured by its layer changes alone.
 ECO_CASE_DIR = $(CASE_DIR)/eco
 metal-eco-fails: $(BASE_DIR)/final.odb $(NARROW_DIR)/final.odb
 	mkdir -p $(ECO_CASE_DIR)
@@ -1195,12 +1201,16 @@ metal-eco-fails: $(BASE_DIR)/final.odb $(NARROW_DIR)/final.odb
 	  > $(ECO_CASE_DIR)/reach.log 2>&1; then echo "the mapping took a spare out of reach"; exit 1; fi
 	grep '^eco_map: STOP no free [a-z]* spare within 1 um' $(ECO_CASE_DIR)/reach.log
 	if $(MAKE) --no-print-directory $(ECO_CASE_DIR)/antenna/base/final.def ECO_DIR=$(ECO_CASE_DIR)/antenna \
-	  ECO_PATCH=tests/cases/eco_far_pins.patch ECO_ANTENNA_ROUNDS=0 > $(ECO_CASE_DIR)/antenna.log 2>&1; then \
+	  ECO_PATCH=tests/cases/eco_floating_net.patch ECO_ANTENNA_ROUNDS=0 ECO_ANTENNA_RATIO_SCALE=0.01 > $(ECO_CASE_DIR)/antenna.log 2>&1; then \
 	  echo "the stage passed an antenna fault with no spare diode"; exit 1; fi
 	grep '^metal_eco: STOP antenna faults left on' $(ECO_CASE_DIR)/antenna.log
 	test ! -e $(ECO_CASE_DIR)/antenna/base
+	$(MAKE) --no-print-directory $(ECO_CASE_DIR)/layers/base/final.def ECO_DIR=$(ECO_CASE_DIR)/layers \
+	  ECO_PATCH=tests/cases/eco_far_pins.patch ECO_ANTENNA_ROUNDS=0 > $(ECO_CASE_DIR)/layers.log 2>&1
+	grep 'GRT-0012\] Found [1-9][0-9]* antenna violations' $(ECO_CASE_DIR)/layers.log
+	grep '^metal_eco: 1 spares taken, 0 spare diodes' $(ECO_CASE_DIR)/layers.log
 	sha256sum -c $(ECO_CASE_DIR)/release.sha256
-	@echo "the stage stopped on a spare out of reach and on an uncured antenna fault"
+	@echo "the stage stopped on a spare out of reach and on an uncured antenna fault, and the router's layer changes cured a long wire"
 
 # one spare of every kind put into a routed layout without spares (release 2.0's, R36), for the
 # sign-off's logic and timing checks of signoff/trial/spares.toml

@@ -562,3 +562,76 @@ work was reviewed with these findings.
        routed revision at its utilization, and the integration notes give
        the new sizes.
      - R32, R34; ``make check-floorplan-final``; ``doc/integration.rst``
+
+Review of the spare-cell work
+-----------------------------
+
+Release 2.1 puts spare cells and tie cells beside their loads into both
+revisions on release 2.0's outlines, and adds a stage that makes a late
+change in metal alone. The plan of this work was reviewed against the
+requirements, the plan and release 2.0 before the work began, with these
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 51
+     - Spares added in the layout, or in the synthesized netlist alone, may
+       be refused register by register by ``equiv`` and ``rtl``, since the
+       frozen RTL holds no spare.
+     - high
+     - One spare of every kind, the register's clock, reset and scan pins
+       tied, was put into release 2.0's routed base first and judged by the
+       sign-off's logic and timing checks. Both logic checks took it with
+       no setting and listed no spare, so the spares stay in the layout
+       alone and the RTL stays at its freeze.
+     - R36; ``equiv`` and ``rtl`` of all four levels (R37)
+   * - 52
+     - The narrowed rebuild would drop or renew the spares, and a late
+       change mapped onto a base spare would then break the narrowed
+       revision's check against the base.
+     - high
+     - The narrowed outline stage stops unless every spare instance of the
+       base is kept, spares are under ``dont_touch`` so buffer removal
+       leaves them, and the groups are placed again over the narrowed core
+       with a distance check of their own. The ECO stage's mapping chooses
+       each spare for both revisions at once.
+     - ``make narrow-checks`` (``check-spares``), the narrowed ``frozen``
+       check (R37); the trial's mapping and both revisions' ``equiv``
+       (R39)
+   * - 53
+     - A fresh synthesis of the changed RTL differs from the routed netlist
+       in hundreds of cells and may need a new clock gate, which no spare
+       provides.
+     - medium
+     - The stage takes a netlist patch in spare kinds, an enable being made
+       with a spare multiplexer. The patched RTL is synthesized in a folder
+       of its own as the equivalence reference, and ``build/synth`` stays
+       held to its hash.
+     - ``make eco-trial-synth``, ``eco-trial-equiv`` and
+       ``check-synth-netlist`` (R39)
+   * - 54
+     - A trial judged without the kit's DRC and LVS, or with the used spares
+       excepted from the base-layer check, could pass a change that fails at
+       the foundry or breaks a chain.
+     - high
+     - The trial's configurations run DRC and LVS on a GDS streamed from the
+       changed database and keep ``base_layers``, ``pins`` and ``outline``
+       with no exception, and ``make scan-sim`` shifts through the changed
+       netlists.
+     - R39
+   * - 55
+     - The flow cures antennas with new diodes alone, which a metal-only
+       change cannot add.
+     - medium
+     - Every group holds an unconnected spare diode, which the stage wires to
+       a net that breaks the antenna rules. A fault left after its rounds
+       stops the stage and leaves the release database as it was.
+     - ``make metal-eco-fails`` (the stop seen on wires of 1.5 mm with no
+       diode allowed); the trial's ``antenna`` checks (R39)

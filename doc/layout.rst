@@ -23,7 +23,8 @@ Stages
      - Run time, release 1.3 (8 threads)
    * - ``1_floorplan`` to ``7_detail_place``
      - outline, macros, scan flops and clock gate test enables, pins, power
-       grid, placement, scan chains and legalization
+       grid, spare groups, a first placement and the tie cells, placement,
+       scan chains and legalization
      - 25 s
    * - ``8_clock_tree``
      - port buffers, slew and load repair, clock trees for ``sclk`` and
@@ -37,7 +38,8 @@ Stages
        changes
      - 2.5 min
    * - ``10_finish``
-     - fill cells, supply connections, ``final.odb``, ``final.def`` and
+     - ``hclk`` brought to its mean arrival target, the routed ECO, fill
+       cells, supply connections, ``final.odb``, ``final.def`` and
        ``final.v``
      - 14 s
 
@@ -352,17 +354,21 @@ port-register arrival in the base and 0.327 ns in the narrowed revision at
 the slow corner, within the sign-off's 1.2 ns for shift.
 
 The chip takes either revision with one clock budget, so the narrowed routed
-ECO brings its mean ``sclk`` arrival at the slow corner within 0.025 ns of the
-base's, which the base's finish stage writes to
+ECO brings its mean ``sclk`` and ``hclk`` arrival at the slow corner within
+0.025 ns of the base's, which the base's finish stage writes to
 ``reports/clock_arrival.txt``. Where the narrowed tree is earlier it puts
-buffers ahead of its root, each sized by trial; a later tree is left as it
-is. In release 1.3 one ``sg13g2_buf_1`` took the narrowed mean from 1.585 to
-1.798 ns against the base's 1.822 ns in the flow, and the sign-off read 1.857
-and 1.853 ns (R27). In release 2.0 the narrowed mean was 1.800 ns against the
-base's 1.785 ns in the flow, 0.015 ns later, so the ECO added no buffer, and
-the sign-off read 1.836 and 1.827 ns (R34). Only ``sclk`` is matched. The
-narrowed ``hclk`` tree is the later one, 0.141 ns after the base's at the
-sign-off, and buffers ahead of its root could only delay it further.
+buffers ahead of its root, each sized by trial (``flow/latency.tcl``); a later
+tree is left as it is. In release 2.0 only ``sclk`` was matched, and the
+narrowed ``hclk`` tree came out 0.141 ns after the base's at the sign-off
+(0.835 against 0.694 ns, R34), which buffers ahead of the narrowed root could
+only delay further. From release 2.1 the base's finish stage first brings its
+own ``hclk`` up to a target of 0.84 ns (``hclk_arrival_target``), above what
+either revision's ``hclk`` tree reaches alone, 0.742 and 0.739 ns in the
+flow's extraction. One ``sg13g2_buf_4`` took the base to 0.863 ns, and the
+narrowed ECO then took its own to 0.863 ns (against 0.870 ns) with one more,
+and its ``sclk`` from 1.764 to 1.795 ns against the base's 1.822 ns with one ``sg13g2_buf_8``
+(R37). ``hclk`` runs at 20 ns, so the extra latency costs no path inside the
+block, and the port budgets count from the mean arrival and move with it.
 
 On the workload run of release 2.0 the clock tree, gates included, takes
 17.76 mW in the base and 16.65 mW in the narrowed revision at the standard
@@ -457,6 +463,190 @@ detailed router. Antenna diodes (``sg13g2_antennanp``) are placed after global
 routing with a ratio margin of 30%, and the detailed router cures the rest.
 The rows are filled with ``sg13g2_fill_*`` cells alone, because decap cells
 break the Metal1 spacing rule M1.b.
+
+Spare cells
+-----------
+
+Both revisions carry 141 groups of spare cells, so that a logic change after
+hand-off can be made in metal alone. ``5_global_place`` makes them in the
+base before global placement, each group in two abutting rows and placed
+FIRM, so that the logic is placed around them. The groups stand on a
+checkerboard whose rows and columns are at most 140 um apart
+(``spare_pitch``), with its outer rows and columns on the core's edges, which
+puts every place in the rows within 140 um (x plus y) of a point. A point
+that falls on a macro or its halo takes the nearest free place within half
+the pitch, or none, and further groups are added where a place in the rows
+is still farther than 140 um from every group, mostly beside the macros.
+``make check-spares`` measures the routed result: every logic cell must lie
+within 150 um of a group's centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per group
+     - Reason
+   * - register
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - the design's own scan register, for a new state bit or pipeline stage
+   * - NAND, NOR
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - with the inverters they make any small function; the synthesized
+       netlist has 4,555 and 3,755 of them
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 2
+     - the netlist's most used cell (5,925), and a change most often needs a
+       polarity fixed
+   * - multiplexer
+     - ``sg13g2_mux2_1``
+     - 1
+     - an enable for a new register, which holds its output
+   * - AND-OR-invert
+     - ``sg13g2_a21oi_1``
+     - 1
+     - a gated term, such as a qualified set or clear, in one cell; the
+       netlist has 2,883
+   * - buffer
+     - ``sg13g2_buf_8``
+     - 1
+     - strong enough to drive a clock branch or a long wire
+   * - antenna diode
+     - ``sg13g2_antennanp``
+     - 1
+     - for a new wire that breaks the antenna rules, since a new diode would
+       change the base layers
+   * - tie
+     - ``sg13g2_tielo``
+     - 3
+     - hold the other spares' 18 inputs, at most eight each
+
+Each group's inputs are on its three tie cells, so that every spare is held
+at a constant and draws leakage alone. The register's clock and reset are
+tied low, which holds it in reset with no clock power, and its scan input and
+enable are tied too, so it stands outside the chains. Outputs are left open,
+and the diode is not connected. Every spare is placed FIRM and kept under
+``dont_touch``, so no repair sizes, moves or removes it, and the tree
+builder, which finds no clock on a spare, leaves it alone. The narrowed
+revision keeps exactly the base's spare instances through its outline stage
+and places the groups again before its global placement. It sets out the
+places of its own checkerboard (124 on the narrowed core) and gives each the
+base group nearest to it once the base's places are scaled to the narrowed
+width. The 17 groups left over keep their scaled places.
+
+An ECO that takes a spare register must connect in metal its clock pin to a
+leaf net of its clock's tree, behind the same clock gate as the function
+needs or behind none, its reset pin to its unit's reset net or to a tie high,
+its data pins, its scan enable to the scan enable net, and its scan input
+into a chain, with the next register's scan input moved to its output. The
+chain's new order must be given to the test patterns. ``flow/metal_eco.tcl``
+does this (below).
+
+The trial of R36 put one spare of every kind into release 2.0's routed base
+and ran the sign-off's ``equiv``, ``rtl``, ``structure``, ``clocks``,
+``constrained`` and ``slack`` checks on it. All passed, and neither logic
+check listed a spare among its unproved points, so the spares live in the
+layout alone, with no entry in the configurations and no spare module in the
+RTL.
+
+Tie cells
+---------
+
+Synthesis ties every constant input to one of two tie cells: the reset pins
+of the registers without a reset, the SRAMs' byte masks, test inputs and
+delay settings, and a few logic inputs, 12,561 pins in all. Left alone,
+repair gave each SRAM pin a tie of its own and buffered the rest into a tree
+of 1,984 buffers and inverters (13,220 um2 in release 2.0's base).
+``5_global_place`` therefore makes the ties itself (``flow/ties.tcl``). After
+a first global placement it takes every constant load off its tie, orders the
+loads in a serpentine along bands 40 um high and gives each run of at most
+eight loads (the kit's fanout limit), spanning at most 80 um, a tie cell of
+its own at the run's centre. The new tie nets are kept under ``dont_touch``,
+because repair would otherwise give each load a tie of its own again, and the
+timing-driven placement that follows puts each tie beside its loads. A tie
+that also drives a port keeps the port alone. The narrowed revision keeps the
+base's ties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make report-ties``, base
+     - Release 2.0 (R34)
+     - Release 2.1 (R37)
+   * - tie cells (area)
+     - 1,674 (12,149 um2)
+     - 1,690 (12,265 um2)
+   * - buffers and inverters behind them (area)
+     - 1,984 (13,220 um2)
+     - none
+   * - most loads on one tie's net
+     - 4
+     - 8
+
+Late changes in metal
+---------------------
+
+A logic change after hand-off is made on the release's routed databases of
+both revisions, with spares alone, so that the chip's base layers stay as
+taped out. The steps are these.
+
+1. The change is written in the RTL and kept as a patch
+   (``tests/eco/trial_rtl.patch`` for the trial). A copy of the RTL with the
+   patch is synthesized in a build folder of its own
+   (``build/eco_trial/synth``), never over ``build/synth``, and proved equal
+   to the patched RTL. That netlist differs from the routed one in names,
+   clock-gate groups, scan, repair and ties, so it serves only as the
+   reference of the equivalence check.
+2. The same change is written as a patch to the routed netlist
+   (``tests/eco/trial_netlist.patch``), in spare kinds alone. A line
+   ``net NAME`` makes a new net, ``cell NAME KIND PIN=NET ...`` a new cell of
+   a spare kind (``sdff``, ``nand``, ``nor``, ``inv``, ``mux``, ``aoi``,
+   ``buf``), and ``move INST/PIN NET`` puts an existing input on another net.
+   A net is a new one or ``@INST/PIN``, the net on an existing pin. Registers
+   keep their names in the routed netlist, so a patch names registers and
+   ports. An enable is made with a spare multiplexer that holds the
+   register's output, because no spare clock gate exists.
+3. ``scripts/eco_map.py`` maps each new cell onto a free spare of its kind,
+   the one whose larger distance to the centre of the cell's existing pins,
+   in the base and in the narrowed revision, is least. One mapping thus
+   serves both revisions, and the narrowed revision's check against the
+   base's netlist still holds after both are changed. A cell with no free
+   spare within ``ECO_REACH_UM`` (300 um, x plus y) stops the stage.
+4. ``flow/metal_eco.tcl`` (``make metal-eco``) reads each revision's
+   ``final.odb`` and takes the spares off their ties. A spare register's
+   ``CLK`` and ``RESET_B`` take a net of the same buffer tree and polarity
+   as the named register's pins, the one with room for a ninth load whose
+   nearest register lies nearest the spare, since the named register's own
+   clock leaf may stand 140 um off and hold eight loads already (the kit's
+   fanout limit). The register then joins the scan chain just ahead of the
+   nearest register on its new clock leaf: its ``SCD`` takes that
+   register's scan input net, its ``SCE`` a scan enable net with room, and
+   that register's ``SCD`` moves to the spare's ``Q``. A register whose scan
+   input is also its data, as a synchronizer's second stage, is passed
+   over. The stage prints the chain's new order, and sharing the clock leaf
+   keeps the new shift link free of skew. A touched net that would hold
+   more than eight loads stops the stage, and the patch must then take the
+   signal where there is room or add a spare buffer of its own. Every net
+   whose pins changed loses its
+   wires and is routed again incrementally. No cell is added, moved or
+   removed, and fill is left as it is.
+5. A routed net that breaks the antenna rules takes the nearest free spare
+   diode, up to ``ECO_ANTENNA_ROUNDS`` rounds (3). A fault left after them,
+   a fault on a net that the change did not touch and a routing violation
+   stop the stage. The stage writes into a folder of its own, which is
+   renamed to the revision only when it ends well, and never writes the
+   release database.
+6. Each changed revision is judged by ``signoff run --only
+   logic,layout,timing,decks`` of its own configurations
+   (``signoff/trial/eco_*.toml``): ``[frozen]`` against the revision's
+   release DEF keeps ``base_layers``, ``pins`` and ``outline`` with no
+   exception, ``equiv`` compares with the patched RTL's netlist and ``rtl``
+   with the patched RTL, and DRC and LVS run on a GDS streamed from the
+   changed database. ``make scan-sim`` runs on the changed netlists. The
+   verdict is SIGNOFF PARTIAL, because the bench is the release's.
 
 Results
 -------

@@ -12,6 +12,8 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set out $::env(ECO_DIR)
+# the kit's fanout limit
+set max_fanout 8
 file mkdir $out
 
 proc stop {message} {
@@ -57,6 +59,82 @@ proc driver_of {net} {
     }
   }
   return NULL
+}
+
+proc loads_of {net} {
+  set count [llength [$net getBTerms]]
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc is_repeater {inst} {
+  regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]
+}
+
+# the net at the top of a buffer tree, and whether the net below it is inverted
+proc tree_top {net} {
+  set inverted 0
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      return [list $net $inverted]
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        set net [$pin getNet]
+      }
+    }
+  }
+}
+
+# a net of the same buffer tree and polarity as a named one, with room for one more load, whose
+# nearest scan register on the same pin lies nearest the spare; a clock or reset leaf so taken keeps
+# its slew and fanout, where the named register's own leaf may be far off and full
+proc tree_net_near {named pin_name spare} {
+  global max_fanout
+  lassign [tree_top $named] top polarity
+  set box [$spare getBBox]
+  set best {}
+  set waiting [list [list $top 0]]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting entry]
+    lassign $entry net inverted
+    set nearest {}
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      if {[is_repeater $inst]} {
+        set output [output_of $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend waiting [list [$output getNet] [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? !$inverted : $inverted}]]
+        }
+      } elseif {[[$pin getMTerm] getName] eq $pin_name && [$inst findITerm SCD] ne "NULL"} {
+        # a clock leaf must hold a register that the new one can join the chain ahead of
+        if {$pin_name eq "CLK" && [[$inst findITerm SCD] getNet] eq [[$inst findITerm D] getNet]} continue
+        set other [$inst getBBox]
+        set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
+        if {![llength $nearest] || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+    }
+    if {$inverted != $polarity || ![llength $nearest] || [loads_of $net] >= $max_fanout} continue
+    if {![llength $best] || $nearest < [lindex $best 0]} {
+      set best [list $nearest $net]
+    }
+  }
+  if {![llength $best]} {
+    stop "no net of the tree of [$named getName] has room for [$spare getName]/$pin_name"
+  }
+  return [lindex $best 1]
 }
 
 # patch and mapping
@@ -154,10 +232,15 @@ foreach cell $cells {
     if {$pin eq "NULL"} {
       stop "$name: [[$spare getMaster] getName] has no pin $pin_name"
     }
+    set net [net_of $net_name]
+    if {$kind eq "sdff" && $pin_name in {CLK RESET_B} && [string index $net_name 0] eq "@"} {
+      set net [tree_net_near $net $pin_name $spare]
+      puts "metal_eco: $name takes $pin_name from [$net getName], of the tree of [[net_of $net_name] getName]"
+    }
     touch [$pin getNet]
     $pin disconnect
-    $pin connect [net_of $net_name]
-    touch [net_of $net_name]
+    $pin connect $net
+    touch $net
     dict set given $pin_name 1
   }
   # a register joins the scan chain just ahead of the nearest register on its own clock net
@@ -168,6 +251,8 @@ foreach cell $cells {
     foreach pin [$clock getITerms] {
       set inst [$pin getInst]
       if {$inst eq $spare || [[$pin getMTerm] getName] ne "CLK" || [$inst findITerm SCD] eq "NULL"} continue
+      # a link that is also the register's data, as into a synchronizer's second stage, stays whole
+      if {[[$inst findITerm SCD] getNet] eq [[$inst findITerm D] getNet]} continue
       set other [$inst getBBox]
       set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
       if {![llength $nearest] || $distance < [lindex $nearest 0]} {
@@ -179,7 +264,7 @@ foreach cell $cells {
     }
     set follower [lindex $nearest 1]
     set link [[$follower findITerm SCD] getNet]
-    set enable [[$follower findITerm SCE] getNet]
+    set enable [tree_net_near [[$follower findITerm SCE] getNet] SCE $spare]
     foreach pin_name {SCD SCE} net [list $link $enable] {
       set pin [$spare findITerm $pin_name]
       touch [$pin getNet]
@@ -223,6 +308,13 @@ foreach move $moves {
   puts "metal_eco: $reference moved to $net_name"
 }
 
+# no touched net may hold more loads than the kit's fanout limit
+foreach net [dict values $touched] {
+  if {[loads_of $net] > $max_fanout} {
+    stop "net [$net getName] would hold [loads_of $net] loads, over the limit of $max_fanout"
+  }
+}
+
 # wires of the touched nets are routed again
 set rerouted 0
 foreach net [dict values $touched] {
@@ -260,6 +352,17 @@ proc antenna_nets {} {
     stop "the antenna check counts $count faults and its report names [llength $nets] nets"
   }
   return $nets
+}
+# a failing case cuts the kit's antenna ratios in the session, after routing, to make a fault that
+# the router would otherwise avoid; the release flow leaves them as they are
+if {[info exists ::env(ECO_ANTENNA_RATIO_SCALE)]} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set rule [$layer getDefaultAntennaRule]
+    if {$rule eq "NULL"} continue
+    $rule setCAR [expr {[$rule getCAR] * $::env(ECO_ANTENNA_RATIO_SCALE)}]
+    $rule setPAR [expr {[$rule getPAR] * $::env(ECO_ANTENNA_RATIO_SCALE)}]
+  }
+  puts "metal_eco: antenna ratios scaled by $::env(ECO_ANTENNA_RATIO_SCALE) for a failing case"
 }
 set diodes_used {}
 for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS)} {incr round} {

@@ -51,6 +51,7 @@ def read_def(path):
     places = {}
     masters = {}
     free = {}
+
     section = None
     statement = ""
     units = 1000
@@ -113,16 +114,21 @@ def main():
         revision, _, path = item.partition("=")
         revisions.append((revision, *read_def(path)))
 
-    # the existing cells that each new cell touches, directly or through the patch's new nets
+    # the existing cells that each new cell touches, or, for a cell that touches none, those that its
+    # neighbours on the patch's new nets touch
+    direct = {}
+    for name, _, pins in cells:
+        direct[name] = {net[1:].rsplit("/", 1)[0] for net in pins.values() if net.startswith("@")}
     touching = {}
     for name, _, pins in cells:
-        touching[name] = {net[1:].rsplit("/", 1)[0] for net in pins.values() if net.startswith("@")}
-    for name, _, pins in cells:
+        touching[name] = set(direct[name])
+        if touching[name]:
+            continue
         for net in pins.values():
             if net in nets:
                 for other, _, other_pins in cells:
                     if other != name and net in other_pins.values():
-                        touching[name] |= {n[1:].rsplit("/", 1)[0] for n in other_pins.values() if n.startswith("@")}
+                        touching[name] |= direct[other]
     taken = set()
     lines = []
     for name, kind, _ in cells:
