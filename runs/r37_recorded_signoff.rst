@@ -156,9 +156,9 @@ The narrowed revision's clock tree draws 1.7 mW more than release 2.0's at
 the standard grade, and its power rises by 1.8 mW. The cause was not traced.
 The base's worst path at the fast grade is the corner-turn read from
 ``u_bank_1`` to ``capture[125]`` (+0.067 ns), 40 ps below release 2.0's,
-which only the clock skew moves. The spares' 23,536 um2 came to about the
-area that the tie cells freed, 13,220 um2 of buffers and the per-pin ties of
-the SRAMs' test and mask inputs, so the utilization stayed.
+which only the clock skew moves. The spares' 23,536 um2, less the 13,220 um2
+of buffers that the ties freed, raised the base's cell area by 9,387 um2,
+and its utilization stayed at 49.8%.
 
 Not checked
 -----------
