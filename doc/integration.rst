@@ -128,7 +128,7 @@ Supply
 The block's supply pins are its vertical TopMetal1 straps (``VDD`` and
 ``VSS``, 2.2 um wide, 37.8 um apart for each net), 67 for each net in the
 base revision and 59 for ``VDD`` and 60 for ``VSS`` in the narrowed one (routed
-DEFs of R34). They run the height of the core and stop short of
+DEFs of R34, which release 2.1 keeps, ``make check-outline``). They run the height of the core and stop short of
 the keep-out. The block uses no TopMetal2, which belongs to the chip. The chip
 is assumed to run horizontal TopMetal2 straps across the block, one ``VDD``
 and one ``VSS`` strap in every 200 um of height, ``VDD`` straps at 50 um plus a
@@ -143,10 +143,10 @@ routed DEF). A sparser chip grid must be checked at the top level.
 
 The specification's limit of 3% static drop per rail is the block's share.
 The chip's own drop in its TopMetal2 straps and bumps comes on top of it.
-The table gives the static drop of release 2.0 from the recorded sign-off
-R34, with the feed points at the crossings, on the workload run at the
-typical corner. Release 1.3 read 0.047% to 0.055% on ``VDD`` and 0.043% to
-0.056% on ``VSS`` at 122.5 to 135.1 mW (R28).
+The table gives the static drop of release 2.1 from the recorded sign-off
+R37, with the feed points at the crossings, on the workload run at the
+typical corner. Release 2.0 read 0.052% to 0.062% on ``VDD`` and 0.045% to
+0.059% on ``VSS`` at 103.1 to 114.4 mW (R34).
 
 .. list-table::
    :header-rows: 1
@@ -156,21 +156,21 @@ typical corner. Release 1.3 read 0.047% to 0.055% on ``VDD`` and 0.043% to
      - ``VDD`` drop (%)
      - ``VSS`` drop (%)
    * - base, standard
-     - 104.25
-     - 0.056
-     - 0.053
+     - 103.45
+     - 0.051
+     - 0.055
    * - base, fast
-     - 114.44
-     - 0.062
-     - 0.059
+     - 113.59
+     - 0.056
+     - 0.060
    * - narrowed, standard
-     - 103.14
-     - 0.052
+     - 104.90
+     - 0.045
      - 0.045
    * - narrowed, fast
-     - 113.25
-     - 0.057
-     - 0.050
+     - 115.17
+     - 0.049
+     - 0.049
 
 Clocks and resets
 -----------------
@@ -197,9 +197,9 @@ Clocks and resets
 
 The clock trees are built inside the block, so the chip sees each clock's
 insertion delay in the models' arcs and needs no latency of its own for the
-block's registers. The functional models of release 2.0 give the shortest
+block's registers. The functional models of release 2.1 give the shortest
 periods that the block's internal paths allow (``minimum_period`` of each
-clock pin, views of run R34):
+clock pin, views of run R37):
 
 .. list-table::
    :header-rows: 1
@@ -210,24 +210,25 @@ clock pin, views of run R34):
      - ``hclk``, base (ns)
      - ``hclk``, narrowed (ns)
    * - slow
-     - 7.291
-     - 7.242
-     - 5.794
-     - 5.989
+     - 7.277
+     - 7.228
+     - 6.199
+     - 6.267
    * - typical
-     - 4.615
      - 4.628
-     - 3.790
-     - 3.910
+     - 4.613
+     - 4.038
+     - 4.089
    * - fast
-     - 3.125
-     - 3.144
-     - 2.660
-     - 2.725
+     - 3.137
+     - 3.140
+     - 2.810
+     - 2.835
 
 At the slow corner both revisions' minimum ``sclk`` periods lie below the
-fast grade's 7.398 ns. In release 1.3 they were 7.235 and 7.311 ns (R28), and
-in release 1.2 7.521 and 7.525 ns (R24).
+fast grade's 7.398 ns. In release 2.0 they were 7.291 and 7.242 ns (R34), in
+release 1.3 7.235 and 7.311 ns (R28), and in release 1.2 7.521 and 7.525 ns
+(R24).
 
 For the chip the fast grade changes the period of ``sclk`` and nothing else.
 The layout, abstract, GDS, parasitics and models are the same files at both
@@ -261,8 +262,8 @@ those of release 1.3.
 Because they count from the mean arrival, the budgets move with the clock
 tree. The chip's clock must reach the block's clock pins early enough that
 the mean arrival at the port registers falls where the chip's own registers
-expect it. Mean clock arrival at the port registers of release 2.0, the same
-at both grades, from the recorded sign-off R34 (extracted wires, 5%
+expect it. Mean clock arrival at the port registers of release 2.1, the same
+at both grades, from the recorded sign-off R37 (extracted wires, 5%
 derates):
 
 .. list-table::
@@ -273,39 +274,38 @@ derates):
      - Typical (ns)
      - Fast (ns)
    * - base, ``sclk``
-     - 1.827
-     - 1.163
-     - 0.784
+     - 1.854
+     - 1.172
+     - 0.779
    * - base, ``hclk``
-     - 0.694
-     - 0.442
-     - 0.297
+     - 0.886
+     - 0.559
+     - 0.376
    * - narrowed, ``sclk``
-     - 1.836
-     - 1.161
-     - 0.776
+     - 1.862
+     - 1.190
+     - 0.812
    * - narrowed, ``hclk``
-     - 0.835
-     - 0.528
-     - 0.358
+     - 0.881
+     - 0.562
+     - 0.386
 
-The narrowed routed ECO matches its mean ``sclk`` arrival at the slow corner
-to the base's. In release 2.0 the two differ by 8 ps at the slow corner, 2 ps
-at the typical and 7 ps at the fast corner (R34), so a chip can take either
-revision with one ``sclk`` budget. In release 1.3 they differed by 4, 18 and
-23 ps (R27), in release 1.2 by 0.169 ns at the slow corner, in release 1.1
-by 26 ps and in release 1.0 by 0.265 ns.
-
-Nothing matches the ``hclk`` trees. The narrowed routed ECO can only put
-buffers ahead of a root, which makes a tree later, and the narrowed ``hclk``
-tree is already the later one. In release 2.0 the two means differ by 0.141 ns
-at the slow corner, the narrowed revision's being the later (R34), where
-release 1.3's narrowed mean was 0.133 ns the earlier (R28). A chip that is to
-take either revision must allow for that in its ``hclk`` budget to the block.
+The narrowed routed ECO matches its mean ``sclk`` and ``hclk`` arrivals at
+the slow corner to the base's. In release 2.1 the ``sclk`` means differ by 8
+ps at the slow corner, 19 ps at the typical and 33 ps at the fast corner, and
+the ``hclk`` means by 5, 3 and 10 ps (R37), so a chip can take either
+revision with one budget for each clock. The base's finish stage first
+brings its ``hclk`` tree to a mean of 0.84 ns in the flow, above what either
+revision's tree reaches alone, because buffers ahead of a root can only make
+a tree later. In release 2.0 only ``sclk`` was matched, and the ``hclk``
+means differed by 0.141 ns, the narrowed revision's being the later (R34).
+Against release 2.0 the ``hclk`` means are 0.192 ns (base) and 0.046 ns
+(narrowed) later at the slow corner, and a chip's ``hclk`` budget to the
+block must allow for that.
 
 Port skew is the largest distance of a port register's clock arrival from
 that mean. In the functional mode it peaks at the slow corner, as follows
-(R34):
+(R37):
 
 .. list-table::
    :header-rows: 1
@@ -314,24 +314,26 @@ that mean. In the functional mode it peaks at the slow corner, as follows
      - Port skew (ns)
      - Register
    * - base, ``sclk``
-     - 0.120
-     - ``u_det_out.advance``
+     - 0.127
+     - ``u_hop_ctrl.boundary_late``
    * - base, ``hclk``
-     - 0.009
-     - ``u_cfg_sync.snapshot[73]``
+     - 0.018
+     - ``u_ahb_regs.regs[268]``
    * - narrowed, ``sclk``
-     - 0.114
+     - 0.103
      - ``u_hop_ctrl.beam_ready``
    * - narrowed, ``hclk``
-     - 0.019
-     - ``u_ahb_regs.regs[5]``
+     - 0.015
+     - ``u_ahb_regs.regs[90]``
 
-In shift the last register of chain 0, ``u_corner_turn.capture[63]``, is
-clocked 0.258 ns after the mean in the base and 0.327 ns in the narrowed
-revision at the slow corner, against a limit of 1.2 ns in shift. Useful skew
-moved it later for the corner-turn SRAM read at the fast grade, because the
-scan outputs have no budget outside shift. The sign-off's port skew figure
-(``port_skew_ns``) is this shift figure. In release 1.3 the functional
+In shift the last register of chain 0, ``u_corner_turn.capture[0]``, is
+clocked 0.338 ns after the mean in the base and 0.259 ns in the narrowed
+revision at the slow corner, against a limit of 1.2 ns in shift (R37;
+``capture[63]`` at 0.258 and 0.327 ns in release 2.0). Useful skew moved it
+later for the corner-turn SRAM read at the fast grade, because the scan
+outputs have no budget outside shift. The sign-off's port skew figure
+(``port_skew_ns``) is this shift figure. In release 2.0 the functional
+``sclk`` port skew was 0.120 and 0.114 ns (R34). In release 1.3 the functional
 ``sclk`` port skew was 0.086 and 0.177 ns, the narrowed revision's
 ``u_hop_ctrl.word_count[1]`` being clocked that much late, and 0.013 ns at
 most on ``hclk`` (R28). In release 1.2 the ``sclk`` figures were 0.103 and
@@ -539,11 +541,12 @@ files that the stream merges and equal that cell shape for shape, with its
 children compared by their layouts. ``make chip-read-fails`` shows every
 reading rejecting a bad copy of the views.
 
-Clock arrival at the reference registers of the release 1.3 views in the
-functional mode, late / early (run R28, the same at both grades). The
-reference registers of the narrowed revision are
-``u_fft.u_stage_4.g_delay_registers.line[267]$_DFF_P_/CLK`` for ``sclk`` and
-``u_ahb_regs.regs[217]$_DFFE_PN0P_/CLK`` for ``hclk``.
+Clock arrival at the reference registers of the release 2.1 views in the
+functional mode, late / early (run R37, the same at both grades). The
+reference registers are ``u_hop_ctrl.settings[564]$_DFFE_PP_/CLK`` for
+``sclk`` and ``u_ahb_regs.regs[314]$_DFFE_PN0P_/CLK`` for ``hclk`` in the
+base, and ``u_ridge.out_power[19]$_DFFE_PP_/CLK`` and
+``u_ahb_regs.regs[101]$_DFFE_PN0P_/CLK`` in the narrowed revision.
 
 .. list-table::
    :header-rows: 1
@@ -553,29 +556,30 @@ reference registers of the narrowed revision are
      - Typical (ns)
      - Fast (ns)
    * - base, ``sclk``
-     - 1.855 / 1.678
-     - 1.188 / 1.075
-     - 0.805 / 0.728
+     - 1.848 / 1.672
+     - 1.182 / 1.070
+     - 0.787 / 0.712
    * - base, ``hclk``
-     - 0.719 / 0.651
-     - 0.463 / 0.419
-     - 0.312 / 0.282
+     - 0.887 / 0.803
+     - 0.566 / 0.512
+     - 0.383 / 0.346
    * - narrowed, ``sclk``
-     - 1.836 / 1.661
-     - 1.193 / 1.079
-     - 0.819 / 0.741
+     - 1.839 / 1.664
+     - 1.178 / 1.066
+     - 0.799 / 0.723
    * - narrowed, ``hclk``
-     - 0.572 / 0.517
-     - 0.374 / 0.338
-     - 0.260 / 0.236
+     - 0.885 / 0.800
+     - 0.562 / 0.509
+     - 0.383 / 0.347
 
-The views of both revisions of release 2.0 were read at both grades on R34's
-views (``make chip-read`` and ``make chip-read GRADE=fast`` in R34's clone).
-Every signal pin was routed with no violation, and every budget was met at
-every corner. Worst slack of each port group, setup at the slow corner and
-hold at the fast one, where each is smallest, with the setup slack at both
-grades (hold does not depend on the grade; the readings of release 1.3's views
-are in R28, and of earlier releases in R19, R22 and R24):
+The views of both revisions of release 2.1 were read at both grades on R37's
+views (``make chip-read`` and ``make chip-read GRADE=fast``, each also with
+``VARIANT=narrow``, in R37's clone). Every signal pin was routed with no
+violation, and every budget was met at every corner. Worst slack of each port
+group, setup at the slow corner and hold at the fast one, where each is
+smallest, with the setup slack at both grades (hold does not depend on the
+grade; the readings of release 2.0's views are in R34, and of earlier
+releases in R19, R22, R24 and R28):
 
 .. list-table::
    :header-rows: 1
@@ -590,78 +594,78 @@ are in R28, and of earlier releases in R19, R22 and R24):
      - Hold, narrowed (ns)
    * - ``beam_*`` inputs
      - 0.0 to 3.3
-     - +1.275
-     - +0.535
-     - +1.178
-     - +0.438
-     - +0.170
-     - +0.126
+     - +1.193
+     - +0.453
+     - +1.484
+     - +0.744
+     - +0.109
+     - +0.178
    * - ``beam_*`` outputs
      - 0.0 to 3.3
-     - +2.669
-     - +1.929
-     - +1.951
-     - +1.211
-     - +0.442
-     - +0.751
+     - +2.549
+     - +1.809
+     - +2.547
+     - +1.807
+     - +0.539
+     - +0.566
    * - ``ping_*`` inputs
      - 0.0 to 3.7
-     - +2.581
-     - +1.841
-     - +2.813
-     - +2.073
-     - +0.194
-     - +0.151
+     - +2.717
+     - +1.977
+     - +2.870
+     - +2.130
+     - +0.165
+     - +0.153
    * - ``det_*`` inputs
      - 0.0 to 4.1
-     - +0.994
-     - +0.254
-     - +1.188
-     - +0.448
-     - +0.184
-     - +0.160
+     - +1.382
+     - +0.642
+     - +1.299
+     - +0.559
+     - +0.163
+     - +0.179
    * - ``det_*`` outputs
      - 0.0 to 4.1
+     - +2.726
+     - +1.986
      - +2.831
      - +2.091
-     - +2.408
-     - +1.668
-     - +0.105
-     - +0.112
+     - +0.118
+     - +0.110
    * - ``ahb_*`` inputs
      - 0.0 to 10.0
-     - +6.955
-     - +6.955
-     - +6.800
-     - +6.800
+     - +7.126
+     - +7.126
+     - +6.865
+     - +6.865
      - +0.107
-     - +0.109
+     - +0.101
    * - ``ahb_*`` outputs
      - 0.0 to 10.0
-     - +5.073
-     - +5.073
-     - +4.849
-     - +4.849
-     - +0.257
-     - +0.253
+     - +5.041
+     - +5.041
+     - +4.785
+     - +4.785
+     - +0.255
+     - +0.227
    * - ``hresetn``
      - 0.0 to 10.0
-     - +8.090
-     - +8.090
-     - +7.381
-     - +7.381
-     - +0.188
-     - +0.276
+     - +7.728
+     - +7.728
+     - +6.724
+     - +6.724
+     - +0.112
+     - +0.196
 
-Against the fast limits the worst port at the slow corner is ``det_ready``
-at +0.254 ns in the base and ``beam_valid`` at +0.438 ns in the narrowed
-revision (``beam_valid`` +0.323 ns and ``det_ready`` +0.255 ns in release
-1.3).
+Against the fast limits the worst port at the slow corner is ``beam_valid``
+at +0.453 ns in the base and ``det_ready`` at +0.559 ns in the narrowed
+revision (``det_ready`` +0.254 ns and ``beam_valid`` +0.438 ns in release
+2.0).
 
 The shift models of both revisions met the scan budgets at every corner
 (setup at the slow corner and hold at the fast one below, where each is
 smallest), and both GDS files passed the reading with all 225 signal pins
-and both supply pins drawn and labelled (R34). The shift models and the GDS
+and both supply pins drawn and labelled (R37). The shift models and the GDS
 are the same files at both grades and read the same against either limits.
 
 .. list-table::
@@ -675,16 +679,16 @@ are the same files at both grades and read the same against either limits.
      - Hold, narrowed (ns)
    * - ``scan_in*`` inputs
      - 0.0 to 10.0
-     - +28.194
-     - +28.085
-     - +0.105
-     - +0.111
+     - +28.361
+     - +28.056
+     - +0.127
+     - +0.119
    * - ``scan_out*`` outputs
      - 0.0 to 10.0
-     - +26.666
-     - +24.563
-     - +0.590
-     - +0.692
+     - +25.986
+     - +25.241
+     - +0.672
+     - +0.684
 
 ``scan_en`` and ``test_mode`` are held high by case analysis in shift and
 have no budget, so no reading times them. The GDS reading compares the cells
@@ -705,6 +709,62 @@ The chip reading times each port group both ways. In R34 the flat netlist
 gave every group's worst slack within 0.097 ns of its model's, in both
 revisions and at both grades (0.134 ns in R28). The largest gap is at the
 scan outputs in shift, where the model is the more pessimistic.
+
+Changes from release 2.0
+------------------------
+
+Release 2.1 keeps release 2.0's netlist, outline, pins, supply grid and macro
+places, and lays out both revisions again with 141 groups of spare cells and
+with tie cells beside their loads. ``make check-outline`` holds each routed
+revision's die, rows, tracks, pins, macros, keep-out and supply wiring to
+tables of R34's routed DEFs (``tests/cases/release_2_0_outline_*.txt``), so
+the chip's floorplan, abstract pins and supply straps stay as they were. The
+views change in their insides, their timing and their power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (R34)
+     - Release 2.1 (R37)
+   * - die, pins, straps, macros
+     - as described above
+     - the same (``make check-outline``)
+   * - mean ``sclk`` arrival at the port registers, slow corner, base /
+       narrowed (ns)
+     - 1.827 / 1.836
+     - 1.854 / 1.862
+   * - mean ``hclk`` arrival at the port registers, slow corner, base /
+       narrowed (ns)
+     - 0.694 / 0.835
+     - 0.886 / 0.881
+   * - port skew, ``sclk``, functional mode, slow corner, base / narrowed
+       (ns)
+     - 0.120 / 0.114
+     - 0.127 / 0.103
+   * - power, workload run, standard grade, base / narrowed (mW)
+     - 104.25 / 103.14
+     - 103.45 / 104.90
+   * - power, workload run, fast grade, base / narrowed (mW)
+     - 114.44 / 113.25
+     - 113.59 / 115.17
+   * - worst static drop, base / narrowed, standard grade
+     - 0.056% / 0.052%
+     - 0.055% / 0.045%
+
+The ``hclk`` means now agree between the revisions, and the chip's ``hclk``
+budget to the block must allow for the later means. The port budgets keep
+their values and their reference, the mean arrival at the port registers.
+
+A late logic change reaches the chip in metal alone. It is made by the
+stage of ``doc/layout.rst`` (Late changes in metal) on the released routed
+databases of both revisions, with the spares that both already hold, and is
+signed off with ``[frozen]`` keeping the base layers, pins and outline. The
+chip then takes new metal and via layers of the block's GDS, a new netlist,
+new parasitics and new timing models, while its base layers, floorplan,
+abstract and supply stay. A changed register joins a scan chain, so the
+chain that takes it is one register longer and the test patterns must
+follow the order that the stage prints.
 
 Changes from release 1.3
 ------------------------
