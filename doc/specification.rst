@@ -714,30 +714,33 @@ about 105.7 mW for the base at the standard grade.
    :header-rows: 1
 
    * - Revision, grade
-     - Power, release 1.3 (R28)
      - Power, release 2.0 (R34)
-     - Clock tree, release 1.3 (R28)
+     - Power, release 2.1 (R37)
      - Clock tree, release 2.0 (R34)
+     - Clock tree, release 2.1 (R37)
    * - base, standard
-     - 122.5
      - 104.25
-     - 18.2
+     - 103.45
      - 17.76
+     - 16.94
    * - base, fast
-     - 134.5
      - 114.44
-     - 20.0
+     - 113.59
      - 19.46
+     - 18.58
    * - narrowed, standard
-     - 123.0
      - 103.14
-     - 18.0
+     - 104.90
      - 16.65
+     - 18.32
    * - narrowed, fast
-     - 135.1
      - 113.25
-     - 19.7
+     - 115.17
      - 18.25
+     - 20.07
+
+Release 1.3 read 122.5, 134.5, 123.0 and 135.1 mW (R28). The spares of
+release 2.1 are held at constants and add leakage alone.
 
 The flow's own power report (``make report-power``) reads about 20% less
 than the sign-off. Nearly all of the gap is internal power of the register
@@ -798,6 +801,11 @@ clock tree and repair. Utilization is (standard-cell area + macro area) /
 (core area - keep-out area), fill and decap excluded. At 50% this gives a core
 of about 3.9 mm2, about 2,330 by 1,660 um at 1.4:1. The measured synthesized
 area and the outline derived from it are recorded in the run records.
+From release 2.1 each revision also holds 141 groups of spare cells for late
+changes in metal (23,536 um2, 1,128 logic spares, ``doc/layout.rst``), which
+count in the utilization. Every logic cell must lie within 150 um (x plus y)
+of a group, and the base and narrowed revisions stay at 50% and 56% on
+release 2.0's dies.
 
 The first estimate of 31,000 cells was low. The first synthesis (run R01)
 counted 65,642 cells at COEF_WIDTH 14 for the cell area that the plan expects,
