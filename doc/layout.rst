@@ -8,7 +8,7 @@ in ``tools/README.rst``.
 
 .. figure:: images/dfb_routed.png
 
-   Routed layout of release 1.3 (R27, run 4), supply wires and fill hidden.
+   Routed base of release 2.1 (R37), supply wires and fill hidden.
    The five corner-turn banks stand on the west edge, the FFT delays on the
    north edge and the CFAR buffers in the south-east, as in release 2.0.
 
@@ -478,7 +478,13 @@ that falls on a macro or its halo takes the nearest free place within half
 the pitch, or none, and further groups are added where a place in the rows
 is still farther than 140 um from every group, mostly beside the macros.
 ``make check-spares`` measures the routed result: every logic cell must lie
-within 150 um of a group's centre.
+within 150 um of a group's centre. In R37 the farthest lies 141.33 um from a
+group in the base and 141.69 um in the narrowed revision.
+
+.. figure:: images/dfb_spares.png
+
+   The 141 spare groups (red) over the routed base of release 2.1, each with
+   its reach of 150 um, drawn by ``make spares-picture``.
 
 .. list-table::
    :header-rows: 1
@@ -651,10 +657,10 @@ taped out. The steps are these.
 Results
 -------
 
-Release 2.0, from the recorded sign-off R34 of both revisions at both grades,
-run from a clean checkout of commit 450ac70 (extracted wires, 5% derates),
+Release 2.1, from the recorded sign-off R37 of both revisions at both grades,
+run from a clean checkout of commit 37ccf61 (extracted wires, 5% derates),
 setup at the slow corner and hold at the fast one. Every check passed at all
-four levels.
+four levels. Release 2.0's figures (R34) stand in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -665,40 +671,41 @@ four levels.
      - Narrowed, standard
      - Narrowed, fast
    * - setup slack (ns)
-     - +0.848
-     - +0.108
-     - +0.791
-     - +0.106
+     - +0.808 (+0.848)
+     - +0.068 (+0.108)
+     - +0.907 (+0.791)
+     - +0.167 (+0.106)
    * - hold slack (ns)
-     - +0.083
-     - +0.083
-     - +0.097
-     - +0.097
+     - +0.098 (+0.083)
+     - +0.098 (+0.083)
+     - +0.095 (+0.097)
+     - +0.095 (+0.097)
    * - setup slack in shift (ns)
-     - +2.699
-     - +2.699
-     - +2.357
-     - +2.357
+     - +2.500 (+2.699)
+     - +2.500 (+2.699)
+     - +2.198 (+2.357)
+     - +2.198 (+2.357)
    * - port skew, ``sclk``, functional mode (ns)
-     - 0.120
-     - 0.120
-     - 0.114
-     - 0.114
+     - 0.127 (0.120)
+     - 0.127 (0.120)
+     - 0.103 (0.114)
+     - 0.103 (0.114)
    * - power, workload run (mW)
-     - 104.25
-     - 114.44
-     - 103.14
-     - 113.25
+     - 103.45 (104.25)
+     - 113.59 (114.44)
+     - 104.90 (103.14)
+     - 115.17 (113.25)
 
 Hold slack in shift is the same as in the functional mode. The sign-off's port
 skew figure (``port_skew_ns``) is that of shift, set by the last register of
 chain 0 (see Clock tree). The worst path at the fast grade is a corner-turn
-SRAM read in both revisions, from bank 0 into ``u_corner_turn.capture[54]`` at
-+0.107 ns in the base and from bank 1 into ``u_corner_turn.capture[108]`` at
-+0.106 ns in the narrowed revision. The base's next is ``det_ready`` into
-``u_det_out.entry[1][6]``, 13 levels at +0.181 ns (``make report-paths
-GRADE=fast``). The routed base has 67,809 cells besides fill and macros
-(1,298,267 um2) and a utilization of 0.498 by ``scripts/check_floorplan.tcl``.
+SRAM read in both revisions, from bank 1 into ``u_corner_turn.capture[125]``
+at +0.067 ns in the base and into ``u_corner_turn.capture[74]`` at +0.167 ns
+in the narrowed revision. The base's next that is not such a read is
+``u_ridge.peak_valid[5]`` into ``u_ridge.peak_valid[0]`` at +0.098 ns (``make
+report-paths GRADE=fast``). The routed base has 67,824 cells besides fill and
+macros (1,307,654 um2), spares included, and a utilization of 0.500 by
+``scripts/check_floorplan.tcl``.
 
 Release 1.3, from the whole sign-off R28 (commit 871caf7, extracted wires, 5%
 derates), kept for history, base revision at the standard grade (sclk 8.138
@@ -747,7 +754,7 @@ as in the base.
 
 .. figure:: images/dfb_narrow_routed.png
 
-   Narrowed layout of release 1.3, supply wires and fill hidden.
+   Narrowed layout of release 2.1, supply wires and fill hidden.
 
 .. list-table::
    :header-rows: 1
@@ -759,17 +766,20 @@ as in the base.
        inverter pairs of the clock trees and of setup repair taken out;
        registers and scan links compared with the base's; die, core, tracks
        and rows of the narrowed outline; macros and east pins moved; the
-       beam input registers held at the base's places
+       beam input registers held at the base's places; every spare of the
+       base kept and freed for placing again
    * - ``4_grid``, ``5_global_place``
-     - the base's scripts
+     - the base's scripts, which place the base's spare groups again over
+       the narrowed core and keep the base's ties
    * - ``7_detail_place``
      - slew and load repair, the beam input registers freed, legalization
    * - ``8_clock_tree``, ``9_route``
      - as the base's, with no gate cloned in setup repair
    * - ``9_eco``
-     - slew and load repair with 12% margin on the routed wires, nets over
-       1,000 um buffered and hold repaired, in two rounds, with a detailed
-       route of the changes after each
+     - mean ``sclk`` and ``hclk`` arrivals brought to the base's, slew and
+       load repair with 12% margin on the routed wires, nets over 1,000 um
+       buffered and hold repaired, in two rounds, with a detailed route of
+       the changes after each
    * - ``10_finish``
      - fill cells, supply connections and the final files
 
@@ -930,8 +940,10 @@ compares the narrowed pins with the base's table, and
 Results
 ~~~~~~~
 
-Release 2.0's figures of both revisions are given with the base's results
-(R34). Release 1.3, from the whole sign-off R28 (extracted wires, 5%
+Release 2.1's figures of both revisions are given with the base's results
+(R37), with release 2.0's (R34) beside them. The narrowed revision keeps the
+base's 141 spare groups, placed again over its core (farthest logic cell
+141.69 um from a group), and the base's ties. Release 1.3, from the whole sign-off R28 (extracted wires, 5%
 derates), kept for history, at the standard grade. At the fast grade every
 functional setup slack was 0.740 ns less:
 
