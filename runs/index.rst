@@ -325,3 +325,21 @@ unless a record says otherwise.
      - n/a
      - 0 markers, LVS clean
      - 1,298,267, 1,294,747
+   * - :doc:`r36_spare_trial`
+     - eda5041, with the trial script of 15d16be
+     - one spare of every kind in release 2.0's routed base, its register's clock, reset and scan pins tied: equiv, rtl, structure, clocks, constrained and slack passed, no spare among the unproved points; spares stay in the layout alone
+     - +0.848 (base, standard)
+     - 0
+     - +0.083 (fast corner)
+     - 0
+     - not run
+     - 1,298,267 and the spares
+   * - :doc:`r37_recorded_signoff`
+     - 37ccf61
+     - whole sign-off of release 2.1, spares and tie cells in both revisions on release 2.0's outlines, SIGNOFF PASS for all four levels, recorded; power 103.4 and 104.9 mW (fast grade 113.6 and 115.2 mW); mean hclk arrivals 5 ps apart
+     - +0.808, +0.907 (fast grade +0.068, +0.167)
+     - 0
+     - +0.098, +0.095 (fast corner)
+     - 0
+     - 0 markers, LVS clean
+     - 1,307,654, 1,314,847
