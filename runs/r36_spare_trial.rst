@@ -5,7 +5,8 @@ One spare of every kind was put into a copy of release 2.0's routed base
 (``build/flow/base/final.odb`` of the working build, whose ``final.def``
 equals R34's by sha256) before any layout with spares was built, to see
 whether the sign-off takes registers and gates that the frozen RTL lacks.
-``make spare-trial`` (``scripts/spare_trial.tcl``) took out fill cells near
+``scripts/spare_trial.tcl`` (run since by ``make spare-trial``), at commit
+eda5041 with the script as 15d16be commits it, took out fill cells near
 the core's centre and placed, FIRM and under ``dont_touch``, one
 ``sg13g2_sdfrbpq_1``, ``nand2_1``, ``nor2_1``, ``inv_1``, ``mux2_1``,
 ``a21oi_1``, ``o21ai_1``, ``xnor2_1``, ``buf_8`` and ``antennanp``, with
