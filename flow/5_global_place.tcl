@@ -68,6 +68,9 @@ if {$::env(VARIANT) eq "base"} {
   distribute_ties
 }
 
+# the new spares and ties on the supply nets
+global_connect
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # slew, capacitance and fanout repair on estimated wires

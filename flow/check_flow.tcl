@@ -48,11 +48,34 @@ read_sdc $mode_sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement
 
+# an unused spare register keeps its clock pin on a tie
+proc tied_spare_clock {name} {
+  global block
+  if {![regexp {^(spare_[^/]+)/CLK$} $name -> inst_name]} {
+    return 0
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # unconstrained ports and endpoints, loops and clocks
 set report $flow_dir/check_setup.[file rootname [file tail $mode_sdc]].txt
 check_setup -verbose > $report
 set stream [open $report]
 set kind ""
+set spare_clocks 0
 foreach line [split [read $stream] "\n"] {
   if {[string match "Warning:*" $line]} {
     set kind $line
@@ -61,9 +84,14 @@ foreach line [split [read $stream] "\n"] {
   set name [string trim $line]
   if {$name eq ""} continue
   if {[string match "*missing set_*_delay*" $kind] && $name in $bounded_ports} continue
+  if {[string match "*unclocked register*" $kind] && [tied_spare_clock $name]} {
+    incr spare_clocks
+    continue
+  }
   fail "$mode_sdc: $kind $name"
 }
 close $stream
+puts "$mode_sdc: $spare_clocks unused spare registers with their clock on a tie"
 
 # supply pins
 set open_pins 0
@@ -117,13 +145,18 @@ while {[llength $waiting]} {
     }
   }
 }
+# an unused spare register keeps its scan enable on a tie, with its clock
 set enables 0
+set spare_enables 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCE] ne "NULL"} {
+  if {[$inst findITerm SCE] eq "NULL"} continue
+  if {[tied_spare_clock "[$inst getName]/CLK"]} {
+    incr spare_enables
+  } else {
     incr enables
   }
 }
-puts "scan enable tree: $reached of $enables enable pins, widest fanout $widest"
+puts "scan enable tree: $reached of $enables enable pins, widest fanout $widest; $spare_enables unused spares left out"
 if {$reached != $enables} {
   fail "$scan_enable_port reaches $reached of $enables scan enable pins"
 }
