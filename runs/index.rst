@@ -336,7 +336,7 @@ unless a record says otherwise.
      - 1,298,267 and the spares
    * - :doc:`r37_recorded_signoff`
      - 37ccf61
-     - whole sign-off of release 2.1, spares and tie cells in both revisions on release 2.0's outlines, SIGNOFF PASS for all four levels, recorded; power 103.4 and 104.9 mW (fast grade 113.6 and 115.2 mW); mean hclk arrivals 5 ps apart
+     - whole sign-off of the first layouts with spares and tie cells on release 2.0's outlines, SIGNOFF PASS for all four levels, recorded, superseded by R38 after the flow check failed on its commit; power 103.4 and 104.9 mW (fast grade 113.6 and 115.2 mW); mean hclk arrivals 5 ps apart
      - +0.808, +0.907 (fast grade +0.068, +0.167)
      - 0
      - +0.098, +0.095 (fast corner)

@@ -1,5 +1,13 @@
-R37: recorded sign-off of release 2.1
-=====================================
+R37: recorded sign-off of the first layouts with spares
+=======================================================
+
+R37 passed at all four levels, but ``make ci`` then failed on its commit:
+the flow check found the spares' and new ties' supply pins off their nets in
+the databases of stages 5 to 9, which only the finish stage joined, and
+counted the spare registers' tied clocks and scan enables. The fix joins them
+in ``5_global_place``, which changes the routed layouts in the names and
+places of a few hold buffers and one fill cell, so R38 signed off the fixed
+commit again, and R37's figures are superseded by R38's.
 
 The whole sign-off of both revisions at both grades from a clean clone of
 commit 37ccf61, with an empty ``build/``::
@@ -25,7 +33,7 @@ utilization, pins, clocks and their failing cases, the scan simulation, the
 four-state reset run, the views of both grades, ``check-spares``,
 ``check-outline`` and their failing cases, and ``make equiv-narrow``. The
 layouts equal the working build's (``final.def`` of the base compared by
-sha256), on which the ECO trial R39 ran.
+sha256).
 
 .. code-block:: none
 
@@ -36,7 +44,7 @@ sha256), on which the ECO trial R39 ran.
 
 The clone stood outside the project's folder, so the lock check found no
 locked files to compare and was not applicable. ``signoff lock`` passes on
-main, and the release run R38 ran where the lock check applies. Each run
+main. Each run
 wrote its figures to ``runs/signoff.csv``.
 
 Before and after
@@ -164,5 +172,6 @@ Not checked
 -----------
 
 The recorded run held each level to the figures that it wrote, so the check
-``record`` was not applicable; R38 holds them to this record. The chip
-reading of the views ran after the sign-off in the same clone (below).
+``record`` was not applicable. The chip reading of the views passed at both
+grades in the same clone after the sign-off. No release run was made on
+R37's build.
