@@ -1,7 +1,7 @@
 Trial late change
 =================
 
-The trial change proves the metal-only ECO stage on release 2.0. It is a
+The trial change proves the metal-only ECO stage on release 2.1. It is a
 small fix in ``det_out``, kept as a patch of the frozen RTL
 (``trial_rtl.patch``) and as a patch of the routed netlist written with spare
 kinds alone (``trial_netlist.patch``). Neither is applied to ``rtl/`` or to a
