@@ -343,3 +343,12 @@ unless a record says otherwise.
      - 0
      - 0 markers, LVS clean
      - 1,307,654, 1,314,847
+   * - :doc:`r38_recorded_signoff`
+     - 0e31611 (the code of e20f960)
+     - whole sign-off of release 2.1's layouts, both revisions at both grades from a clean build, SIGNOFF PASS for all four levels with the lock check passing, recorded; power 103.4 and 103.8 mW (fast grade 113.6 and 114.0 mW), clock tree 16.9 and 17.2 mW; mean sclk and hclk arrivals 29 and 18 ps apart
+     - +0.808, +0.899 (fast grade +0.068, +0.159)
+     - 0
+     - +0.098, +0.095 (fast corner)
+     - 0
+     - 0 markers, LVS clean
+     - 1,307,656, 1,311,780

@@ -1,7 +1,7 @@
 name,figure,value
 dfb-base,bench_hop_cycles,4096
 dfb-base,bench_latency_cycles,4668
-dfb-base,cell_area_um2,1.30765e+06
+dfb-base,cell_area_um2,1.30766e+06
 dfb-base,core_area_um2,4.53419e+06
 dfb-base,die_area_um2,4.57058e+06
 dfb-base,excepted_endpoints,2717
@@ -16,7 +16,7 @@ dfb-base,timed_endpoints,53368
 dfb-base,wire_length_um,3.74215e+06
 dfb-fast-base,bench_hop_cycles,4096
 dfb-fast-base,bench_latency_cycles,4668
-dfb-fast-base,cell_area_um2,1.30765e+06
+dfb-fast-base,cell_area_um2,1.30766e+06
 dfb-fast-base,core_area_um2,4.53419e+06
 dfb-fast-base,die_area_um2,4.57058e+06
 dfb-fast-base,excepted_endpoints,2717
@@ -31,31 +31,31 @@ dfb-fast-base,timed_endpoints,53368
 dfb-fast-base,wire_length_um,3.74215e+06
 dfb-fast-narrow,bench_hop_cycles,4096
 dfb-fast-narrow,bench_latency_cycles,4668
-dfb-fast-narrow,cell_area_um2,1.31485e+06
+dfb-fast-narrow,cell_area_um2,1.31178e+06
 dfb-fast-narrow,core_area_um2,4.04708e+06
 dfb-fast-narrow,die_area_um2,4.08143e+06
 dfb-fast-narrow,excepted_endpoints,2717
 dfb-fast-narrow,exceptions,20
-dfb-fast-narrow,hold_slack_ns,0.09489
+dfb-fast-narrow,hold_slack_ns,0.094735
 dfb-fast-narrow,max_delays_ns,15.398
 dfb-fast-narrow,period_ns,7.398
-dfb-fast-narrow,power_mw,115.166
-dfb-fast-narrow,setup_slack_ns,0.167263
+dfb-fast-narrow,power_mw,113.995
+dfb-fast-narrow,setup_slack_ns,0.158751
 dfb-fast-narrow,synth_cells,55973
 dfb-fast-narrow,timed_endpoints,53368
-dfb-fast-narrow,wire_length_um,3.80115e+06
+dfb-fast-narrow,wire_length_um,3.84445e+06
 dfb-narrow,bench_hop_cycles,4096
 dfb-narrow,bench_latency_cycles,4668
-dfb-narrow,cell_area_um2,1.31485e+06
+dfb-narrow,cell_area_um2,1.31178e+06
 dfb-narrow,core_area_um2,4.04708e+06
 dfb-narrow,die_area_um2,4.08143e+06
 dfb-narrow,excepted_endpoints,2717
 dfb-narrow,exceptions,20
-dfb-narrow,hold_slack_ns,0.09489
+dfb-narrow,hold_slack_ns,0.094735
 dfb-narrow,max_delays_ns,8
 dfb-narrow,period_ns,8.138
-dfb-narrow,power_mw,104.903
-dfb-narrow,setup_slack_ns,0.907261
+dfb-narrow,power_mw,103.821
+dfb-narrow,setup_slack_ns,0.898751
 dfb-narrow,synth_cells,55973
 dfb-narrow,timed_endpoints,53368
-dfb-narrow,wire_length_um,3.80115e+06
+dfb-narrow,wire_length_um,3.84445e+06
