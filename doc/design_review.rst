@@ -591,7 +591,7 @@ findings.
        sign-off's logic and timing checks. Both logic checks took it with
        no setting and listed no spare, so the spares stay in the layout
        alone and the RTL stays at its freeze.
-     - R36; ``equiv`` and ``rtl`` of all four levels (R37)
+     - R36; ``equiv`` and ``rtl`` of all four levels (R38)
    * - 52
      - The narrowed rebuild would drop or renew the spares, and a late
        change mapped onto a base spare would then break the narrowed
@@ -603,7 +603,7 @@ findings.
        with a distance check of their own. The ECO stage's mapping chooses
        each spare for both revisions at once.
      - ``make narrow-checks`` (``check-spares``), the narrowed ``frozen``
-       check (R37); the trial's mapping and both revisions' ``equiv``
+       check (R38); the trial's mapping and both revisions' ``equiv``
        (R39)
    * - 53
      - A fresh synthesis of the changed RTL differs from the routed netlist
@@ -633,5 +633,8 @@ findings.
      - Every group holds an unconnected spare diode, which the stage wires to
        a net that breaks the antenna rules. A fault left after its rounds
        stops the stage and leaves the release database as it was.
-     - ``make metal-eco-fails`` (the stop seen on wires of 1.5 mm with no
-       diode allowed); the trial's ``antenna`` checks (R39)
+     - ``make metal-eco-fails`` (the stop seen on a floating net with the
+       antenna ratios cut to a hundredth and no diode allowed, and the
+       router's layer changes seen to cure a gate on wires of 1.5 mm); the
+       trial's ``antenna`` checks (R39). The stop on real ratios was not
+       seen, because no wire of the trials broke them

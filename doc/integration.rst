@@ -144,7 +144,7 @@ routed DEF). A sparser chip grid must be checked at the top level.
 The specification's limit of 3% static drop per rail is the block's share.
 The chip's own drop in its TopMetal2 straps and bumps comes on top of it.
 The table gives the static drop of release 2.1 from the recorded sign-off
-R37, with the feed points at the crossings, on the workload run at the
+R38, with the feed points at the crossings, on the workload run at the
 typical corner. Release 2.0 read 0.052% to 0.062% on ``VDD`` and 0.045% to
 0.059% on ``VSS`` at 103.1 to 114.4 mW (R34).
 
@@ -164,12 +164,12 @@ typical corner. Release 2.0 read 0.052% to 0.062% on ``VDD`` and 0.045% to
      - 0.056
      - 0.060
    * - narrowed, standard
-     - 104.90
-     - 0.045
-     - 0.045
+     - 103.82
+     - 0.046
+     - 0.044
    * - narrowed, fast
-     - 115.17
-     - 0.049
+     - 114.00
+     - 0.051
      - 0.049
 
 Clocks and resets
@@ -199,7 +199,7 @@ The clock trees are built inside the block, so the chip sees each clock's
 insertion delay in the models' arcs and needs no latency of its own for the
 block's registers. The functional models of release 2.1 give the shortest
 periods that the block's internal paths allow (``minimum_period`` of each
-clock pin, views of run R37):
+clock pin, views of run R38):
 
 .. list-table::
    :header-rows: 1
@@ -211,19 +211,19 @@ clock pin, views of run R37):
      - ``hclk``, narrowed (ns)
    * - slow
      - 7.277
-     - 7.228
+     - 7.233
      - 6.199
-     - 6.267
+     - 6.271
    * - typical
      - 4.628
-     - 4.613
+     - 4.636
      - 4.038
-     - 4.089
+     - 4.094
    * - fast
      - 3.137
-     - 3.140
+     - 3.127
      - 2.810
-     - 2.835
+     - 2.851
 
 At the slow corner both revisions' minimum ``sclk`` periods lie below the
 fast grade's 7.398 ns. In release 2.0 they were 7.291 and 7.242 ns (R34), in
@@ -263,7 +263,7 @@ Because they count from the mean arrival, the budgets move with the clock
 tree. The chip's clock must reach the block's clock pins early enough that
 the mean arrival at the port registers falls where the chip's own registers
 expect it. Mean clock arrival at the port registers of release 2.1, the same
-at both grades, from the recorded sign-off R37 (extracted wires, 5%
+at both grades, from the recorded sign-off R38 (extracted wires, 5%
 derates):
 
 .. list-table::
@@ -282,30 +282,31 @@ derates):
      - 0.559
      - 0.376
    * - narrowed, ``sclk``
-     - 1.862
-     - 1.190
-     - 0.812
+     - 1.883
+     - 1.211
+     - 0.828
    * - narrowed, ``hclk``
-     - 0.881
-     - 0.562
-     - 0.386
+     - 0.904
+     - 0.597
+     - 0.423
 
 The narrowed routed ECO matches its mean ``sclk`` and ``hclk`` arrivals at
-the slow corner to the base's. In release 2.1 the ``sclk`` means differ by 8
-ps at the slow corner, 19 ps at the typical and 33 ps at the fast corner, and
-the ``hclk`` means by 5, 3 and 10 ps (R37), so a chip can take either
+the slow corner to the base's. In release 2.1 the ``sclk`` means differ by 29
+ps at the slow corner, 39 ps at the typical and 49 ps at the fast corner, and
+the ``hclk`` means by 18, 38 and 48 ps (R38), the narrowed revision's being
+the later at every corner, so a chip can take either
 revision with one budget for each clock. The base's finish stage first
 brings its ``hclk`` tree to a mean of 0.84 ns in the flow, above what either
 revision's tree reaches alone, because buffers ahead of a root can only make
 a tree later. In release 2.0 only ``sclk`` was matched, and the ``hclk``
 means differed by 0.141 ns, the narrowed revision's being the later (R34).
-Against release 2.0 the ``hclk`` means are 0.192 ns (base) and 0.046 ns
+Against release 2.0 the ``hclk`` means are 0.192 ns (base) and 0.069 ns
 (narrowed) later at the slow corner, and a chip's ``hclk`` budget to the
 block must allow for that.
 
 Port skew is the largest distance of a port register's clock arrival from
 that mean. In the functional mode it peaks at the slow corner, as follows
-(R37):
+(R38):
 
 .. list-table::
    :header-rows: 1
@@ -320,15 +321,15 @@ that mean. In the functional mode it peaks at the slow corner, as follows
      - 0.018
      - ``u_ahb_regs.regs[268]``
    * - narrowed, ``sclk``
-     - 0.103
+     - 0.090
      - ``u_hop_ctrl.beam_ready``
    * - narrowed, ``hclk``
-     - 0.015
-     - ``u_ahb_regs.regs[90]``
+     - 0.012
+     - ``u_cfg_sync.snapshot[54]``
 
 In shift the last register of chain 0, ``u_corner_turn.capture[0]``, is
-clocked 0.338 ns after the mean in the base and 0.259 ns in the narrowed
-revision at the slow corner, against a limit of 1.2 ns in shift (R37;
+clocked 0.338 ns after the mean in the base and 0.262 ns in the narrowed
+revision at the slow corner, against a limit of 1.2 ns in shift (R38;
 ``capture[63]`` at 0.258 and 0.327 ns in release 2.0). Useful skew moved it
 later for the corner-turn SRAM read at the fast grade, because the scan
 outputs have no budget outside shift. The sign-off's port skew figure
@@ -542,11 +543,11 @@ children compared by their layouts. ``make chip-read-fails`` shows every
 reading rejecting a bad copy of the views.
 
 Clock arrival at the reference registers of the release 2.1 views in the
-functional mode, late / early (run R37, the same at both grades). The
+functional mode, late / early (run R38, the same at both grades). The
 reference registers are ``u_hop_ctrl.settings[564]$_DFFE_PP_/CLK`` for
 ``sclk`` and ``u_ahb_regs.regs[314]$_DFFE_PN0P_/CLK`` for ``hclk`` in the
-base, and ``u_ridge.out_power[19]$_DFFE_PP_/CLK`` and
-``u_ahb_regs.regs[101]$_DFFE_PN0P_/CLK`` in the narrowed revision.
+base, and ``u_fft.u_stage_3.g_delay_registers.line[698]$_DFF_P_/CLK`` and
+``u_ahb_regs.regs[182]$_DFFE_PN0P_/CLK`` in the narrowed revision.
 
 .. list-table::
    :header-rows: 1
@@ -564,17 +565,17 @@ base, and ``u_ridge.out_power[19]$_DFFE_PP_/CLK`` and
      - 0.566 / 0.512
      - 0.383 / 0.346
    * - narrowed, ``sclk``
-     - 1.839 / 1.664
-     - 1.178 / 1.066
-     - 0.799 / 0.723
+     - 1.880 / 1.701
+     - 1.209 / 1.093
+     - 0.823 / 0.745
    * - narrowed, ``hclk``
-     - 0.885 / 0.800
-     - 0.562 / 0.509
-     - 0.383 / 0.347
+     - 0.894 / 0.809
+     - 0.582 / 0.527
+     - 0.402 / 0.364
 
-The views of both revisions of release 2.1 were read at both grades on R37's
+The views of both revisions of release 2.1 were read at both grades on R38's
 views (``make chip-read`` and ``make chip-read GRADE=fast``, each also with
-``VARIANT=narrow``, in R37's clone). Every signal pin was routed with no
+``VARIANT=narrow``, in R38's clone, each ending with exit 0). Every signal pin was routed with no
 violation, and every budget was met at every corner. Worst slack of each port
 group, setup at the slow corner and hold at the fast one, where each is
 smallest, with the setup slack at both grades (hold does not depend on the
@@ -596,76 +597,76 @@ releases in R19, R22, R24 and R28):
      - 0.0 to 3.3
      - +1.193
      - +0.453
-     - +1.484
-     - +0.744
+     - +1.323
+     - +0.583
      - +0.109
-     - +0.178
+     - +0.195
    * - ``beam_*`` outputs
      - 0.0 to 3.3
      - +2.549
      - +1.809
-     - +2.547
-     - +1.807
+     - +2.381
+     - +1.641
      - +0.539
-     - +0.566
+     - +0.614
    * - ``ping_*`` inputs
      - 0.0 to 3.7
      - +2.717
      - +1.977
-     - +2.870
-     - +2.130
+     - +2.933
+     - +2.193
      - +0.165
-     - +0.153
+     - +0.151
    * - ``det_*`` inputs
      - 0.0 to 4.1
      - +1.382
      - +0.642
-     - +1.299
-     - +0.559
+     - +1.008
+     - +0.268
      - +0.163
-     - +0.179
+     - +0.177
    * - ``det_*`` outputs
      - 0.0 to 4.1
      - +2.726
      - +1.986
-     - +2.831
-     - +2.091
+     - +2.651
+     - +1.911
      - +0.118
-     - +0.110
+     - +0.111
    * - ``ahb_*`` inputs
      - 0.0 to 10.0
      - +7.126
      - +7.126
-     - +6.865
-     - +6.865
+     - +6.954
+     - +6.954
      - +0.107
-     - +0.101
+     - +0.112
    * - ``ahb_*`` outputs
      - 0.0 to 10.0
      - +5.041
      - +5.041
-     - +4.785
-     - +4.785
+     - +4.775
+     - +4.775
      - +0.255
-     - +0.227
+     - +0.238
    * - ``hresetn``
      - 0.0 to 10.0
      - +7.728
      - +7.728
-     - +6.724
-     - +6.724
+     - +7.443
+     - +7.443
      - +0.112
-     - +0.196
+     - +0.184
 
 Against the fast limits the worst port at the slow corner is ``beam_valid``
-at +0.453 ns in the base and ``det_ready`` at +0.559 ns in the narrowed
+at +0.453 ns in the base and ``det_ready`` at +0.268 ns in the narrowed
 revision (``det_ready`` +0.254 ns and ``beam_valid`` +0.438 ns in release
 2.0).
 
 The shift models of both revisions met the scan budgets at every corner
 (setup at the slow corner and hold at the fast one below, where each is
 smallest), and both GDS files passed the reading with all 225 signal pins
-and both supply pins drawn and labelled (R37). The shift models and the GDS
+and both supply pins drawn and labelled (R38). The shift models and the GDS
 are the same files at both grades and read the same against either limits.
 
 .. list-table::
@@ -680,15 +681,15 @@ are the same files at both grades and read the same against either limits.
    * - ``scan_in*`` inputs
      - 0.0 to 10.0
      - +28.361
-     - +28.056
+     - +28.096
      - +0.127
-     - +0.119
+     - +0.127
    * - ``scan_out*`` outputs
      - 0.0 to 10.0
      - +25.986
-     - +25.241
+     - +25.020
      - +0.672
-     - +0.684
+     - +0.709
 
 ``scan_en`` and ``test_mode`` are held high by case analysis in shift and
 have no budget, so no reading times them. The GDS reading compares the cells
@@ -726,31 +727,31 @@ views change in their insides, their timing and their power.
 
    * - Figure
      - Release 2.0 (R34)
-     - Release 2.1 (R37)
+     - Release 2.1 (R38)
    * - die, pins, straps, macros
      - as described above
      - the same (``make check-outline``)
    * - mean ``sclk`` arrival at the port registers, slow corner, base /
        narrowed (ns)
      - 1.827 / 1.836
-     - 1.854 / 1.862
+     - 1.854 / 1.883
    * - mean ``hclk`` arrival at the port registers, slow corner, base /
        narrowed (ns)
      - 0.694 / 0.835
-     - 0.886 / 0.881
+     - 0.886 / 0.904
    * - port skew, ``sclk``, functional mode, slow corner, base / narrowed
        (ns)
      - 0.120 / 0.114
-     - 0.127 / 0.103
+     - 0.127 / 0.090
    * - power, workload run, standard grade, base / narrowed (mW)
      - 104.25 / 103.14
-     - 103.45 / 104.90
+     - 103.45 / 103.82
    * - power, workload run, fast grade, base / narrowed (mW)
      - 114.44 / 113.25
-     - 113.59 / 115.17
+     - 113.59 / 114.00
    * - worst static drop, base / narrowed, standard grade
      - 0.056% / 0.052%
-     - 0.055% / 0.045%
+     - 0.055% / 0.046%
 
 The ``hclk`` means now agree between the revisions, and the chip's ``hclk``
 budget to the block must allow for the later means. The port budgets keep

@@ -8,7 +8,7 @@ in ``tools/README.rst``.
 
 .. figure:: images/dfb_routed.png
 
-   Routed base of release 2.1 (R37), supply wires and fill hidden.
+   Routed base of release 2.1 (R38), supply wires and fill hidden.
    The five corner-turn banks stand on the west edge, the FFT delays on the
    north edge and the CFAR buffers in the south-east, as in release 2.0.
 
@@ -363,11 +363,12 @@ narrowed ``hclk`` tree came out 0.141 ns after the base's at the sign-off
 (0.835 against 0.694 ns, R34), which buffers ahead of the narrowed root could
 only delay further. From release 2.1 the base's finish stage first brings its
 own ``hclk`` up to a target of 0.84 ns (``hclk_arrival_target``), above what
-either revision's ``hclk`` tree reaches alone, 0.742 and 0.739 ns in the
+either revision's ``hclk`` tree reaches alone, 0.742 and 0.552 ns in the
 flow's extraction. One ``sg13g2_buf_4`` took the base to 0.863 ns, and the
-narrowed ECO then took its own to 0.863 ns (against 0.870 ns) with one more,
-and its ``sclk`` from 1.764 to 1.795 ns against the base's 1.822 ns with one ``sg13g2_buf_8``
-(R37). ``hclk`` runs at 20 ns, so the extra latency costs no path inside the
+narrowed ECO then took its own to 0.867 ns (against 0.870 ns) with one
+``sg13g2_buf_1`` and one ``sg13g2_buf_4``, and its ``sclk`` from 1.644 to
+1.840 ns against the base's 1.822 ns with one ``sg13g2_buf_1`` (R38). At the
+sign-off the means lie 29 ps (``sclk``) and 18 ps (``hclk``) apart. ``hclk`` runs at 20 ns, so the extra latency costs no path inside the
 block, and the port budgets count from the mean arrival and move with it.
 
 On the workload run of release 2.0 the clock tree, gates included, takes
@@ -478,8 +479,8 @@ that falls on a macro or its halo takes the nearest free place within half
 the pitch, or none, and further groups are added where a place in the rows
 is still farther than 140 um from every group, mostly beside the macros.
 ``make check-spares`` measures the routed result: every logic cell must lie
-within 150 um of a group's centre. In R37 the farthest lies 141.33 um from a
-group in the base and 141.69 um in the narrowed revision.
+within 150 um of a group's centre. In R38 the farthest lies 141.33 um from a
+group in the base and 140.73 um in the narrowed revision.
 
 .. figure:: images/dfb_spares.png
 
@@ -581,7 +582,7 @@ base's ties.
 
    * - ``make report-ties``, base
      - Release 2.0 (R34)
-     - Release 2.1 (R37)
+     - Release 2.1 (R38)
    * - tie cells (area)
      - 1,674 (12,149 um2)
      - 1,690 (12,265 um2)
@@ -657,8 +658,8 @@ taped out. The steps are these.
 Results
 -------
 
-Release 2.1, from the recorded sign-off R37 of both revisions at both grades,
-run from a clean checkout of commit 37ccf61 (extracted wires, 5% derates),
+Release 2.1, from the recorded sign-off R38 of both revisions at both grades,
+run from a clean checkout of commit 0e31611 (extracted wires, 5% derates),
 setup at the slow corner and hold at the fast one. Every check passed at all
 four levels. Release 2.0's figures (R34) stand in brackets.
 
@@ -673,8 +674,8 @@ four levels. Release 2.0's figures (R34) stand in brackets.
    * - setup slack (ns)
      - +0.808 (+0.848)
      - +0.068 (+0.108)
-     - +0.907 (+0.791)
-     - +0.167 (+0.106)
+     - +0.899 (+0.791)
+     - +0.159 (+0.106)
    * - hold slack (ns)
      - +0.098 (+0.083)
      - +0.098 (+0.083)
@@ -683,29 +684,30 @@ four levels. Release 2.0's figures (R34) stand in brackets.
    * - setup slack in shift (ns)
      - +2.500 (+2.699)
      - +2.500 (+2.699)
-     - +2.198 (+2.357)
-     - +2.198 (+2.357)
+     - +2.159 (+2.357)
+     - +2.159 (+2.357)
    * - port skew, ``sclk``, functional mode (ns)
      - 0.127 (0.120)
      - 0.127 (0.120)
-     - 0.103 (0.114)
-     - 0.103 (0.114)
+     - 0.090 (0.114)
+     - 0.090 (0.114)
    * - power, workload run (mW)
      - 103.45 (104.25)
      - 113.59 (114.44)
-     - 104.90 (103.14)
-     - 115.17 (113.25)
+     - 103.82 (103.14)
+     - 114.00 (113.25)
 
 Hold slack in shift is the same as in the functional mode. The sign-off's port
 skew figure (``port_skew_ns``) is that of shift, set by the last register of
 chain 0 (see Clock tree). The worst path at the fast grade is a corner-turn
 SRAM read in both revisions, from bank 1 into ``u_corner_turn.capture[125]``
-at +0.067 ns in the base and into ``u_corner_turn.capture[74]`` at +0.167 ns
-in the narrowed revision. The base's next that is not such a read is
-``u_ridge.peak_valid[5]`` into ``u_ridge.peak_valid[0]`` at +0.098 ns (``make
-report-paths GRADE=fast``). The routed base has 67,824 cells besides fill and
-macros (1,307,654 um2), spares included, and a utilization of 0.500 by
-``scripts/check_floorplan.tcl``.
+at +0.067 ns in the base and from bank 0 into ``u_corner_turn.capture[54]``
+at +0.159 ns in the narrowed revision (``make report-paths GRADE=fast``). The
+worst hold path of the base, ``u_ridge.peak_valid[5]`` into
+``u_ridge.peak_valid[0]``, has +0.098 ns. The routed base has 67,824 cells
+besides fill and macros (1,307,656 um2), spares included, and a utilization
+of 0.500 by ``scripts/check_floorplan.tcl``; the narrowed revision has
+68,547 (1,311,780 um2) and 0.562.
 
 Release 1.3, from the whole sign-off R28 (commit 871caf7, extracted wires, 5%
 derates), kept for history, base revision at the standard grade (sclk 8.138
@@ -941,9 +943,9 @@ Results
 ~~~~~~~
 
 Release 2.1's figures of both revisions are given with the base's results
-(R37), with release 2.0's (R34) beside them. The narrowed revision keeps the
+(R38), with release 2.0's (R34) beside them. The narrowed revision keeps the
 base's 141 spare groups, placed again over its core (farthest logic cell
-141.69 um from a group), and the base's ties. Release 1.3, from the whole sign-off R28 (extracted wires, 5%
+140.73 um from a group), and the base's ties. Release 1.3, from the whole sign-off R28 (extracted wires, 5%
 derates), kept for history, at the standard grade. At the fast grade every
 functional setup slack was 0.740 ns less:
 

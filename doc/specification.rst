@@ -715,9 +715,9 @@ about 105.7 mW for the base at the standard grade.
 
    * - Revision, grade
      - Power, release 2.0 (R34)
-     - Power, release 2.1 (R37)
+     - Power, release 2.1 (R38)
      - Clock tree, release 2.0 (R34)
-     - Clock tree, release 2.1 (R37)
+     - Clock tree, release 2.1 (R38)
    * - base, standard
      - 104.25
      - 103.45
@@ -730,14 +730,14 @@ about 105.7 mW for the base at the standard grade.
      - 18.58
    * - narrowed, standard
      - 103.14
-     - 104.90
+     - 103.82
      - 16.65
-     - 18.32
+     - 17.24
    * - narrowed, fast
      - 113.25
-     - 115.17
+     - 114.00
      - 18.25
-     - 20.07
+     - 18.90
 
 Release 1.3 read 122.5, 134.5, 123.0 and 135.1 mW (R28). The spares of
 release 2.1 are held at constants and add leakage alone.
