@@ -655,6 +655,16 @@ taped out. The steps are these.
    changed database. ``make scan-sim`` runs on the changed netlists. The
    verdict is SIGNOFF PARTIAL, because the bench is the release's.
 
+The trial change of ``tests/eco/`` (one new register and four gates in
+``det_out``) took five spares in each revision of release 2.1 with one
+mapping, and the stage routed 17 nets again and wired no spare diode. At
+both revisions and grades the sign-off gave SIGNOFF PARTIAL with all 23
+checks that ran passing: no change to the base layers, pins or outline, no
+cell added, moved, removed or resized, DRC and LVS clean on the changed GDS,
+and setup and hold as the release's. The scan simulation passed on both
+changed netlists, the new register lying in chain 1 of the base and chain 2
+of the narrowed revision (run R39).
+
 Results
 -------
 

@@ -352,3 +352,21 @@ unless a record says otherwise.
      - 0
      - 0 markers, LVS clean
      - 1,307,656, 1,311,780
+   * - :doc:`r39_eco_trial`
+     - e3af599 and later, on R38's layouts
+     - metal-only ECO trial: one new register and four gates in det_out mapped onto five spares of both revisions, 17 nets routed again, no cell added, moved or removed; SIGNOFF PARTIAL with every check that ran passing at both revisions and grades, and the scan simulation of both changed netlists passing
+     - +0.808, +0.899 (fast grade +0.068, +0.159)
+     - 0
+     - +0.098, +0.095 (fast corner)
+     - 0
+     - 0 markers, LVS clean
+     - 1,307,656, 1,311,780
+   * - :doc:`r40_release`
+     - e3af599
+     - signoff run --release on all four levels of release 2.1, SIGNOFF PASS for each, every figure within its record (17 of 17), every goal met and the lock check passing; e3af599 is release 2.1
+     - +0.808, +0.899 (fast grade +0.068, +0.159)
+     - 0
+     - +0.098, +0.095 (fast corner)
+     - n/a
+     - 0 markers, LVS clean
+     - 1,307,656, 1,311,780
