@@ -18,6 +18,8 @@ module cfg_sync
 
   logic      request;
   logic      acknowledge_hclk;
+  logic      closing_hclk;
+  logic      closed;
   logic      pending;
   logic      idle;
   logic      start;
@@ -25,6 +27,8 @@ module cfg_sync
 
   logic      request_sclk;
   logic      acknowledge;
+  logic      closing;
+  logic      closed_sclk;
 
   // hclk side
 
@@ -47,9 +51,20 @@ module cfg_sync
     .q       (configured_hclk)
   );
 
-  // an unconfigured sclk side gets the current registers without a commit
+  sync_2ff #(
+    .RESET_VALUE (1'b0)
+  ) u_closing_sync (
+    .clk     (hclk),
+    .reset_n (hreset_n),
+    .d       (closing),
+    .q       (closing_hclk)
+  );
+
+  // while the sclk side closes after its reset it grants nothing, so the request is held open and its
+  // snapshot follows the registers until the closing ends; an unconfigured sclk side gets the current
+  // registers without a commit
   assign idle = !request && !acknowledge_hclk;
-  assign start = idle && (commit || pending || !configured_hclk);
+  assign start = closing_hclk || (idle && (commit || pending || !configured_hclk));
 
   always_ff @(posedge hclk or negedge hreset_n) begin
     if (!hreset_n) begin
@@ -78,15 +93,16 @@ module cfg_sync
     end
   end
 
+  // the snapshot stands still from the cycle before this falls
   always_ff @(posedge hclk or negedge hreset_n) begin
     if (!hreset_n) begin
-      commit_busy <= 1'b0;
-    end else if (commit) begin
-      commit_busy <= 1'b1;
-    end else if (request && acknowledge_hclk && !pending) begin
-      commit_busy <= 1'b0;
+      closed <= 1'b0;
+    end else begin
+      closed <= closing_hclk;
     end
   end
+
+  assign commit_busy = request || acknowledge_hclk || closing_hclk || pending;
 
   // sclk side
   sync_2ff #(
@@ -98,7 +114,26 @@ module cfg_sync
     .q       (request_sclk)
   );
 
-  assign load_request = request_sclk && !acknowledge;
+  sync_2ff #(
+    .RESET_VALUE (1'b0)
+  ) u_closed_sync (
+    .clk     (sclk),
+    .reset_n (sreset_n),
+    .d       (closed),
+    .q       (closed_sclk)
+  );
+
+  // after a reset nothing is granted until the hclk side has seen the reset and then its end, so that
+  // the first load carries the registers as they are after the reset, for a reset of any length
+  always_ff @(posedge sclk or negedge sreset_n) begin
+    if (!sreset_n) begin
+      closing <= 1'b1;
+    end else if (closed_sclk) begin
+      closing <= 1'b0;
+    end
+  end
+
+  assign load_request = request_sclk && !acknowledge && !closing && !closed_sclk;
   assign load_data = snapshot;
 
   always_ff @(posedge sclk or negedge sreset_n) begin
