@@ -231,23 +231,28 @@ $(VIEW_DIR)/$(DESIGN_TOP)_%.spef $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_TO
 $(MODE_VIEWS): $(VIEW_DIR)/$(DESIGN_TOP)_slow.spef
 	@test -s $@ || { echo "$@ is missing: remove $< to write it again"; exit 1; }
 
+# the sign-off's capacitance scale of each corner, as the flow's settings give it
+CAPACITANCE_SCALES = $(shell sed -n 's/^array set extraction_scale {\(.*\)}/\1/p' flow/settings.tcl | awk '{ for (i = 1; i < NF; i += 2) printf "--capacitance-scale %s=%s ", $$i, $$(i + 1) }')
+
 check-views:
 	$(call routed,$(FLOW_DIR)/final.def)
 	mkdir -p $(VIEW_WORK)
+	test -n "$(CAPACITANCE_SCALES)" || { echo "flow/settings.tcl gives no extraction_scale"; exit 1; }
 	python3 scripts/check_views.py --views $(VIEW_DIR) --design $(DESIGN_TOP) --def $(FLOW_DIR)/final.def \
 	  --modes $(MODES) $(foreach corner,$(VIEW_CORNERS),--corner $(corner)=$(firstword $(corner_libs_$(corner)))) \
-	  2>&1 | tee $(VIEW_WORK)/check_views.log
+	  $(CAPACITANCE_SCALES) 2>&1 | tee $(VIEW_WORK)/check_views.log
 
-# the check must reject views with a lost pin, a wrong size, another corner's conditions and a sourced helper
+# the check must reject views with a lost pin, a wrong size, another corner's conditions, unscaled
+# slow-corner parasitics and a sourced helper
 check-views-fails: $(VIEWS)
 	mkdir -p $(CASE_DIR)
 	python3 tests/cases/bad_views.py $(VIEW_DIR) $(CASE_DIR)/bad_views --design $(DESIGN_TOP)
 	if python3 scripts/check_views.py --views $(CASE_DIR)/bad_views --design $(DESIGN_TOP) --def $(FLOW_DIR)/final.def \
 	  --modes $(MODES) $(foreach corner,$(VIEW_CORNERS),--corner $(corner)=$(firstword $(corner_libs_$(corner)))) \
-	  > $(CASE_DIR)/check_bad_views.log 2>&1; then \
+	  $(CAPACITANCE_SCALES) > $(CASE_DIR)/check_bad_views.log 2>&1; then \
 	  echo "check_views passed the bad views"; exit 1; fi
 	grep '^FAIL' $(CASE_DIR)/check_bad_views.log
-	for fault in 'ping_index\[3\] is not a pin of dfb.lef' 'dfb.lef is [0-9.]* by [0-9.]* um, the DEF' 'dfb_func_fast.lib has no pin det_ready' 'dfb_func_typ.lib is at 1.08 V' 'dfb_shift.sdc sources'; do \
+	for fault in 'ping_index\[3\] is not a pin of dfb.lef' 'dfb.lef is [0-9.]* by [0-9.]* um, the DEF' 'dfb_func_fast.lib has no pin det_ready' 'dfb_func_typ.lib is at 1.08 V' 'dfb_slow.spef has a capacitance unit of 1 PF' 'dfb_shift.sdc sources'; do \
 	  grep -q "^FAIL.*$$fault" $(CASE_DIR)/check_bad_views.log || { echo "check_views missed: $$fault"; exit 1; }; \
 	done
 	@echo "check_views rejected the bad views"
@@ -1068,7 +1073,7 @@ define check_release_hash
 endef
 
 # synth.v is taken as it stands and never rebuilt here, because the layout was built on it; it is held
-# to the hash of the netlist that release 2.0's layouts were built on
+# to the hash of the netlist that release 2.2's layouts are built on
 SYNTH_HASH = tests/cases/synth_netlist.sha256
 .PHONY: check-synth-netlist check-synth-netlist-fails record-synth-hash
 check-synth-netlist:

@@ -35,11 +35,35 @@ foreach sdc $::env(MODE_SDCS) {
 }
 
 # parasitics
-# the delivered file is read back, so that the models stand on exactly its values, and the scenes
-# are made first, because a scene made after read_spef is timed without wires
+# the capacitance is scaled as the sign-off scales it at the slow and fast corners, and the delivered
+# file is read back, so that the models stand on exactly its values. The scenes are made first,
+# because a scene made after read_spef is timed without wires.
 set spef $view_dir/${design_top}_$corner.spef
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $spef.tmp
+write_spef $spef.nominal
+set capacitance_scale 1
+if {[info exists extraction_scale($corner)]} {
+  set capacitance_scale $extraction_scale($corner)
+}
+set source [open $spef.nominal]
+set target [open $spef.tmp w]
+set scaled 0
+while {[gets $source line] >= 0} {
+  if {[string match {\*C_UNIT *} $line]} {
+    if {![regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+([A-Za-z]+)\s*$} $line -> unit_value unit_name]} {
+      error "views: unreadable capacitance unit in the extraction: $line"
+    }
+    set line "*C_UNIT [expr {$unit_value * $capacitance_scale}] $unit_name"
+    incr scaled
+  }
+  puts $target $line
+}
+close $source
+close $target
+if {$scaled != 1} {
+  error "views: the extraction has $scaled capacitance units"
+}
+file delete $spef.nominal
 file rename -force $spef.tmp $spef
 read_spef $spef
 

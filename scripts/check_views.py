@@ -188,12 +188,18 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corner", action="append", required=True, help="NAME=LIBERTY of the kit at that corner")
+    parser.add_argument("--capacitance-scale", action="append", default=[],
+                        help="NAME=FACTOR by which the sign-off scales extracted capacitance at that corner (default 1)")
     parser.add_argument("--supply-layer", default="TopMetal1")
     parser.add_argument("--closed-layers", nargs="+", default=["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"])
     arguments = parser.parse_args()
 
     design = arguments.design
     corners = dict(entry.split("=", 1) for entry in arguments.corner)
+    scales = {name: float(factor) for name, factor in (entry.split("=", 1) for entry in arguments.capacitance_scale)}
+    for name in scales:
+        if name not in corners:
+            fail(f"a capacitance scale is given for {name}, which is no corner of the views")
     view = lambda suffix: os.path.join(arguments.views, design + suffix)
 
     if not os.path.isfile(view(".gds")) or os.path.getsize(view(".gds")) == 0:
@@ -218,6 +224,19 @@ def main():
             header = re.search(r"^\*DESIGN\s+\"?([^\"\s]+)", text, re.M)
             if not header or header.group(1) != design:
                 fail(f"{design}_{corner}.spef is not the parasitics of {design}")
+            units = re.findall(r"^\*C_UNIT\s+(\S+)\s+(\S+)\s*$", text, re.M)
+            picofarads = {"FF": 1e-3, "PF": 1.0, "NF": 1e3}
+            if len(units) != 1 or units[0][1].upper() not in picofarads:
+                fail(f"{design}_{corner}.spef has no single readable *C_UNIT")
+            else:
+                try:
+                    unit = float(units[0][0]) * picofarads[units[0][1].upper()]
+                except ValueError:
+                    unit = None
+                expected_unit = scales.get(corner, 1.0)
+                if unit is None or abs(unit - expected_unit) > 1e-9:
+                    fail(f"{design}_{corner}.spef has a capacitance unit of {units[0][0]} {units[0][1]}, "
+                         f"where the sign-off's scale gives {expected_unit:g} PF")
         for mode in arguments.modes:
             name = f"{design}_{mode}_{corner}.lib"
             text = read_text(view(f"_{mode}_{corner}.lib"))

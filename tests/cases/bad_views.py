@@ -56,6 +56,11 @@ def main():
     text = replace(text, r"(\btemperature\s*:\s*)[-\d.]+", r"\g<1>125", name)
     changed[name] = text
 
+    # slow-corner parasitics with the nominal capacitance
+    name = f"{design}_slow.spef"
+    text = open(os.path.join(arguments.views, name)).read()
+    changed[name] = replace(text, r"^\*C_UNIT\s+\S+\s+\S+\s*$", "*C_UNIT 1 PF", name)
+
     # a shift constraint that needs a helper outside the views
     name = f"{design}_shift.sdc"
     changed[name] = "source /opt/signoff/sdc.tcl\n" + open(os.path.join(arguments.views, name)).read()
