@@ -530,6 +530,33 @@ commit-race-sim-fails:
 	grep -q 'took the committed set, yet the second commit took' $(CASE_DIR)/mutant_106.log
 	@echo "the commit race run caught mutant 106"
 
+# settings and status handshakes against commits and sclk resets, the extra bench that the sign-off runs
+CROSSING_BENCH_FILES = tb/dfb_tb_pkg.sv tb/dfb_crossing_tb.sv
+CROSSING_TESTS = commit_after_busy sreset_open_transfer sreset_status
+
+.PHONY: crossing-sim crossing-sim-fails
+crossing-sim:
+	mkdir -p $(SIM_DIR)
+	status=0; for test in $(CROSSING_TESTS); do \
+	  $(call sim_run,$(RTL_FILES) $(CROSSING_BENCH_FILES) +test=$$test,$(SIM_LIBRARIES),dfb_crossing_tb) > $(SIM_DIR)/crossing_$$test.log 2>&1; \
+	  if tail -n 1 $(SIM_DIR)/crossing_$$test.log | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(SIM_DIR)/crossing_$$test.log; then \
+	    echo "crossing $$test passed"; else echo "crossing $$test failed:"; tail -n 3 $(SIM_DIR)/crossing_$$test.log; status=1; fi; \
+	done; exit $$status
+
+# every run must fail on the handshakes as they were before the mend (tests/cases/unmended_crossings.patch)
+crossing-sim-fails:
+	rm -rf $(CASE_DIR)/unmended_crossings
+	mkdir -p $(CASE_DIR)/unmended_crossings
+	for file in $(RTL_FILES); do mkdir -p $(CASE_DIR)/unmended_crossings/$$(dirname $$file); cp $$file $(CASE_DIR)/unmended_crossings/$$file; done
+	patch -s -d $(CASE_DIR)/unmended_crossings -p1 < tests/cases/unmended_crossings.patch
+	for test in $(CROSSING_TESTS); do \
+	  if $(call sim_run,$(addprefix $(CASE_DIR)/unmended_crossings/,$(RTL_FILES)) $(CROSSING_BENCH_FILES) +test=$$test,$(SIM_LIBRARIES),dfb_crossing_tb) \
+	    > $(CASE_DIR)/unmended_crossings/$$test.log 2>&1 && ! grep -q 'BENCH FAIL' $(CASE_DIR)/unmended_crossings/$$test.log; then \
+	    echo "crossing $$test passed the unmended handshakes"; exit 1; fi; \
+	  grep "^BENCH FAIL $$test: " $(CASE_DIR)/unmended_crossings/$$test.log || { echo "crossing $$test gave no failure of its own"; exit 1; }; \
+	done
+	@echo "every crossing run failed on the unmended handshakes"
+
 check-clocks: $(CLOCK_DB)
 	mkdir -p $(FLOW_DIR)/reports
 	CHECK_DB=$< MODE_SDC=$(firstword $(MODE_SDCS)) CLOCK_REPORT=$(FLOW_DIR)/reports/clocks.$(basename $(notdir $<)).rpt \
@@ -956,7 +983,7 @@ signoff-base: gds power-sources
 	$(MAKE) report-paths GRADE=fast
 
 # continuous integration, the README's test command
-ci: check-fast-configs check-fast-configs-fails ci-function ci-flow ci-early
+ci: check-fast-configs check-fast-configs-fails ci-function crossing-sim-fails ci-flow ci-early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/cases

@@ -54,11 +54,18 @@ files = ["tb/dfb_tb_pkg.sv", "tb/dfb_commit_tb.sv"]
 plusargs = ["+test=commit_race"]
 timescale = "1ns/1ps"
 
+# settings and status handshakes against commits and sclk resets, at the ports
+[[extra_bench]]
+top = "dfb_crossing_tb"
+files = ["tb/dfb_tb_pkg.sv", "tb/dfb_crossing_tb.sv"]
+plusargs = ["+test=commit_after_busy", "+test=sreset_open_transfer", "+test=sreset_status"]
+timescale = "1ns/1ps"
+
 # crossings between sclk and hclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_sync.acknowledge", "u_cfg_sync.request", "u_hop_ctrl.configured", "u_status_sync.acknowledge", "u_status_sync.request"]
-reason = "four-phase handshake levels and the configured level, each into a sync_2ff"
+from = ["u_cfg_sync.acknowledge", "u_cfg_sync.request", "u_cfg_sync.closing", "u_cfg_sync.closed", "u_hop_ctrl.configured", "u_status_sync.acknowledge", "u_status_sync.request", "u_status_sync.closing", "u_status_sync.cleared"]
+reason = "four-phase handshake levels, the configured level, and the closing flags that an sclk reset sets with the hclk side's answers, each into a sync_2ff"
 
 [[crossing]]
 scheme = "reset"
@@ -71,13 +78,13 @@ reason = "the sclk reset is asserted asynchronously and released through reset_s
 scheme = "qualified"
 from = ["u_cfg_sync.snapshot"]
 to = ["u_hop_ctrl.settings"]
-reason = "the settings snapshot is held from the commit until the acknowledge and loaded only on a grant that follows the synchronized request"
+reason = "the settings snapshot is written when the handshake is idle, or while the sclk side grants nothing as it closes after its reset; it is held until the acknowledge and loaded only on a grant that follows the synchronized request, and after a reset only once the closing answer, which falls a cycle after the last write, is seen low"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_status_sync.snapshot"]
 to = ["u_status_sync.status_overflow", "u_status_sync.status_sclk_reset"]
-reason = "the event snapshot is held until the acknowledge and sampled only after the synchronized request"
+reason = "the event snapshot is written only when the handshake is idle and, after an sclk reset, once the hclk side has answered that it sees the request and its acknowledge low; it is then held until the acknowledge and sampled only after the synchronized request"
 
 # ports that the interface ignores or drives constant
 [[allow]]
