@@ -543,6 +543,18 @@ crossing-sim:
 	    echo "crossing $$test passed"; else echo "crossing $$test failed:"; tail -n 3 $(SIM_DIR)/crossing_$$test.log; status=1; fi; \
 	done; exit $$status
 
+# the same runs on the routed netlist, which the sign-off's gate simulation leaves out
+CROSSING_NETLIST ?= $(FLOW_DIR)/final.v
+.PHONY: crossing-sim-netlist
+crossing-sim-netlist:
+	test -s $(CROSSING_NETLIST) || { echo "$(CROSSING_NETLIST) is missing or empty"; exit 1; }
+	mkdir -p $(SIM_DIR)
+	status=0; for test in $(CROSSING_TESTS); do \
+	  $(call sim_run,$(CROSSING_NETLIST) $(CROSSING_BENCH_FILES) +test=$$test,$(SIM_LIBRARIES),dfb_crossing_tb) > $(SIM_DIR)/crossing_netlist_$$test.log 2>&1; \
+	  if tail -n 1 $(SIM_DIR)/crossing_netlist_$$test.log | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(SIM_DIR)/crossing_netlist_$$test.log; then \
+	    echo "crossing $$test passed on $(CROSSING_NETLIST)"; else echo "crossing $$test failed on $(CROSSING_NETLIST):"; tail -n 3 $(SIM_DIR)/crossing_netlist_$$test.log; status=1; fi; \
+	done; exit $$status
+
 # every run must fail on the handshakes as they were before the mend (tests/cases/unmended_crossings.patch)
 crossing-sim-fails:
 	rm -rf $(CASE_DIR)/unmended_crossings
@@ -976,6 +988,7 @@ signoff-base: gds power-sources
 	$(MAKE) views GRADE=fast
 	$(MAKE) check-floorplan-final check-floorplan-final-fails check-floorplan-utilization-fails check-pins check-clocks check-clocks-sram-fails report-clock-tree scan-sim four-state
 	$(MAKE) check-spares check-spares-fails check-outline check-outline-fails
+	$(MAKE) crossing-sim crossing-sim-netlist
 	$(call signoff_level,standard,base)
 	$(MAKE) report-paths GRADE=standard
 	$(MAKE) report-paths-fails GRADE=standard
@@ -1177,6 +1190,7 @@ signoff-narrow: $(NARROW_DIR)/10_finish.odb
 	$(MAKE) $(NARROW_VARIANT) views GRADE=standard
 	$(MAKE) $(NARROW_VARIANT) views GRADE=fast
 	$(MAKE) narrow-checks equiv-narrow
+	$(MAKE) $(NARROW_VARIANT) crossing-sim-netlist SIM_DIR=$(NARROW_DIR)/sim
 	$(call signoff_level,standard,narrow)
 	$(MAKE) $(NARROW_VARIANT) report-paths GRADE=standard
 	$(call signoff_level,fast,narrow)
