@@ -638,3 +638,74 @@ findings.
        router's layer changes seen to cure a gate on wires of 1.5 mm); the
        trial's ``antenna`` checks (R39). The stop on real ratios was not
        seen, because no wire of the trials broke them
+
+Review of release 2.1's crossings and views
+-------------------------------------------
+
+These findings came from directed runs at the ports of release 2.1's RTL
+(commit e3af599), at COEF_WIDTH 14 and 18, with sclk at 8.138 and 7.398 ns
+and hclk at 20 ns with a drifting phase, and from reading the views stage.
+Each of the first three fails on that RTL in its own run of
+``tb/dfb_crossing_tb.sv`` (run R41).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 56
+     - ``commit_busy`` fell in the cycle in which the acknowledge arrived,
+       two to four hclk cycles before the handshake was idle. A commit in
+       those cycles was deferred, and its snapshot was taken when the
+       handshake became idle, with a register written after the commit
+       (ALPHA 0x1dc sent in place of 0x072). After ``hresetn``, and during
+       the transfer sent without a commit after an sclk reset, the bit read
+       0 while a commit would also have been deferred.
+     - high
+     - ``commit_busy`` is made of the request, the synchronized acknowledge,
+       the sclk side's closing flag and the pending commit, so a commit made
+       while it reads 0 starts at once. The interface states what the bit
+       reads after each reset.
+     - ``+test=commit_after_busy``
+   * - 57
+     - After ``sresetn`` alone with a settings transfer in flight or waiting
+       behind a backlog, the sclk side granted the request from before its
+       reset as soon as the reset ended, and ``sclk_configured`` rose again
+       before the hclk side was idle, so the registers written since were
+       never sent (A1 and S2 ran in place of A2 and S3).
+     - high
+     - An sclk reset sets a closing flag that stops every grant. The hclk
+       side holds the request open and copies the registers into the
+       snapshot while it sees the flag, and the sclk side grants again only
+       after the flag's echo has fallen, so the first set loaded after the
+       reset is the registers as they are after it, for a reset of any
+       length.
+     - ``+test=sreset_open_transfer`` (cases A and B)
+   * - 58
+     - A short ``sresetn`` pulse during a status handshake let the hclk side
+       acknowledge the cut request after the sclk side had sent the reset
+       event, and that acknowledge closed the new request, so
+       ``sclk_reset`` was lost. The event snapshot also changed while the
+       hclk side could sample it.
+     - medium
+     - After an sclk reset the sclk side sends nothing until the hclk side
+       has answered that it sees the request and its own acknowledge low,
+       and until that answer has fallen again. The crossing reasons of
+       ``signoff/dfb.toml`` state the qualification of both snapshots as it
+       now is.
+     - ``+test=sreset_status``; the ``crossings`` check (R42)
+   * - 59
+     - The views stage wrote the slow and fast SPEF files with nominal
+       capacitance and built the timing models on them, while the sign-off
+       scales extracted capacitance by 1.12 at slow and 0.88 at fast. The
+       models and the chip reading were less pessimistic than the block's
+       own sign-off, for setup at slow and hold at fast.
+     - medium
+     - The views stage writes each corner's ``*C_UNIT`` with the flow's
+       ``extraction_scale`` and reads that file back for the models.
+     - ``make check-views`` and ``check-views-fails``; the chip reading of
+       both revisions at both grades (R42)

@@ -253,9 +253,9 @@ outside the ports does not get faster. At the fast grade an ``sclk`` port
 keeps its input or output delay in a cycle 0.740 ns shorter, and at the chip
 reading every ``sclk`` port group has that much less setup slack (R28).
 
-The port registers keep an ungated clock in release 2.0. Synthesis gates no
+The port registers keep an ungated clock since release 2.0. Synthesis gates no
 register that a functional input reaches or that reaches a functional
-output, 1,040 registers in 35 words (R31), so every port budget still
+output, 1,041 registers in 36 words (R42), so every port budget still
 starts or ends at a register clocked straight from the tree. The budgets are
 those of release 1.3.
 

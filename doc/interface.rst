@@ -248,8 +248,9 @@ The processing runs at one bin per cycle. With ``beam_valid`` and
 ``det_ready`` held high a hop takes 4,096 cycles plus a gap of at most 16
 cycles between hops, against 5,120 cycles of input at the nominal rate.
 
-Without back-pressure, the last record of a hop leaves at most 5,600 cycles
-after the hop boundary. The budget is derived in the specification (section
+Without back-pressure, and with hop boundaries at least 4,352 cycles apart
+(5,120 at the nominal rate), the last record of a hop leaves at most 5,600
+cycles after the hop boundary. The budget is derived in the specification (section
 "Detection latency").
 
 Control registers
@@ -308,8 +309,9 @@ returns the new value.
      -
      - 2
      - RO
-     - 0
-     - ``commit_busy``: a settings transfer is in flight or waiting
+     - 1
+     - ``commit_busy``: a settings transfer is in flight or waiting, with
+       or without a commit, or one from before ``hresetn`` is being closed
    * -
      -
      - 3
@@ -378,7 +380,12 @@ write then changes only the register, never the snapshot in flight. A commit
 made while a transfer is in flight is remembered, and when that transfer ends
 a new snapshot of the registers at that time is sent. Several commits during
 one transfer give a single further transfer. ``commit_busy`` is high from the
-commit until the last transfer has been acknowledged.
+commit until the last transfer has been acknowledged, and a commit made while
+it reads 0 sends the registers as they are at the end of its own data phase.
+``commit_busy`` is also high while a transfer without a commit is in flight or
+waiting (after an sclk reset), and after ``hresetn`` until the sclk domain has
+closed any transfer from before that reset, which takes at least two hclk
+cycles.
 
 The sclk domain keeps two settings sets. Every hop takes the set that is the
 newest loaded one at its boundary and uses it for all 16 of its spectra, from
@@ -399,14 +406,17 @@ Resets
      - hclk domain
      - sclk domain
    * - ``hresetn`` alone
-     - registers to their reset values, ``STATUS`` cleared, no transfer
-       started; a transfer already acknowledged by the sclk domain is
-       complete, one not yet seen by the sclk domain may complete with the
-       snapshot taken at its commit
+     - registers to their reset values, ``fft_overflow`` and ``sclk_reset``
+       cleared, no transfer started; a transfer already acknowledged by the
+       sclk domain is complete, one not yet seen by the sclk domain may
+       complete with the snapshot taken at its commit; ``commit_busy`` reads 1
+       until the sclk domain has closed that transfer
      - keeps running with its loaded settings
    * - ``sresetn`` alone
-     - keeps its registers; sets ``sclk_reset``; sends the current
-       settings registers without a commit
+     - keeps its registers; sets ``sclk_reset``; sends the settings
+       registers without a commit, as they are when the hclk domain sees the
+       sclk reset end, in place of any transfer that the sclk domain had not
+       loaded; ``commit_busy`` reads 1 from the reset until they are loaded
      - store, pipeline, records, range count and ping register emptied or
        cleared; ``beam_ready`` rises once the settings are loaded
 
@@ -415,7 +425,13 @@ After the sclk reset ends (two sclk cycles after ``sresetn`` rises, through
 the synchronizer), ``beam_ready`` stays low until the settings arrive, so no
 word is lost, and a ``ping_start`` in the first cycle is taken. After both
 resets, the default registers are sent without a commit, so the block runs
-with the reset values of the table above.
+with the reset values of the table above. ``sclk_reset`` then reads 1 once
+both domains are out of reset.
+
+The registers sent after an sclk reset are taken a few cycles of each clock
+after the reset ends, so writes made during a long sclk reset take effect
+without a commit. An FFT overflow whose report is in flight when the sclk
+domain is reset may be lost, while ``sclk_reset`` is always set.
 
 Requests that meet
 ------------------

@@ -574,17 +574,37 @@ until the acknowledge returns. In the sclk domain the synchronized request
 asks ``hop_ctrl`` for a load. ``hop_ctrl`` grants it when the newest set has not
 been taken by any hop (the set is overwritten) or when the other set is free
 (it is loaded and becomes the newest), and the acknowledge rises on the grant.
-The acknowledge synchronizer of the hclk side resets to busy, so that after an
-hclk reset no transfer starts until the sclk side has closed the previous
-handshake. After an sclk reset the sclk side holds no set and ``beam_ready``
-stays low. A synchronized ``sclk_configured`` level tells the hclk side, which
-then sends its current registers without a commit.
+``commit_busy`` is high while the request or the synchronized acknowledge is
+high and while a commit is pending, so a commit made while it reads 0 finds
+the handshake idle and takes its snapshot at once. The acknowledge
+synchronizer of the hclk side resets to busy, so that after an hclk reset no
+transfer starts until the sclk side has closed the previous handshake.
+
+An sclk reset sets a ``closing`` flag in the sclk side, which grants nothing
+while the flag or its echo is set. The hclk side sees the flag through a
+synchronizer, raises the request and copies the registers into the snapshot
+in every cycle in which it sees the flag, and sends its view of the flag back
+through a register and a second synchronizer. The sclk side clears the flag
+when the echo arrives and grants again once the echo has fallen, so the
+snapshot has stood still for at least one hclk cycle before it can be loaded.
+The first set loaded after an sclk reset of any length is therefore the
+registers as the hclk side held them when it saw the flag fall, and a request
+from before the reset is never loaded. A synchronized ``sclk_configured``
+level also starts a transfer without a commit when the hclk side finds the
+sclk side unconfigured after its own reset.
 
 Status crosses the other way by the same kind of handshake (``status_sync``).
 The sclk side collects events (FFT overflow, and an sclk reset, which is set
 by the reset itself) and sends them when the handshake is free, clearing what
-it sent. The hclk side ORs them into the sticky ``STATUS`` bits. The
-requester's acknowledge synchronizer resets to busy here too.
+it sent. The hclk side ORs them into the sticky ``STATUS`` bits. An sclk reset
+can cut a request that the hclk side has seen but not yet acknowledged, so
+the sclk side then sends nothing until the hclk side has shown it the request
+and its own acknowledge low. A ``closing`` flag, set by the reset, crosses to
+the hclk side, which answers with a ``cleared`` register once it sees the
+flag with the request and the acknowledge both low. The sclk side clears the
+flag on the answer and sends again once the answer has fallen. A stale
+acknowledge can then no longer close the request that reports the reset, for
+a reset of any length and any ratio of the clocks.
 
 .. list-table::
    :header-rows: 1
@@ -594,11 +614,16 @@ requester's acknowledge synchronizer resets to busy here too.
    * - ``cfg_sync`` request (hclk to sclk), acknowledge (back)
      - two-stage synchronizers
    * - ``cfg_sync`` snapshot
-     - held data, sampled on the grant that follows the synchronized request
+     - held data, sampled on the grant that follows the synchronized request,
+       and written during an sclk reset's closing only while grants are
+       stopped
    * - ``status_sync`` request, acknowledge
      - two-stage synchronizers
    * - ``status_sync`` events
-     - held data, sampled after the synchronized request
+     - held data, written only when the handshake is idle and closed after
+       any sclk reset, sampled after the synchronized request
+   * - ``cfg_sync`` and ``status_sync`` ``closing`` flags, and their answers
+     - two-stage synchronizers of levels
    * - ``sclk_configured``
      - two-stage synchronizer of a level
    * - ``sresetn``
@@ -618,7 +643,7 @@ Port registers are never gated. A port register is one that an input port
 reaches or one that reaches an output port, leaving out the paths from
 ``sclk``, ``hclk``, the resets, ``test_mode``, ``scan_en`` and ``scan_in``
 and those to ``scan_out``. The exception covers every bit of a register word
-that holds a port register, 1,040 registers in 35 words (R31), so the port
+that holds a port register, 1,041 registers in 36 words (R42), so the port
 timing that the chip sees keeps an ungated clock. Synthesis stops if a port
 register ends up behind a gate.
 
@@ -751,8 +776,9 @@ figure.
 Detection latency
 -----------------
 
-Without back-pressure the last record of a hop must leave within 5,600
-cycles of the hop boundary. The table gives the planned budget. The
+Without back-pressure, and with hop boundaries at least 4,352 cycles apart
+(5,120 at the nominal rate), the last record of a hop leaves at most 5,600
+cycles after the hop boundary. The table gives the planned budget. The
 testbench's latency run measures 4,668 cycles for the worst hop, and its
 workload run measures 4,096 cycles a hop in steady state (run R07 in the run
 records).
