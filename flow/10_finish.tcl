@@ -28,13 +28,15 @@ proc repair_routed {args} {
   lassign [split $signal_layers -] bottom top
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $report_dir/eco_drc.rpt -verbose 1
 }
-# mean hclk arrival brought up to its target in the base, which the narrowed revision then matches
-# its own to; the narrowed hclk tree came out later than the base's (0.805 against 0.739 ns here)
+# mean sclk and hclk arrival brought up to their targets in the base, which the narrowed revision
+# then matches its own to; either narrowed tree can come out later than the base's
 source flow/latency.tcl
 read_extracted
 read_modes
 global_route -start_incremental
-if {[pad_clock hclk $hclk_arrival_target]} {
+set pads [pad_clock sclk $sclk_arrival_target]
+incr pads [pad_clock hclk $hclk_arrival_target]
+if {$pads} {
   detailed_placement
   global_route -end_incremental
   lassign [split $signal_layers -] bottom top

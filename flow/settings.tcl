@@ -177,6 +177,9 @@ set latency_pads_most 4
 # the base's hclk tree is brought up to this mean arrival, above what either revision's tree reaches
 # alone (0.739 and 0.805 ns in the flow's extraction), so that both revisions can meet it
 set hclk_arrival_target 0.84
+# the same for sclk, whose narrowed tree came out 0.225 ns later than the base's on release 2.2's
+# netlist (1.933 against 1.708 ns in the flow's extraction)
+set sclk_arrival_target 1.94
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 
