@@ -126,27 +126,29 @@ Supply
 ------
 
 The block's supply pins are its vertical TopMetal1 straps (``VDD`` and
-``VSS``, 2.2 um wide, 37.8 um apart for each net), 67 for each net in the
-base revision and 59 for ``VDD`` and 60 for ``VSS`` in the narrowed one (routed
-DEFs of R34, which release 2.1 keeps, ``make check-outline``). They run the height of the core and stop short of
-the keep-out. The block uses no TopMetal2, which belongs to the chip. The chip
-is assumed to run horizontal TopMetal2 straps across the block, one ``VDD``
-and one ``VSS`` strap in every 200 um of height, ``VDD`` straps at 50 um plus a
-multiple of 200 um from the block's south edge and ``VSS`` straps 100 um above
-them, joined to every TopMetal1 strap that they cross. In release 2.0 these
-are 603 crossings on ``VDD`` and 599 on ``VSS`` in the base revision, and 531
-and 536 in the narrowed one, as ``scripts/power_sources.py`` counts them in the
-routed DEFs of R34. The block's static drop
-is judged with feed points at exactly those crossings
-(``signoff/power_base.toml``, written by ``scripts/power_sources.py`` from the
-routed DEF). A sparser chip grid must be checked at the top level.
+``VSS``, 2.2 um wide, 37.8 um apart for each net), 67 for each net in the base
+revision and 59 for ``VDD`` and 60 for ``VSS`` in the narrowed one (routed
+DEFs of R34, which releases 2.1 and 2.2 keep, ``make check-outline``). They
+run the height of the core and stop short of the keep-out. The block uses no
+TopMetal2, which belongs to the chip. The chip is assumed to run horizontal
+TopMetal2 straps across the block, one ``VDD`` and one ``VSS`` strap in every
+200 um of height, ``VDD`` straps at 50 um plus a multiple of 200 um from the
+block's south edge and ``VSS`` straps 100 um above them, joined to every
+TopMetal1 strap that they cross. In release 2.0 these are 603 crossings on
+``VDD`` and 599 on ``VSS`` in the base revision, and 531 and 536 in the
+narrowed one, as ``scripts/power_sources.py`` counts them in the routed DEFs
+of R34. The block's static drop is judged with feed points at exactly those
+crossings (``signoff/power_base.toml``, written by
+``scripts/power_sources.py`` from the routed DEF). A sparser chip grid must be
+checked at the top level.
 
 The specification's limit of 3% static drop per rail is the block's share.
 The chip's own drop in its TopMetal2 straps and bumps comes on top of it.
-The table gives the static drop of release 2.1 from the recorded sign-off
-R38, with the feed points at the crossings, on the workload run at the
-typical corner. Release 2.0 read 0.052% to 0.062% on ``VDD`` and 0.045% to
-0.059% on ``VSS`` at 103.1 to 114.4 mW (R34).
+The table gives the static drop of release 2.2 from the recorded sign-off
+R43, with the feed points at the crossings, on the workload run at the
+typical corner. Release 2.1 read 0.046% to 0.056% on ``VDD`` and 0.044% to
+0.060% on ``VSS`` at 103.45 to 114.00 mW (R38), and release 2.0 0.052% to
+0.062% on ``VDD`` and 0.045% to 0.059% on ``VSS`` at 103.1 to 114.4 mW (R34).
 
 .. list-table::
    :header-rows: 1
@@ -156,21 +158,21 @@ typical corner. Release 2.0 read 0.052% to 0.062% on ``VDD`` and 0.045% to
      - ``VDD`` drop (%)
      - ``VSS`` drop (%)
    * - base, standard
-     - 103.45
+     - 103.87
      - 0.051
-     - 0.055
+     - 0.062
    * - base, fast
-     - 113.59
+     - 114.06
      - 0.056
-     - 0.060
+     - 0.068
    * - narrowed, standard
-     - 103.82
-     - 0.046
-     - 0.044
+     - 104.94
+     - 0.054
+     - 0.069
    * - narrowed, fast
-     - 114.00
-     - 0.051
-     - 0.049
+     - 115.22
+     - 0.059
+     - 0.076
 
 Clocks and resets
 -----------------
@@ -197,9 +199,9 @@ Clocks and resets
 
 The clock trees are built inside the block, so the chip sees each clock's
 insertion delay in the models' arcs and needs no latency of its own for the
-block's registers. The functional models of release 2.1 give the shortest
+block's registers. The functional models of release 2.2 give the shortest
 periods that the block's internal paths allow (``minimum_period`` of each
-clock pin, views of run R38):
+clock pin, views of run R43):
 
 .. list-table::
    :header-rows: 1
@@ -210,25 +212,27 @@ clock pin, views of run R38):
      - ``hclk``, base (ns)
      - ``hclk``, narrowed (ns)
    * - slow
-     - 7.277
-     - 7.233
-     - 6.199
-     - 6.271
+     - 7.292
+     - 7.307
+     - 7.378
+     - 7.500
    * - typical
-     - 4.628
-     - 4.636
-     - 4.038
-     - 4.094
+     - 4.624
+     - 4.642
+     - 4.492
+     - 4.598
    * - fast
-     - 3.137
-     - 3.127
-     - 2.810
-     - 2.851
+     - 3.073
+     - 3.108
+     - 2.915
+     - 2.980
 
 At the slow corner both revisions' minimum ``sclk`` periods lie below the
-fast grade's 7.398 ns. In release 2.0 they were 7.291 and 7.242 ns (R34), in
-release 1.3 7.235 and 7.311 ns (R28), and in release 1.2 7.521 and 7.525 ns
-(R24).
+fast grade's 7.398 ns. In release 2.1 they were 7.277 and 7.233 ns (R38), in
+release 2.0 7.291 and 7.242 ns (R34), in release 1.3 7.235 and 7.311 ns (R28),
+and in release 1.2 7.521 and 7.525 ns (R24). The minimum ``hclk`` periods at
+the slow corner rose from 6.199 and 6.271 ns in release 2.1 to 7.378 and
+7.500 ns, well within the 20 ns period of ``hclk``.
 
 For the chip the fast grade changes the period of ``sclk`` and nothing else.
 The layout, abstract, GDS, parasitics and models are the same files at both
@@ -255,15 +259,15 @@ reading every ``sclk`` port group has that much less setup slack (R28).
 
 The port registers keep an ungated clock since release 2.0. Synthesis gates no
 register that a functional input reaches or that reaches a functional
-output, 1,041 registers in 36 words (R42), so every port budget still
+output, 1,041 registers in 36 words (R43), so every port budget still
 starts or ends at a register clocked straight from the tree. The budgets are
 those of release 1.3.
 
 Because they count from the mean arrival, the budgets move with the clock
 tree. The chip's clock must reach the block's clock pins early enough that
 the mean arrival at the port registers falls where the chip's own registers
-expect it. Mean clock arrival at the port registers of release 2.1, the same
-at both grades, from the recorded sign-off R38 (extracted wires, 5%
+expect it. Mean clock arrival at the port registers of release 2.2, the same
+at both grades, from the recorded sign-off R43 (extracted wires, 5%
 derates):
 
 .. list-table::
@@ -274,39 +278,49 @@ derates):
      - Typical (ns)
      - Fast (ns)
    * - base, ``sclk``
-     - 1.854
-     - 1.172
-     - 0.779
+     - 1.951
+     - 1.252
+     - 0.849
    * - base, ``hclk``
-     - 0.886
-     - 0.559
-     - 0.376
+     - 0.873
+     - 0.576
+     - 0.406
    * - narrowed, ``sclk``
-     - 1.883
-     - 1.211
+     - 1.967
+     - 1.241
      - 0.828
    * - narrowed, ``hclk``
-     - 0.904
-     - 0.597
-     - 0.423
+     - 0.888
+     - 0.561
+     - 0.378
 
-The narrowed routed ECO matches its mean ``sclk`` and ``hclk`` arrivals at
-the slow corner to the base's. In release 2.1 the ``sclk`` means differ by 29
-ps at the slow corner, 39 ps at the typical and 49 ps at the fast corner, and
-the ``hclk`` means by 18, 38 and 48 ps (R38), the narrowed revision's being
-the later at every corner, so a chip can take either
-revision with one budget for each clock. The base's finish stage first
-brings its ``hclk`` tree to a mean of 0.84 ns in the flow, above what either
-revision's tree reaches alone, because buffers ahead of a root can only make
-a tree later. In release 2.0 only ``sclk`` was matched, and the ``hclk``
-means differed by 0.141 ns, the narrowed revision's being the later (R34).
-Against release 2.0 the ``hclk`` means are 0.192 ns (base) and 0.069 ns
-(narrowed) later at the slow corner, and a chip's ``hclk`` budget to the
-block must allow for that.
+The two revisions' mean ``sclk`` and ``hclk`` arrivals are matched at the
+slow corner, so a chip can take either revision with one budget for each
+clock. The narrowed revision's trees come out the later, and buffers ahead
+of a root can only make a tree later, so the base's finish stage brings its
+``sclk`` tree up towards a mean of 1.94 ns in the flow and its ``hclk`` tree
+towards 0.84 ns. One ``sg13g2_buf_1`` ahead of the ``sclk`` root takes the
+base's mean from 1.708 to 1.908 ns, and one ``sg13g2_buf_1`` and one
+``sg13g2_buf_4`` ahead of the ``hclk`` root take it from 0.526 to 0.838 ns.
+The narrowed routed ECO leaves both of its trees unpadded, at 1.933 ns
+(``sclk``) and 0.868 ns (``hclk``) in the flow.
+In release 2.2 the ``sclk`` means differ by 16 ps at the slow corner, 10 ps
+at the typical and 21 ps at the fast corner, and the ``hclk`` means by 15,
+15 and 28 ps (R43). The narrowed revision's means are the later at the slow
+corner and the base's at the typical and fast corners.
+
+In release 2.1 the narrowed ECO padded its trees to the base's, the ``sclk``
+means differed by 29, 39 and 49 ps and the ``hclk`` means by 18, 38 and
+48 ps, and the narrowed revision's were the later at every corner (R38). In
+release 2.0 only ``sclk`` was matched, and the ``hclk`` means differed by
+0.141 ns, the narrowed revision's being the later (R34). Against release 2.1
+the ``sclk`` means at the slow corner are 0.097 ns (base) and 0.084 ns
+(narrowed) later and the ``hclk`` means 0.013 and 0.016 ns earlier, and a
+chip's ``sclk`` budget to the block must allow for that.
 
 Port skew is the largest distance of a port register's clock arrival from
 that mean. In the functional mode it peaks at the slow corner, as follows
-(R38):
+(R43):
 
 .. list-table::
    :header-rows: 1
@@ -315,34 +329,40 @@ that mean. In the functional mode it peaks at the slow corner, as follows
      - Port skew (ns)
      - Register
    * - base, ``sclk``
-     - 0.127
-     - ``u_hop_ctrl.boundary_late``
+     - 0.119
+     - ``u_hop_ctrl.word_count[5]``
    * - base, ``hclk``
-     - 0.018
-     - ``u_ahb_regs.regs[268]``
+     - 0.015
+     - ``u_cfg_sync.snapshot[7]``
    * - narrowed, ``sclk``
-     - 0.090
-     - ``u_hop_ctrl.beam_ready``
+     - 0.083
+     - ``u_hop_ctrl.boundary_late``
    * - narrowed, ``hclk``
-     - 0.012
-     - ``u_cfg_sync.snapshot[54]``
+     - 0.029
+     - ``u_ahb_regs.regs[182]``
 
-In shift the last register of chain 0, ``u_corner_turn.capture[0]``, is
-clocked 0.338 ns after the mean in the base and 0.262 ns in the narrowed
-revision at the slow corner, against a limit of 1.2 ns in shift (R38;
-``capture[63]`` at 0.258 and 0.327 ns in release 2.0). Useful skew moved it
-later for the corner-turn SRAM read at the fast grade, because the scan
-outputs have no budget outside shift. The sign-off's port skew figure
-(``port_skew_ns``) is this shift figure. In release 2.0 the functional
-``sclk`` port skew was 0.120 and 0.114 ns (R34). In release 1.3 the functional
-``sclk`` port skew was 0.086 and 0.177 ns, the narrowed revision's
+The base's ``word_count[5]`` is clocked after the mean, the narrowed
+revision's ``boundary_late`` before it.
+
+In shift the last register of chain 0, ``u_corner_turn.capture[63]``, is
+clocked 0.309 ns after the mean in the base and 0.321 ns in the narrowed
+revision at the slow corner, against a limit of 1.2 ns in shift (R43;
+``capture[0]`` at 0.338 and 0.262 ns in release 2.1, ``capture[63]`` at 0.258
+and 0.327 ns in release 2.0). Useful skew moved it later for the corner-turn
+SRAM read at the fast grade, because the scan outputs have no budget outside
+shift. The sign-off's port skew figure (``port_skew_ns``) is this shift
+figure. In release 2.1 the functional port skew was 0.127 and 0.090 ns on
+``sclk`` (``u_hop_ctrl.boundary_late`` and ``u_hop_ctrl.beam_ready``) and
+0.018 and 0.012 ns on ``hclk`` (R38). In release 2.0 the functional ``sclk``
+port skew was 0.120 and 0.114 ns (R34). In release 1.3 the functional ``sclk``
+port skew was 0.086 and 0.177 ns, the narrowed revision's
 ``u_hop_ctrl.word_count[1]`` being clocked that much late, and 0.013 ns at
 most on ``hclk`` (R28). In release 1.2 the ``sclk`` figures were 0.103 and
 0.097 ns (R24). The narrowed revision of release 1.1 read 0.273 ns, because
 the placer had moved its 66 beam input registers 300 um south of their pins,
-and the tree builder, which gives each branch about the same number of
-leaves, hung one leaf of them on a branch 240 um away, 0.27 ns late. Since
-release 1.2 those registers keep the base's places beside their pins (R21).
+and the tree builder, which gives each branch about the same number of leaves,
+hung one leaf of them on a branch 240 um away, 0.27 ns late. Since release 1.2
+those registers keep the base's places beside their pins (R21).
 
 The narrowed beam inputs of release 1.1 met their budget with 0.455 ns less
 margin at the chip reading than those of release 1.0. That loss lay in the
@@ -379,12 +399,12 @@ and the 625 of synthesis.
      - ``scan_in[0]`` to ``scan_in[6]``
      - ``scan_out[0]`` to ``scan_out[6]``
      - ``sclk``
-     - 1,665 or 1,666 each
+     - 1,666 or 1,667 each
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``hclk``
-     - 675
+     - 680
 
 The test pins stand on the north edge at y 1,806.480 um, east of the keep-out,
 on a 10 um pitch (``scan_en`` at x 169.920 um, ``scan_in[0]`` to
@@ -405,12 +425,13 @@ made from changes, and the target fails when a view is missing or empty.
 ``make views GRADE=fast`` writes the fast grade's views to ``views_fast/``
 beside them, from the same routed files, with the timing sessions at the fast
 grade's sclk period of 7.398 ns. The abstract, GDS, parasitics and models do
-not depend on the period. In R28 they came out identical to the standard
-set's. In R34 they did too, except for one value in a table of the narrowed
-revision's fast-corner functional model, written as 0.30801 in one set and
-0.308 in the other. The functional constraints ``dfb_func.sdc`` differ in the
-sclk period and in the bound on the crossings between sclk and hclk, which is
-the shorter of 8.0 ns and the period. ``make signoff`` builds both sets.
+not depend on the period. In R28 and R43 they came out identical to the
+standard set's. In R34 they did too, except for one value in a table of the
+narrowed revision's fast-corner functional model, written as 0.30801 in one
+set and 0.308 in the other. The functional constraints ``dfb_func.sdc`` differ
+in the sclk period and in the bound on the crossings between sclk and hclk,
+which is the shorter of 8.0 ns and the period. ``make signoff`` builds both
+sets.
 
 .. list-table::
    :header-rows: 1
@@ -473,8 +494,11 @@ leave out the bounds on ``scan_out`` in ``func``, on the functional outputs in
 ``shift`` and between the two clocks. None of these is a budget for the chip.
 
 The kit's extraction rules hold one nominal model, so the three SPEF files
-carry the same resistance and capacitance. They are written in each corner's
-session and named by corner, so that each model has its own.
+carry the same resistance. Their capacitance is scaled as the sign-off scales
+it, by 1.12 at the slow corner and 0.88 at the fast one, through the file's
+``*C_UNIT`` (1.12 and 0.88 PF), and the typical corner's is nominal. They are
+written in each corner's session and named by corner, so that each model has
+its own.
 
 The constraints are written from the slow session with the port budgets'
 reference pins resolved to registers of the netlist
@@ -489,9 +513,10 @@ the one given under port budgets.
 of the netlist is a pin of the abstract and of every model, the abstract's
 size equals the DEF's die, the supply pins are on TopMetal1 alone, the
 obstructions lie on Metal1 to Metal5, each model has its corner's operating
-conditions, each SPEF is the block's, and the constraints source nothing and
-name only what the netlist holds. ``make views`` runs it last, and
-``make check-views-fails`` shows that it rejects a bad copy of the views.
+conditions, each SPEF is the block's with its corner's capacitance unit, and
+the constraints source nothing and name only what the netlist holds.
+``make views`` runs it last, and ``make check-views-fails`` shows that it
+rejects a bad copy of the views.
 
 Reading the views at the chip
 -----------------------------
@@ -542,12 +567,12 @@ files that the stream merges and equal that cell shape for shape, with its
 children compared by their layouts. ``make chip-read-fails`` shows every
 reading rejecting a bad copy of the views.
 
-Clock arrival at the reference registers of the release 2.1 views in the
-functional mode, late / early (run R38, the same at both grades). The
-reference registers are ``u_hop_ctrl.settings[564]$_DFFE_PP_/CLK`` for
-``sclk`` and ``u_ahb_regs.regs[314]$_DFFE_PN0P_/CLK`` for ``hclk`` in the
-base, and ``u_fft.u_stage_3.g_delay_registers.line[698]$_DFF_P_/CLK`` and
-``u_ahb_regs.regs[182]$_DFFE_PN0P_/CLK`` in the narrowed revision.
+Clock arrival at the reference registers of the release 2.2 views in the
+functional mode, late / early (run R43, the same at both grades). The
+reference registers are ``u_cfar.last_bins[2][2]$_DFFE_PP_/CLK`` for
+``sclk`` and ``u_cfg_sync.snapshot[117]$_DFFE_PP_/CLK`` for ``hclk`` in the
+base, and ``u_hop_ctrl.position[4]$_DFFE_PP0P_/CLK`` and
+``u_ahb_regs.regs[302]$_DFFE_PN0P_/CLK`` in the narrowed revision.
 
 .. list-table::
    :header-rows: 1
@@ -557,29 +582,33 @@ base, and ``u_fft.u_stage_3.g_delay_registers.line[698]$_DFF_P_/CLK`` and
      - Typical (ns)
      - Fast (ns)
    * - base, ``sclk``
-     - 1.848 / 1.672
-     - 1.182 / 1.070
-     - 0.787 / 0.712
+     - 2.006 / 1.815
+     - 1.260 / 1.140
+     - 0.834 / 0.755
    * - base, ``hclk``
-     - 0.887 / 0.803
-     - 0.566 / 0.512
-     - 0.383 / 0.346
+     - 0.884 / 0.800
+     - 0.567 / 0.513
+     - 0.385 / 0.348
    * - narrowed, ``sclk``
-     - 1.880 / 1.701
-     - 1.209 / 1.093
-     - 0.823 / 0.745
+     - 2.030 / 1.836
+     - 1.255 / 1.135
+     - 0.818 / 0.740
    * - narrowed, ``hclk``
-     - 0.894 / 0.809
-     - 0.582 / 0.527
-     - 0.402 / 0.364
+     - 0.912 / 0.825
+     - 0.565 / 0.511
+     - 0.372 / 0.337
 
-The views of both revisions of release 2.1 were read at both grades on R38's
+The views of both revisions of release 2.2 were read at both grades on R43's
 views (``make chip-read`` and ``make chip-read GRADE=fast``, each also with
-``VARIANT=narrow``, in R38's clone, each ending with exit 0). Every signal pin was routed with no
-violation, and every budget was met at every corner. Worst slack of each port
-group, setup at the slow corner and hold at the fast one, where each is
-smallest, with the setup slack at both grades (hold does not depend on the
-grade; the readings of release 2.0's views are in R34, and of earlier
+``VARIANT=narrow``, in R43's clone, each ending with exit 0). Every signal pin
+was routed with no violation, and every budget was met at every corner. The
+slow and fast SPEF of the views now carry the sign-off's capacitance scale,
+so the models and these readings are more pessimistic than release 2.1's,
+for setup at the slow corner and hold at the fast one, and are not
+comparable with release 2.1's readings figure for figure. Worst slack of
+each port group, setup at the slow corner and hold at the fast one, where
+each is smallest, with the setup slack at both grades (hold does not depend
+on the grade; the readings of release 2.0's views are in R34, and of earlier
 releases in R19, R22, R24 and R28):
 
 .. list-table::
@@ -595,78 +624,78 @@ releases in R19, R22, R24 and R28):
      - Hold, narrowed (ns)
    * - ``beam_*`` inputs
      - 0.0 to 3.3
-     - +1.193
-     - +0.453
-     - +1.323
-     - +0.583
-     - +0.109
-     - +0.195
+     - +0.888
+     - +0.148
+     - +1.063
+     - +0.323
+     - +0.234
+     - +0.173
    * - ``beam_*`` outputs
      - 0.0 to 3.3
-     - +2.549
-     - +1.809
-     - +2.381
-     - +1.641
-     - +0.539
-     - +0.614
+     - +2.468
+     - +1.728
+     - +2.130
+     - +1.390
+     - +0.462
+     - +0.545
    * - ``ping_*`` inputs
      - 0.0 to 3.7
-     - +2.717
-     - +1.977
-     - +2.933
-     - +2.193
-     - +0.165
-     - +0.151
-   * - ``det_*`` inputs
-     - 0.0 to 4.1
-     - +1.382
-     - +0.642
-     - +1.008
-     - +0.268
-     - +0.163
-     - +0.177
-   * - ``det_*`` outputs
-     - 0.0 to 4.1
+     - +2.625
+     - +1.885
      - +2.726
      - +1.986
-     - +2.651
-     - +1.911
-     - +0.118
+     - +0.132
+     - +0.157
+   * - ``det_*`` inputs
+     - 0.0 to 4.1
+     - +1.421
+     - +0.681
+     - +1.154
+     - +0.414
+     - +0.134
+     - +0.151
+   * - ``det_*`` outputs
+     - 0.0 to 4.1
+     - +2.412
+     - +1.672
+     - +2.454
+     - +1.714
+     - +0.117
      - +0.111
    * - ``ahb_*`` inputs
      - 0.0 to 10.0
-     - +7.126
-     - +7.126
-     - +6.954
-     - +6.954
-     - +0.107
-     - +0.112
+     - +7.017
+     - +7.017
+     - +7.066
+     - +7.066
+     - +0.091
+     - +0.106
    * - ``ahb_*`` outputs
      - 0.0 to 10.0
-     - +5.041
-     - +5.041
-     - +4.775
-     - +4.775
-     - +0.255
-     - +0.238
+     - +3.659
+     - +3.659
+     - +3.844
+     - +3.844
+     - +0.220
+     - +0.311
    * - ``hresetn``
      - 0.0 to 10.0
-     - +7.728
-     - +7.728
-     - +7.443
-     - +7.443
-     - +0.112
-     - +0.184
+     - +7.922
+     - +7.922
+     - +7.661
+     - +7.661
+     - +0.141
+     - +0.138
 
 Against the fast limits the worst port at the slow corner is ``beam_valid``
-at +0.453 ns in the base and ``det_ready`` at +0.268 ns in the narrowed
-revision (``det_ready`` +0.254 ns and ``beam_valid`` +0.438 ns in release
-2.0).
+in both revisions, at +0.148 ns in the base and +0.323 ns in the narrowed
+revision (``beam_valid`` at +0.453 ns and ``det_ready`` at +0.268 ns in
+release 2.1, R38).
 
 The shift models of both revisions met the scan budgets at every corner
 (setup at the slow corner and hold at the fast one below, where each is
 smallest), and both GDS files passed the reading with all 225 signal pins
-and both supply pins drawn and labelled (R38). The shift models and the GDS
+and both supply pins drawn and labelled (R43). The shift models and the GDS
 are the same files at both grades and read the same against either limits.
 
 .. list-table::
@@ -680,16 +709,16 @@ are the same files at both grades and read the same against either limits.
      - Hold, narrowed (ns)
    * - ``scan_in*`` inputs
      - 0.0 to 10.0
-     - +28.361
-     - +28.096
-     - +0.127
+     - +27.826
+     - +28.391
+     - +0.107
      - +0.127
    * - ``scan_out*`` outputs
      - 0.0 to 10.0
-     - +25.986
-     - +25.020
-     - +0.672
-     - +0.709
+     - +25.767
+     - +25.228
+     - +0.664
+     - +0.554
 
 ``scan_en`` and ``test_mode`` are held high by case analysis in shift and
 have no budget, so no reading times them. The GDS reading compares the cells
@@ -706,10 +735,67 @@ The block is flat, so the chip can time it through its models, or flat with
 ``dfb.v``, the corner's SPEF and the mode's constraints. No flat timing across
 a hierarchy of levels applies inside it.
 
-The chip reading times each port group both ways. In R34 the flat netlist
-gave every group's worst slack within 0.097 ns of its model's, in both
-revisions and at both grades (0.134 ns in R28). The largest gap is at the
-scan outputs in shift, where the model is the more pessimistic.
+The chip reading times each port group both ways. In R43 the flat netlist
+gave every group's worst slack within 0.168 ns of its model's, in both
+revisions and at both grades (0.097 ns in R34, 0.134 ns in R28). The largest
+gap is at the narrowed revision's ``beam_ready`` output at the slow corner,
+where the model is the more pessimistic. Where the flat netlist is the more
+pessimistic, it is so by 7 ps at most.
+
+Changes from release 2.1
+------------------------
+
+Release 2.2 is synthesized from RTL whose settings and status handshakes
+between ``sclk`` and ``hclk`` are mended (``commit_busy`` and the transfers
+after an ``sclk`` reset, ``doc/interface.rst``), and both revisions are laid
+out again from the new netlist. The outline, pins, supply wiring and macro
+places are release 2.0's (``make check-outline``), and the 141 groups of
+spare cells stay. The slow and fast SPEF of the views now carry the
+sign-off's capacitance scale, so the models are more pessimistic than release
+2.1's, for setup at the slow corner and hold at the fast one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (R38)
+     - Release 2.2 (R43)
+   * - die, pins, straps, macros
+     - as described above
+     - the same (``make check-outline``)
+   * - mean ``sclk`` arrival at the port registers, slow corner, base /
+       narrowed (ns)
+     - 1.854 / 1.883
+     - 1.951 / 1.967
+   * - mean ``hclk`` arrival at the port registers, slow corner, base /
+       narrowed (ns)
+     - 0.886 / 0.904
+     - 0.873 / 0.888
+   * - port skew, ``sclk``, functional mode, slow corner, base / narrowed
+       (ns)
+     - 0.127 / 0.090
+     - 0.119 / 0.083
+   * - minimum ``sclk`` period, slow corner, base / narrowed (ns)
+     - 7.277 / 7.233
+     - 7.292 / 7.307
+   * - worst setup slack at the chip reading, fast limits, slow corner,
+       base / narrowed (ns)
+     - +0.453 / +0.268
+     - +0.148 / +0.323
+   * - power, workload run, standard grade, base / narrowed (mW)
+     - 103.45 / 103.82
+     - 103.87 / 104.94
+   * - power, workload run, fast grade, base / narrowed (mW)
+     - 113.59 / 114.00
+     - 114.06 / 115.22
+   * - worst static drop, base / narrowed, standard grade
+     - 0.055% / 0.046%
+     - 0.062% / 0.069%
+
+Both revisions' ``sclk`` means are later, and the chip's ``sclk`` budget to
+the block must allow for that. The port budgets keep their values and their
+reference, the mean arrival at the port registers. The chip reading's slack
+moved with both the new layouts and the scaled parasitics.
 
 Changes from release 2.0
 ------------------------
@@ -753,9 +839,10 @@ views change in their insides, their timing and their power.
      - 0.056% / 0.052%
      - 0.055% / 0.046%
 
-The ``hclk`` means now agree between the revisions, and the chip's ``hclk``
-budget to the block must allow for the later means. The port budgets keep
-their values and their reference, the mean arrival at the port registers.
+In release 2.1 the ``hclk`` means came to agree between the revisions, and
+the chip's ``hclk`` budget to the block had to allow for the later means. The
+port budgets kept their values and their reference, the mean arrival at the
+port registers.
 
 A late logic change reaches the chip in metal alone. It is made by the
 stage of ``doc/layout.rst`` (Late changes in metal) on the released routed

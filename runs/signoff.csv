@@ -1,61 +1,61 @@
 name,figure,value
 dfb-base,bench_hop_cycles,4096
 dfb-base,bench_latency_cycles,4668
-dfb-base,cell_area_um2,1.30766e+06
+dfb-base,cell_area_um2,1.31531e+06
 dfb-base,core_area_um2,4.53419e+06
 dfb-base,die_area_um2,4.57058e+06
-dfb-base,excepted_endpoints,2717
+dfb-base,excepted_endpoints,2733
 dfb-base,exceptions,20
-dfb-base,hold_slack_ns,0.097741
+dfb-base,hold_slack_ns,0.080696
 dfb-base,max_delays_ns,8
 dfb-base,period_ns,8.138
-dfb-base,power_mw,103.446
-dfb-base,setup_slack_ns,0.8079
-dfb-base,synth_cells,55973
-dfb-base,timed_endpoints,53368
-dfb-base,wire_length_um,3.74215e+06
+dfb-base,power_mw,103.874
+dfb-base,setup_slack_ns,0.871463
+dfb-base,synth_cells,56071
+dfb-base,timed_endpoints,53423
+dfb-base,wire_length_um,3.74797e+06
 dfb-fast-base,bench_hop_cycles,4096
 dfb-fast-base,bench_latency_cycles,4668
-dfb-fast-base,cell_area_um2,1.30766e+06
+dfb-fast-base,cell_area_um2,1.31531e+06
 dfb-fast-base,core_area_um2,4.53419e+06
 dfb-fast-base,die_area_um2,4.57058e+06
-dfb-fast-base,excepted_endpoints,2717
+dfb-fast-base,excepted_endpoints,2733
 dfb-fast-base,exceptions,20
-dfb-fast-base,hold_slack_ns,0.097741
+dfb-fast-base,hold_slack_ns,0.080696
 dfb-fast-base,max_delays_ns,15.398
 dfb-fast-base,period_ns,7.398
-dfb-fast-base,power_mw,113.589
-dfb-fast-base,setup_slack_ns,0.0679
-dfb-fast-base,synth_cells,55973
-dfb-fast-base,timed_endpoints,53368
-dfb-fast-base,wire_length_um,3.74215e+06
+dfb-fast-base,power_mw,114.061
+dfb-fast-base,setup_slack_ns,0.131464
+dfb-fast-base,synth_cells,56071
+dfb-fast-base,timed_endpoints,53423
+dfb-fast-base,wire_length_um,3.74797e+06
 dfb-fast-narrow,bench_hop_cycles,4096
 dfb-fast-narrow,bench_latency_cycles,4668
-dfb-fast-narrow,cell_area_um2,1.31178e+06
+dfb-fast-narrow,cell_area_um2,1.31411e+06
 dfb-fast-narrow,core_area_um2,4.04708e+06
 dfb-fast-narrow,die_area_um2,4.08143e+06
-dfb-fast-narrow,excepted_endpoints,2717
+dfb-fast-narrow,excepted_endpoints,2733
 dfb-fast-narrow,exceptions,20
-dfb-fast-narrow,hold_slack_ns,0.094735
+dfb-fast-narrow,hold_slack_ns,0.090497
 dfb-fast-narrow,max_delays_ns,15.398
 dfb-fast-narrow,period_ns,7.398
-dfb-fast-narrow,power_mw,113.995
-dfb-fast-narrow,setup_slack_ns,0.158751
-dfb-fast-narrow,synth_cells,55973
-dfb-fast-narrow,timed_endpoints,53368
-dfb-fast-narrow,wire_length_um,3.84445e+06
+dfb-fast-narrow,power_mw,115.224
+dfb-fast-narrow,setup_slack_ns,0.088954
+dfb-fast-narrow,synth_cells,56071
+dfb-fast-narrow,timed_endpoints,53423
+dfb-fast-narrow,wire_length_um,3.98498e+06
 dfb-narrow,bench_hop_cycles,4096
 dfb-narrow,bench_latency_cycles,4668
-dfb-narrow,cell_area_um2,1.31178e+06
+dfb-narrow,cell_area_um2,1.31411e+06
 dfb-narrow,core_area_um2,4.04708e+06
 dfb-narrow,die_area_um2,4.08143e+06
-dfb-narrow,excepted_endpoints,2717
+dfb-narrow,excepted_endpoints,2733
 dfb-narrow,exceptions,20
-dfb-narrow,hold_slack_ns,0.094735
+dfb-narrow,hold_slack_ns,0.090497
 dfb-narrow,max_delays_ns,8
 dfb-narrow,period_ns,8.138
-dfb-narrow,power_mw,103.821
-dfb-narrow,setup_slack_ns,0.898751
-dfb-narrow,synth_cells,55973
-dfb-narrow,timed_endpoints,53368
-dfb-narrow,wire_length_um,3.84445e+06
+dfb-narrow,power_mw,104.938
+dfb-narrow,setup_slack_ns,0.828954
+dfb-narrow,synth_cells,56071
+dfb-narrow,timed_endpoints,53423
+dfb-narrow,wire_length_um,3.98498e+06
