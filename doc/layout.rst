@@ -8,7 +8,7 @@ in ``tools/README.rst``.
 
 .. figure:: images/dfb_routed.png
 
-   Routed base of release 2.1 (R38), supply wires and fill hidden.
+   Routed base of release 2.2 (R43), supply wires and fill hidden.
    The five corner-turn banks stand on the west edge, the FFT delays on the
    north edge and the CFAR buffers in the south-east, as in release 2.0.
 
@@ -349,9 +349,10 @@ of a chain, which drives ``scan_out``, can take a later clock. In R33 it was
 still taken for a port register, and ``u_corner_turn.capture[63]``, the last
 register of chain 0, missed the corner-turn SRAM read at the fast grade by
 0.047 ns in the base and 0.130 ns in the narrowed revision. In R34 useful
-skew moved it later. In shift it is clocked 0.258 ns after the mean
-port-register arrival in the base and 0.327 ns in the narrowed revision at
-the slow corner, within the sign-off's 1.2 ns for shift.
+skew moved it later. In shift it is clocked 0.309 ns after the mean
+port-register arrival in the base and 0.321 ns in the narrowed revision at
+the slow corner (R43; 0.258 and 0.327 ns in R34), within the sign-off's
+1.2 ns for shift.
 
 The chip takes either revision with one clock budget, so the narrowed routed
 ECO brings its mean ``sclk`` and ``hclk`` arrival at the slow corner within
@@ -362,14 +363,20 @@ tree is left as it is. In release 2.0 only ``sclk`` was matched, and the
 narrowed ``hclk`` tree came out 0.141 ns after the base's at the sign-off
 (0.835 against 0.694 ns, R34), which buffers ahead of the narrowed root could
 only delay further. From release 2.1 the base's finish stage first brings its
-own ``hclk`` up to a target of 0.84 ns (``hclk_arrival_target``), above what
-either revision's ``hclk`` tree reaches alone, 0.742 and 0.552 ns in the
-flow's extraction. One ``sg13g2_buf_4`` took the base to 0.863 ns, and the
-narrowed ECO then took its own to 0.867 ns (against 0.870 ns) with one
-``sg13g2_buf_1`` and one ``sg13g2_buf_4``, and its ``sclk`` from 1.644 to
-1.840 ns against the base's 1.822 ns with one ``sg13g2_buf_1`` (R38). At the
-sign-off the means lie 29 ps (``sclk``) and 18 ps (``hclk``) apart. ``hclk`` runs at 20 ns, so the extra latency costs no path inside the
-block, and the port budgets count from the mean arrival and move with it.
+own ``hclk`` up to a target of 0.84 ns (``hclk_arrival_target``), and from
+release 2.2 its ``sclk`` up to 1.94 ns (``sclk_arrival_target``), each above
+what either revision's tree reaches alone in the flow's extraction. On release
+2.2's netlist the narrowed ``sclk`` tree came out 0.225 ns later than the
+base's (1.933 against 1.708 ns), and the sign-off read the means 217 ps apart
+before the base was padded (R42). One ``sg13g2_buf_1`` took the base's
+``sclk`` to 1.908 ns, and one ``sg13g2_buf_1`` and one ``sg13g2_buf_4`` its
+``hclk`` from 0.526 to 0.838 ns. The narrowed ECO then left both of its trees
+as they were, 1.933 and 0.868 ns, each within 0.026 ns of the base's and
+later. At the sign-off the means lie 16 ps (``sclk``) and 15 ps (``hclk``)
+apart (R43). ``hclk`` runs at 20 ns, so the extra latency costs no path
+inside the block, and the port budgets count from the mean arrival and move
+with it. In release 2.1 the narrowed ECO had padded its own trees up to the
+base's, and the means lay 29 and 18 ps apart (R38).
 
 On the workload run of release 2.0 the clock tree, gates included, takes
 17.76 mW in the base and 16.65 mW in the narrowed revision at the standard
@@ -479,12 +486,12 @@ that falls on a macro or its halo takes the nearest free place within half
 the pitch, or none, and further groups are added where a place in the rows
 is still farther than 140 um from every group, mostly beside the macros.
 ``make check-spares`` measures the routed result: every logic cell must lie
-within 150 um of a group's centre. In R38 the farthest lies 141.33 um from a
-group in the base and 140.73 um in the narrowed revision.
+within 150 um of a group's centre. In R43 the farthest lies 141.33 um from a
+group in the base and 139.77 um in the narrowed revision.
 
 .. figure:: images/dfb_spares.png
 
-   The 141 spare groups (red) over the routed base of release 2.1, each with
+   The 141 spare groups (red) over the routed base of release 2.2, each with
    its reach of 150 um, drawn by ``make spares-picture``.
 
 .. list-table::
@@ -583,14 +590,18 @@ base's ties.
    * - ``make report-ties``, base
      - Release 2.0 (R34)
      - Release 2.1 (R38)
+     - Release 2.2 (R43)
    * - tie cells (area)
      - 1,674 (12,149 um2)
+     - 1,690 (12,265 um2)
      - 1,690 (12,265 um2)
    * - buffers and inverters behind them (area)
      - 1,984 (13,220 um2)
      - none
+     - none
    * - most loads on one tie's net
      - 4
+     - 8
      - 8
 
 Late changes in metal
@@ -668,10 +679,10 @@ of the narrowed revision (run R39).
 Results
 -------
 
-Release 2.1, from the recorded sign-off R38 of both revisions at both grades,
-run from a clean checkout of commit 0e31611 (extracted wires, 5% derates),
+Release 2.2, from the recorded sign-off R43 of both revisions at both grades,
+run from a clean checkout of commit 1a08def (extracted wires, 5% derates),
 setup at the slow corner and hold at the fast one. Every check passed at all
-four levels. Release 2.0's figures (R34) stand in brackets.
+four levels. Release 2.1's figures (R38) stand in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -682,42 +693,44 @@ four levels. Release 2.0's figures (R34) stand in brackets.
      - Narrowed, standard
      - Narrowed, fast
    * - setup slack (ns)
-     - +0.808 (+0.848)
-     - +0.068 (+0.108)
-     - +0.899 (+0.791)
-     - +0.159 (+0.106)
+     - +0.871 (+0.808)
+     - +0.131 (+0.068)
+     - +0.829 (+0.899)
+     - +0.089 (+0.159)
    * - hold slack (ns)
-     - +0.098 (+0.083)
-     - +0.098 (+0.083)
-     - +0.095 (+0.097)
-     - +0.095 (+0.097)
+     - +0.081 (+0.098)
+     - +0.081 (+0.098)
+     - +0.090 (+0.095)
+     - +0.090 (+0.095)
    * - setup slack in shift (ns)
-     - +2.500 (+2.699)
-     - +2.500 (+2.699)
-     - +2.159 (+2.357)
-     - +2.159 (+2.357)
+     - +1.365 (+2.500)
+     - +1.365 (+2.500)
+     - +1.527 (+2.159)
+     - +1.527 (+2.159)
    * - port skew, ``sclk``, functional mode (ns)
-     - 0.127 (0.120)
-     - 0.127 (0.120)
-     - 0.090 (0.114)
-     - 0.090 (0.114)
+     - 0.119 (0.127)
+     - 0.119 (0.127)
+     - 0.083 (0.090)
+     - 0.083 (0.090)
    * - power, workload run (mW)
-     - 103.45 (104.25)
-     - 113.59 (114.44)
-     - 103.82 (103.14)
-     - 114.00 (113.25)
+     - 103.87 (103.45)
+     - 114.06 (113.59)
+     - 104.94 (103.82)
+     - 115.22 (114.00)
 
-Hold slack in shift is the same as in the functional mode. The sign-off's port
-skew figure (``port_skew_ns``) is that of shift, set by the last register of
-chain 0 (see Clock tree). The worst path at the fast grade is a corner-turn
-SRAM read in both revisions, from bank 1 into ``u_corner_turn.capture[125]``
-at +0.067 ns in the base and from bank 0 into ``u_corner_turn.capture[54]``
-at +0.159 ns in the narrowed revision (``make report-paths GRADE=fast``). The
-worst hold path of the base, ``u_ridge.peak_valid[5]`` into
-``u_ridge.peak_valid[0]``, has +0.098 ns. The routed base has 67,824 cells
-besides fill and macros (1,307,656 um2), spares included, and a utilization
-of 0.500 by ``scripts/check_floorplan.tcl``; the narrowed revision has
-68,547 (1,311,780 um2) and 0.562.
+Hold slack in shift is within 13 ps of that in the functional mode (+0.094
+and +0.091 ns). The sign-off's port skew figure (``port_skew_ns``) is that of
+shift, set by the last register of chain 0, ``u_corner_turn.capture[63]``,
+0.309 and 0.321 ns after the mean (see Clock tree). The worst setup path of
+the base at both grades is the ``beam_valid`` input into
+``u_hop_ctrl.users[6]``, 22 levels, at +0.872 ns at the standard grade and
++0.132 ns at the fast one. The narrowed revision's at the fast grade is a
+corner-turn SRAM read, from bank 0 into ``u_corner_turn.capture[52]`` at
++0.089 ns (``make report-paths GRADE=fast``). The routed base has 68,851 cells
+besides fill and macros (1,315,309 um2), spares included, and a utilization
+of 0.502 by ``scripts/check_floorplan.tcl``; the narrowed revision has
+68,271 (1,314,106 um2) and 0.563. Hold repair added 531 cells in the base and
+572 in the narrowed revision (``make report-clock-tree``).
 
 Release 1.3, from the whole sign-off R28 (commit 871caf7, extracted wires, 5%
 derates), kept for history, base revision at the standard grade (sclk 8.138
@@ -766,7 +779,7 @@ as in the base.
 
 .. figure:: images/dfb_narrow_routed.png
 
-   Narrowed layout of release 2.1, supply wires and fill hidden.
+   Narrowed layout of release 2.2, supply wires and fill hidden.
 
 .. list-table::
    :header-rows: 1
@@ -952,10 +965,10 @@ compares the narrowed pins with the base's table, and
 Results
 ~~~~~~~
 
-Release 2.1's figures of both revisions are given with the base's results
-(R38), with release 2.0's (R34) beside them. The narrowed revision keeps the
+Release 2.2's figures of both revisions are given with the base's results
+(R43), with release 2.1's (R38) beside them. The narrowed revision keeps the
 base's 141 spare groups, placed again over its core (farthest logic cell
-140.73 um from a group), and the base's ties. Release 1.3, from the whole sign-off R28 (extracted wires, 5%
+139.77 um from a group), and the base's ties. Release 1.3, from the whole sign-off R28 (extracted wires, 5%
 derates), kept for history, at the standard grade. At the fast grade every
 functional setup slack was 0.740 ns less:
 

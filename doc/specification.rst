@@ -739,33 +739,35 @@ about 105.7 mW for the base at the standard grade.
    :header-rows: 1
 
    * - Revision, grade
-     - Power, release 2.0 (R34)
      - Power, release 2.1 (R38)
-     - Clock tree, release 2.0 (R34)
+     - Power, release 2.2 (R43)
      - Clock tree, release 2.1 (R38)
+     - Clock tree, release 2.2 (R43)
    * - base, standard
-     - 104.25
      - 103.45
-     - 17.76
+     - 103.87
      - 16.94
+     - 17.20
    * - base, fast
-     - 114.44
      - 113.59
-     - 19.46
+     - 114.06
      - 18.58
+     - 18.87
    * - narrowed, standard
-     - 103.14
      - 103.82
-     - 16.65
+     - 104.94
      - 17.24
+     - 17.55
    * - narrowed, fast
-     - 113.25
      - 114.00
-     - 18.25
+     - 115.22
      - 18.90
+     - 19.25
 
-Release 1.3 read 122.5, 134.5, 123.0 and 135.1 mW (R28). The spares of
-release 2.1 are held at constants and add leakage alone.
+Release 2.0 read 104.25, 114.44, 103.14 and 113.25 mW with clock trees of
+17.76, 19.46, 16.65 and 18.25 mW (R34), and release 1.3 read 122.5, 134.5,
+123.0 and 135.1 mW (R28). The spares, present since release 2.1, are held at
+constants and add leakage alone.
 
 The flow's own power report (``make report-power``) reads about 20% less
 than the sign-off. Nearly all of the gap is internal power of the register
