@@ -370,3 +370,30 @@ unless a record says otherwise.
      - n/a
      - 0 markers, LVS clean
      - 1,307,656, 1,311,780
+   * - :doc:`r41_crossing_bench`
+     - 9c486eb (release 2.1's handshakes), 194495a and 1112727
+     - crossing testbench: every run fails on release 2.1's handshakes (a commit right after commit_busy reads 0 sends ALPHA 1dc for 072, a hop after an sclk reset runs 0c0 for 2a0, STATUS reads 9 with sclk_reset clear) and passes on the mend, on the RTL and the routed base
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`r42_recorded_signoff`
+     - 1112727
+     - whole sign-off of the first release 2.2 layouts, SIGNOFF PASS at all four levels, recorded; superseded because the mean sclk arrivals lay 217 ps apart against 50 ps
+     - +0.869, +0.829 (fast grade +0.130, +0.089)
+     - 0
+     - +0.081, +0.090 (fast corner)
+     - 0
+     - 0 markers, LVS clean
+     - 1,315,302, 1,314,106
+   * - :doc:`r43_recorded_signoff`
+     - 1a08def
+     - whole sign-off of release 2.2's layouts, both revisions at both grades from a clean build with the base's sclk padded to the narrowed tree, SIGNOFF PASS for all four levels with the lock check passing, recorded; power 103.9 and 104.9 mW (fast grade 114.1 and 115.2 mW), clock tree 17.2 and 17.6 mW; mean sclk and hclk arrivals 16 and 15 ps apart
+     - +0.871, +0.829 (fast grade +0.131, +0.089)
+     - 0
+     - +0.081, +0.090 (fast corner)
+     - 0
+     - 0 markers, LVS clean
+     - 1,315,309, 1,314,106
