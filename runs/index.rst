@@ -397,3 +397,12 @@ unless a record says otherwise.
      - 0
      - 0 markers, LVS clean
      - 1,315,309, 1,314,106
+   * - :doc:`r44_release`
+     - 4e62efa
+     - signoff run --release on all four levels of release 2.2, SIGNOFF PASS for each, every figure within its record (17 of 17), every goal met and the lock check passing; 4e62efa is release 2.2
+     - +0.871, +0.829 (fast grade +0.131, +0.089)
+     - 0
+     - +0.081, +0.090 (fast corner)
+     - n/a
+     - 0 markers, LVS clean
+     - 1,315,309, 1,314,106
