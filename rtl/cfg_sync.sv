@@ -8,6 +8,8 @@ module cfg_sync
   output logic      commit_busy,
   output logic      configured_hclk,
 
+  input  logic      sreset_n_hclk,
+
   input  logic      sclk,
   input  logic      sreset_n,
   output logic      load_request,
@@ -18,17 +20,17 @@ module cfg_sync
 
   logic      request;
   logic      acknowledge_hclk;
-  logic      closing_hclk;
-  logic      closed;
+  logic      written;
+  logic      open;
   logic      pending;
   logic      idle;
+  logic      refresh;
   logic      start;
   settings_t snapshot;
 
   logic      request_sclk;
   logic      acknowledge;
-  logic      closing;
-  logic      closed_sclk;
+  logic      open_sclk;
 
   // hclk side
 
@@ -51,20 +53,26 @@ module cfg_sync
     .q       (configured_hclk)
   );
 
-  sync_2ff #(
-    .RESET_VALUE (1'b0)
-  ) u_closing_sync (
-    .clk     (hclk),
-    .reset_n (hreset_n),
-    .d       (closing),
-    .q       (closing_hclk)
-  );
+  // every sclk reset clears written and open at once, however short it is, so the sclk side grants
+  // nothing after it until the hclk side has seen its end and taken a new snapshot
+  assign refresh = sreset_n_hclk && !written && !acknowledge_hclk;
 
-  // while the sclk side closes after its reset it grants nothing, so the request is held open and its
-  // snapshot follows the registers until the closing ends; an unconfigured sclk side gets the current
-  // registers without a commit
+  always_ff @(posedge hclk or negedge sreset_n_hclk) begin
+    if (!sreset_n_hclk) begin
+      written <= 1'b0;
+      open <= 1'b0;
+    end else begin
+      if (refresh) begin
+        written <= 1'b1;
+      end
+      open <= written;
+    end
+  end
+
+  // an open request takes the new snapshot, and with none open a transfer starts; an unconfigured
+  // sclk side gets the current registers without a commit
   assign idle = !request && !acknowledge_hclk;
-  assign start = closing_hclk || (idle && (commit || pending || !configured_hclk));
+  assign start = refresh || (idle && (commit || pending || !configured_hclk));
 
   always_ff @(posedge hclk or negedge hreset_n) begin
     if (!hreset_n) begin
@@ -93,16 +101,7 @@ module cfg_sync
     end
   end
 
-  // the snapshot stands still from the cycle before this falls
-  always_ff @(posedge hclk or negedge hreset_n) begin
-    if (!hreset_n) begin
-      closed <= 1'b0;
-    end else begin
-      closed <= closing_hclk;
-    end
-  end
-
-  assign commit_busy = request || acknowledge_hclk || closing_hclk || pending;
+  assign commit_busy = request || acknowledge_hclk || !open || pending;
 
   // sclk side
   sync_2ff #(
@@ -116,24 +115,14 @@ module cfg_sync
 
   sync_2ff #(
     .RESET_VALUE (1'b0)
-  ) u_closed_sync (
+  ) u_open_sync (
     .clk     (sclk),
     .reset_n (sreset_n),
-    .d       (closed),
-    .q       (closed_sclk)
+    .d       (open),
+    .q       (open_sclk)
   );
 
-  // after a reset nothing is granted until the hclk side has seen the reset and then its end, so that
-  // the first load carries the registers as they are after the reset, for a reset of any length
-  always_ff @(posedge sclk or negedge sreset_n) begin
-    if (!sreset_n) begin
-      closing <= 1'b1;
-    end else if (closed_sclk) begin
-      closing <= 1'b0;
-    end
-  end
-
-  assign load_request = request_sclk && !acknowledge && !closing && !closed_sclk;
+  assign load_request = request_sclk && !acknowledge && open_sclk;
   assign load_data = snapshot;
 
   always_ff @(posedge sclk or negedge sreset_n) begin

@@ -49,6 +49,16 @@ module dfb
     .reset_n_out (sreset_n)
   );
 
+  // the sclk reset as the hclk side of the settings transfer sees it
+  logic sreset_n_hclk;
+
+  reset_sync u_sreset_hclk_sync (
+    .clk         (hclk),
+    .reset_n_in  (sresetn),
+    .test_mode   (test_mode),
+    .reset_n_out (sreset_n_hclk)
+  );
+
   // pipeline enable and gated clocks
   logic step;
   logic advance;
@@ -320,6 +330,7 @@ module dfb
     .settings_regs   (settings_regs),
     .commit_busy     (commit_busy),
     .configured_hclk (configured_hclk),
+    .sreset_n_hclk   (sreset_n_hclk),
     .sclk            (sclk),
     .sreset_n        (sreset_n),
     .load_request    (load_request),
