@@ -64,21 +64,21 @@ timescale = "1ns/1ps"
 # crossings between sclk and hclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_sync.acknowledge", "u_cfg_sync.request", "u_cfg_sync.closing", "u_cfg_sync.closed", "u_hop_ctrl.configured", "u_status_sync.acknowledge", "u_status_sync.request", "u_status_sync.closing", "u_status_sync.cleared"]
-reason = "four-phase handshake levels, the configured level, and the closing flags that an sclk reset sets with the hclk side's answers, each into a sync_2ff"
+from = ["u_cfg_sync.acknowledge", "u_cfg_sync.request", "u_cfg_sync.open", "u_hop_ctrl.configured", "u_status_sync.acknowledge", "u_status_sync.request", "u_status_sync.closing", "u_status_sync.cleared"]
+reason = "four-phase handshake levels, the configured level, the settings transfer's open flag that every sclk reset clears, and the status transfer's closing flag with the hclk side's answer, each into a sync_2ff"
 
 [[crossing]]
 scheme = "reset"
 from = ["sresetn"]
-to = ["u_reset_sync.meta", "u_reset_sync.released"]
+to = ["u_reset_sync.meta", "u_reset_sync.released", "u_sreset_hclk_sync.meta", "u_sreset_hclk_sync.released"]
 modes = ["func"]
-reason = "the sclk reset is asserted asynchronously and released through reset_sync"
+reason = "the sclk reset is asserted asynchronously and released through reset_sync, by sclk for the sclk domain and by hclk for the settings transfer's hclk side"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_sync.snapshot"]
 to = ["u_hop_ctrl.settings"]
-reason = "the settings snapshot is written when the handshake is idle, or while the sclk side grants nothing as it closes after its reset; it is held until the acknowledge and loaded only on a grant that follows the synchronized request, and after a reset only once the closing answer, which falls a cycle after the last write, is seen low"
+reason = "the settings snapshot is written when the handshake is idle or while the open flag is low; every sclk reset clears that flag at once, it rises a cycle after the snapshot that the hclk side takes when it sees the reset end, and the sclk side loads only on a grant that follows both the synchronized request and the synchronized flag, with the snapshot held until the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
