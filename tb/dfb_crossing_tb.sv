@@ -568,6 +568,9 @@ module dfb_crossing_tb;
   // STATUS cleared after a long sclk reset, then hops 0 to 64 started at a chosen hclk phase
   task automatic status_pass(real phase);
     logic [31:0] status;
+
+    // the reset's event may arrive after beam_ready, so the bit must not be left set by an earlier reset
+    ahb_write(ADDR_STATUS, STATUS_SCLK_RESET);
     sclk_reset(LONG_RESET);
     wait_ready("a long sclk reset");
     wait_status(STATUS_SCLK_RESET, 1'b1, READ_LIMIT, "sclk_reset not set by a long sclk reset");
