@@ -627,6 +627,134 @@ module dfb_crossing_tb;
     end
   endtask
 
+  // two sclk resets close together
+
+  // The runs on the RTL bind tb/dfb_cfg_sync_probe.sv into cfg_sync, which reports its ports here. The
+  // bench itself reads only the ports of the block, so that it still builds on a flat netlist.
+  localparam int TWICE_TRIES = 48;
+  localparam logic [15:0] TWICE_ALPHA = 16'h140;
+  localparam int ALPHA_WRITE_LIMIT = 200;
+
+  bit          probe_bound = 1'b0;
+  bit          load_watch = 1'b0;
+  string       twice_try = "";
+  real         snapshot_time = 0.0;
+  real         closest_load = 0.0;
+  real         last_release = 0.0;
+  bit          release_watch = 1'b0;
+  bit          released_load = 1'b0;
+  real         released_load_time = 0.0;
+  logic [15:0] released_alpha = '0;
+  real         alpha_time [$];
+  logic [15:0] alpha_value [$];
+
+  function automatic void probe_attached();
+    probe_bound = 1'b1;
+  endfunction
+
+  function automatic void snapshot_changed();
+    snapshot_time = $realtime;
+  endfunction
+
+  // the margin of 1 ps keeps an sclk edge that meets the hclk edge of the snapshot from failing on rounding
+  function automatic void settings_loaded(logic [15:0] alpha);
+    real age = $realtime - snapshot_time;
+    if (!load_watch) return;
+    if (age < 2.0 * sclk_period - 0.001)
+      fail($sformatf("%s: load_data changed at %0.3f ns and was loaded %0.3f ns later, at %0.3f ns",
+                     twice_try, snapshot_time, age, $realtime));
+    if (age < closest_load) closest_load = age;
+    if (release_watch && !released_load) begin
+      released_load = 1'b1;
+      released_load_time = $realtime;
+      released_alpha = alpha;
+    end
+  endfunction
+
+  // a new ALPHA in every hclk cycle until the first load after the last sclk reset
+  task automatic write_alpha_until_load();
+    alpha_time = {};
+    alpha_value = {};
+    hclk_align();
+    address_phase(1'b1, ADDR_ALPHA);
+    @(hclk_drive);
+    forever begin
+      logic [15:0] value;
+      bit          last;
+      value = TWICE_ALPHA + 16'(alpha_value.size());
+      last = released_load;
+      if (last) idle_phase();
+      ahb_hwdata <= 32'(value);
+      @(hclk_drive);
+      alpha_time.push_back(hclk_rise);
+      alpha_value.push_back(value);
+      if (last) break;
+      if (alpha_value.size() >= ALPHA_WRITE_LIMIT)
+        fail($sformatf("%s: no load in %0d hclk cycles after the first ALPHA write", twice_try, ALPHA_WRITE_LIMIT));
+    end
+  endtask
+
+  // the ALPHA held when sresetn last rose, or a later one, counted in writes after the rise
+  task automatic check_released_alpha(output int later);
+    int index = int'(released_alpha) - int'(TWICE_ALPHA);
+    int held = 0;
+    foreach (alpha_time[i])
+      if (alpha_time[i] <= last_release) held = i;
+    if (index < 0 || index >= alpha_value.size())
+      fail($sformatf("%s: the first load after sresetn rose at %0.3f ns, at %0.3f ns, took ALPHA %03h, not written in this try",
+                     twice_try, last_release, released_load_time, released_alpha));
+    if (index < held)
+      fail($sformatf("%s: the first load after sresetn rose at %0.3f ns, at %0.3f ns, took ALPHA %03h, which the register lost at %0.3f ns",
+                     twice_try, last_release, released_load_time, released_alpha, alpha_time[index + 1]));
+    later = index - held;
+  endtask
+
+  task automatic run_sreset_twice();
+    logic [63:0] list [$];
+
+    power_up();
+    if (!probe_bound) fail("no cfg_sync probe: the run needs tb/dfb_cfg_sync_probe.sv and the RTL");
+    load_watch = 1'b1;
+
+    for (int try_index = 0; try_index < TWICE_TRIES; try_index++) begin
+      real phase = sweep(try_index, 2);
+      real lead = HCLK_PERIOD * sweep(try_index, 0);
+      real first_length = 2.0 + 28.0 * sweep(try_index, 1);
+      real spacing = 40.0 + 60.0 * real'(try_index) / TWICE_TRIES;
+      real second_length = 1.0 + 11.0 * wrap(0.3 + try_index * 0.618034, 1.0);
+      int  later;
+
+      twice_try = $sformatf("try %0d (hclk at %0.2f of sclk, resets of %0.1f and %0.1f ns, %0.1f ns apart)",
+                            try_index, phase, first_length, second_length, spacing);
+      commit_settled(BASE_ALPHA);
+      hclk_at_phase(phase, 0.02);
+      closest_load = 1.0e9;
+      release_watch = 1'b0;
+      released_load = 1'b0;
+      fork
+        write_alpha_until_load();
+        begin
+          repeat (2) @(hclk_drive);
+          #(lead);
+          sclk_reset(first_length);
+          #(spacing);
+          sclk_reset(second_length);
+          last_release = $realtime;
+          release_watch = 1'b1;
+        end
+      join
+      check_released_alpha(later);
+
+      wait_ready("the second sclk reset");
+      feed_hops(FIRST_SPECTRUM_HOP + 1);
+      wait_after_boundary(FIRST_SPECTRUM_HOP, RECORD_WAIT);
+      hop_records(FIRST_SPECTRUM_HOP, list);
+      if (list.size() == 0) fail($sformatf("%s: no record from hop %0d", twice_try, FIRST_SPECTRUM_HOP));
+      $display("%s: ALPHA %03h, %0d writes after the rise, loaded %0.1f ns after it, loads at least %0.1f ns after a snapshot, %0d records in hop %0d",
+               twice_try, released_alpha, later, released_load_time - last_release, closest_load, list.size(), FIRST_SPECTRUM_HOP);
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "none";
@@ -636,6 +764,7 @@ module dfb_crossing_tb;
       "commit_after_busy":    run_commit_after_busy();
       "sreset_open_transfer": run_sreset_open_transfer();
       "sreset_status":        run_sreset_status();
+      "sreset_twice":         run_sreset_twice();
       default: fail({"unknown test ", test_name});
     endcase
     $display("BENCH PASS");
