@@ -532,24 +532,28 @@ commit-race-sim-fails:
 
 # settings and status handshakes against commits and sclk resets, the extra bench that the sign-off runs
 CROSSING_BENCH_FILES = tb/dfb_tb_pkg.sv tb/dfb_crossing_tb.sv
-CROSSING_TESTS = commit_after_busy sreset_open_transfer sreset_status
+CROSSING_TESTS = commit_after_busy sreset_open_transfer sreset_status sreset_twice
+# the runs on the RTL bind a probe into cfg_sync, which sreset_twice reads
+CROSSING_PROBE = tb/dfb_cfg_sync_probe.sv
 
 .PHONY: crossing-sim crossing-sim-fails
 crossing-sim:
 	mkdir -p $(SIM_DIR)
 	status=0; for test in $(CROSSING_TESTS); do \
-	  $(call sim_run,$(RTL_FILES) $(CROSSING_BENCH_FILES) +test=$$test,$(SIM_LIBRARIES),dfb_crossing_tb) > $(SIM_DIR)/crossing_$$test.log 2>&1; \
+	  $(call sim_run,$(RTL_FILES) $(CROSSING_BENCH_FILES) $(CROSSING_PROBE) +test=$$test,$(SIM_LIBRARIES),dfb_crossing_tb) > $(SIM_DIR)/crossing_$$test.log 2>&1; \
 	  if tail -n 1 $(SIM_DIR)/crossing_$$test.log | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(SIM_DIR)/crossing_$$test.log; then \
 	    echo "crossing $$test passed"; else echo "crossing $$test failed:"; tail -n 3 $(SIM_DIR)/crossing_$$test.log; status=1; fi; \
 	done; exit $$status
 
 # the same runs on the routed netlist, which the sign-off's gate simulation leaves out
 CROSSING_NETLIST ?= $(FLOW_DIR)/final.v
+# sreset_twice is left out, because the routed netlist has no cfg_sync to bind its probe into
+CROSSING_NETLIST_TESTS = commit_after_busy sreset_open_transfer sreset_status
 .PHONY: crossing-sim-netlist
 crossing-sim-netlist:
 	test -s $(CROSSING_NETLIST) || { echo "$(CROSSING_NETLIST) is missing or empty"; exit 1; }
 	mkdir -p $(SIM_DIR)
-	status=0; for test in $(CROSSING_TESTS); do \
+	status=0; for test in $(CROSSING_NETLIST_TESTS); do \
 	  $(call sim_run,$(CROSSING_NETLIST) $(CROSSING_BENCH_FILES) +test=$$test,$(SIM_LIBRARIES),dfb_crossing_tb) > $(SIM_DIR)/crossing_netlist_$$test.log 2>&1; \
 	  if tail -n 1 $(SIM_DIR)/crossing_netlist_$$test.log | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(SIM_DIR)/crossing_netlist_$$test.log; then \
 	    echo "crossing $$test passed on $(CROSSING_NETLIST)"; else echo "crossing $$test failed on $(CROSSING_NETLIST):"; tail -n 3 $(SIM_DIR)/crossing_netlist_$$test.log; status=1; fi; \
@@ -562,7 +566,7 @@ crossing-sim-fails:
 	for file in $(RTL_FILES); do mkdir -p $(CASE_DIR)/unmended_crossings/$$(dirname $$file); cp $$file $(CASE_DIR)/unmended_crossings/$$file; done
 	patch -s -d $(CASE_DIR)/unmended_crossings -p1 < tests/cases/unmended_crossings.patch
 	for test in $(CROSSING_TESTS); do \
-	  if $(call sim_run,$(addprefix $(CASE_DIR)/unmended_crossings/,$(RTL_FILES)) $(CROSSING_BENCH_FILES) +test=$$test,$(SIM_LIBRARIES),dfb_crossing_tb) \
+	  if $(call sim_run,$(addprefix $(CASE_DIR)/unmended_crossings/,$(RTL_FILES)) $(CROSSING_BENCH_FILES) $(CROSSING_PROBE) +test=$$test,$(SIM_LIBRARIES),dfb_crossing_tb) \
 	    > $(CASE_DIR)/unmended_crossings/$$test.log 2>&1 && ! grep -q 'BENCH FAIL' $(CASE_DIR)/unmended_crossings/$$test.log; then \
 	    echo "crossing $$test passed the unmended handshakes"; exit 1; fi; \
 	  grep "^BENCH FAIL $$test: " $(CASE_DIR)/unmended_crossings/$$test.log || { echo "crossing $$test gave no failure of its own"; exit 1; }; \
