@@ -530,7 +530,8 @@ commit-race-sim-fails:
 	grep -q 'took the committed set, yet the second commit took' $(CASE_DIR)/mutant_106.log
 	@echo "the commit race run caught mutant 106"
 
-# settings and status handshakes against commits and sclk resets, the extra bench that the sign-off runs
+# settings and status handshakes against commits and sclk resets; the sign-off runs the first three as
+# an extra bench, and sreset_twice, which needs the probe, only runs here
 CROSSING_BENCH_FILES = tb/dfb_tb_pkg.sv tb/dfb_crossing_tb.sv
 CROSSING_TESTS = commit_after_busy sreset_open_transfer sreset_status sreset_twice
 # the runs on the RTL bind a probe into cfg_sync, which sreset_twice reads
@@ -543,7 +544,11 @@ crossing-sim:
 	  $(call sim_run,$(RTL_FILES) $(CROSSING_BENCH_FILES) $(CROSSING_PROBE) +test=$$test,$(SIM_LIBRARIES),dfb_crossing_tb) > $(SIM_DIR)/crossing_$$test.log 2>&1; \
 	  if tail -n 1 $(SIM_DIR)/crossing_$$test.log | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(SIM_DIR)/crossing_$$test.log; then \
 	    echo "crossing $$test passed"; else echo "crossing $$test failed:"; tail -n 3 $(SIM_DIR)/crossing_$$test.log; status=1; fi; \
-	done; exit $$status
+	done; \
+	$(call sim_run,$(RTL_FILES) $(CROSSING_BENCH_FILES) $(CROSSING_PROBE) +test=sreset_twice +period_ns=$(FAST_SCLK_PERIOD_NS),$(SIM_LIBRARIES),dfb_crossing_tb) > $(SIM_DIR)/crossing_sreset_twice_fast.log 2>&1; \
+	if tail -n 1 $(SIM_DIR)/crossing_sreset_twice_fast.log | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(SIM_DIR)/crossing_sreset_twice_fast.log; then \
+	  echo "crossing sreset_twice passed at $(FAST_SCLK_PERIOD_NS) ns"; else echo "crossing sreset_twice failed at $(FAST_SCLK_PERIOD_NS) ns:"; tail -n 3 $(SIM_DIR)/crossing_sreset_twice_fast.log; status=1; fi; \
+	exit $$status
 
 # the same runs on the routed netlist, which the sign-off's gate simulation leaves out
 CROSSING_NETLIST ?= $(FLOW_DIR)/final.v
@@ -572,6 +577,19 @@ crossing-sim-fails:
 	  grep "^BENCH FAIL $$test: " $(CASE_DIR)/unmended_crossings/$$test.log || { echo "crossing $$test gave no failure of its own"; exit 1; }; \
 	done
 	@echo "every crossing run failed on the unmended handshakes"
+	# sreset_twice must also fail on the settings handshake that closed on an echo (tests/cases/closing_handshake.patch)
+	rm -rf $(CASE_DIR)/closing_handshake
+	mkdir -p $(CASE_DIR)/closing_handshake
+	for file in $(RTL_FILES); do mkdir -p $(CASE_DIR)/closing_handshake/$$(dirname $$file); cp $$file $(CASE_DIR)/closing_handshake/$$file; done
+	patch -s -d $(CASE_DIR)/closing_handshake -p1 < tests/cases/closing_handshake.patch
+	for period in 8.138 7.398; do \
+	  if $(call sim_run,$(addprefix $(CASE_DIR)/closing_handshake/,$(RTL_FILES)) $(CROSSING_BENCH_FILES) $(CROSSING_PROBE) +test=sreset_twice +period_ns=$$period,$(SIM_LIBRARIES),dfb_crossing_tb) \
+	    > $(CASE_DIR)/closing_handshake/sreset_twice_$$period.log 2>&1 && ! grep -q 'BENCH FAIL' $(CASE_DIR)/closing_handshake/sreset_twice_$$period.log; then \
+	    echo "sreset_twice passed the closing handshake at $$period ns"; exit 1; fi; \
+	  grep "^BENCH FAIL sreset_twice: .* load_data changed at .* and was loaded" $(CASE_DIR)/closing_handshake/sreset_twice_$$period.log \
+	    || { echo "sreset_twice gave no early load on the closing handshake at $$period ns"; exit 1; }; \
+	done
+	@echo "sreset_twice failed on the closing handshake at both periods"
 
 check-clocks: $(CLOCK_DB)
 	mkdir -p $(FLOW_DIR)/reports
@@ -1000,7 +1018,7 @@ signoff-base: gds power-sources
 	$(MAKE) report-paths GRADE=fast
 
 # continuous integration, the README's test command
-ci: check-fast-configs check-fast-configs-fails ci-function crossing-sim-fails ci-flow ci-early
+ci: check-fast-configs check-fast-configs-fails ci-function crossing-sim crossing-sim-fails ci-flow ci-early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/cases
