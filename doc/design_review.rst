@@ -667,8 +667,8 @@ Each of the first three fails on that RTL in its own run of
        0 while a commit would also have been deferred.
      - high
      - ``commit_busy`` is made of the request, the synchronized acknowledge,
-       the sclk side's closing flag and the pending commit, so a commit made
-       while it reads 0 starts at once. The interface states what the bit
+       the open flag of row 60 (inverted) and the pending commit, so a commit
+       made while it reads 0 starts at once. The interface states what the bit
        reads after each reset.
      - ``+test=commit_after_busy``
    * - 57
@@ -678,12 +678,11 @@ Each of the first three fails on that RTL in its own run of
        before the hclk side was idle, so the registers written since were
        never sent (A1 and S2 ran in place of A2 and S3).
      - high
-     - An sclk reset sets a closing flag that stops every grant. The hclk
-       side holds the request open and copies the registers into the
-       snapshot while it sees the flag, and the sclk side grants again only
-       after the flag's echo has fallen, so the first set loaded after the
-       reset is the registers as they are after it, for a reset of any
-       length.
+     - No grant follows an sclk reset until the hclk side has copied the
+       registers into the snapshot after seeing the reset end, and an open
+       request takes that snapshot, so the first set loaded after the reset
+       is the registers as they are after it, for a reset of any length
+       (the mechanism is that of row 60).
      - ``+test=sreset_open_transfer`` (cases A and B)
    * - 58
      - A short ``sresetn`` pulse during a status handshake let the hclk side
@@ -709,3 +708,19 @@ Each of the first three fails on that RTL in its own run of
        ``extraction_scale`` and reads that file back for the models.
      - ``make check-views`` and ``check-views-fails``; the chip reading of
        both revisions at both grades (R42)
+   * - 60
+     - Two ``sresetn`` pulses 43 to 90 ns apart. The second reset set the
+       closing flag again just after the hclk side had sampled the first one
+       low, so the echo fell for one hclk cycle, the sclk side took that drop
+       for the end of its closing and granted while the hclk side, seeing the
+       flag again, copied the registers into the snapshot. The snapshot was
+       loaded 2 to 12 ns after it changed, and the copy taken when the hclk
+       side saw the last reset end was never loaded.
+     - high
+     - The sclk reset also enters the hclk domain through a reset
+       synchronizer of its own, whose output clears ``written`` and ``open``
+       at once on every reset. The hclk side takes the snapshot once it sees
+       the reset end, and ``open``, which the sclk side needs to grant,
+       rises one hclk cycle later. The closing flag and its echo are gone.
+     - ``+test=sreset_twice``, which watches the snapshot at every load; the
+       ``crossings`` check

@@ -189,8 +189,9 @@ Clocks and resets
    * - ``hclk``
      - 50 MHz fabric clock, asynchronous to ``sclk``
    * - ``sresetn``
-     - asynchronous, active low; released inside the block through a
-       two-stage synchronizer
+     - asynchronous, active low, with no minimum low or high time; released
+       inside the block through two-stage synchronizers, one clocked by
+       ``sclk`` and one by ``hclk`` for the settings transfer
    * - ``hresetn``
      - active low, released synchronously to ``hclk`` by the system and
        timed as an ``hclk`` input with 10 ns of budget

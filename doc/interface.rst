@@ -428,9 +428,9 @@ resets, the default registers are sent without a commit, so the block runs
 with the reset values of the table above. ``sclk_reset`` then reads 1 once
 both domains are out of reset.
 
-The registers sent after an sclk reset are taken a few cycles of each clock
-after the reset ends, so writes made during a long sclk reset take effect
-without a commit. An FFT overflow whose report is in flight when the sclk
+The registers sent after an sclk reset are taken about three hclk cycles
+after ``sresetn`` rises, after the last pulse if there are several, so
+writes made during a long sclk reset take effect without a commit. An FFT overflow whose report is in flight when the sclk
 domain is reset may be lost, while ``sclk_reset`` is always set.
 
 Requests that meet

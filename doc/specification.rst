@@ -575,21 +575,29 @@ asks ``hop_ctrl`` for a load. ``hop_ctrl`` grants it when the newest set has not
 been taken by any hop (the set is overwritten) or when the other set is free
 (it is loaded and becomes the newest), and the acknowledge rises on the grant.
 ``commit_busy`` is high while the request or the synchronized acknowledge is
-high and while a commit is pending, so a commit made while it reads 0 finds
-the handshake idle and takes its snapshot at once. The acknowledge
+high, while a commit is pending and from an sclk reset until the hclk side
+has taken its new snapshot, so a commit made while it reads 0 finds the
+handshake idle and takes its snapshot at once. The acknowledge
 synchronizer of the hclk side resets to busy, so that after an hclk reset no
 transfer starts until the sclk side has closed the previous handshake.
 
-An sclk reset sets a ``closing`` flag in the sclk side, which grants nothing
-while the flag or its echo is set. The hclk side sees the flag through a
-synchronizer, raises the request and copies the registers into the snapshot
-in every cycle in which it sees the flag, and sends its view of the flag back
-through a register and a second synchronizer. The sclk side clears the flag
-when the echo arrives and grants again once the echo has fallen, so the
-snapshot has stood still for at least one hclk cycle before it can be loaded.
-The first set loaded after an sclk reset of any length is therefore the
-registers as the hclk side held them when it saw the flag fall, and a request
-from before the reset is never loaded. A synchronized ``sclk_configured``
+Every sclk reset also reaches the hclk side of ``cfg_sync`` through a second
+``reset_sync`` (``u_sreset_hclk_sync``), clocked by hclk. Its output clears
+two hclk registers, ``written`` and ``open``, as soon as ``sresetn`` falls,
+however short the pulse. Once the hclk side sees the reset end and its
+synchronized acknowledge low, it copies the registers into the snapshot and
+sets ``written``. With no request open it raises one, and an open request
+takes the new snapshot. ``open`` follows ``written`` one hclk cycle later and
+crosses to the sclk side through a synchronizer that the reset clears too,
+and the sclk side grants only while it sees ``open`` high. After any sequence
+of sclk resets, of any length and spacing, nothing is granted until the hclk
+side has taken its snapshot after the last one, and that snapshot has then
+stood still for one hclk cycle and two sclk stages. The first set loaded after
+an sclk reset is therefore the registers as the hclk side held them when it
+saw the reset end, and a request from before the reset is never loaded with
+its old snapshot. Otherwise the snapshot is written only when the handshake
+is idle, and none of this rests on the ratio of the clocks.
+A synchronized ``sclk_configured``
 level also starts a transfer without a commit when the hclk side finds the
 sclk side unconfigured after its own reset.
 
@@ -614,20 +622,21 @@ a reset of any length and any ratio of the clocks.
    * - ``cfg_sync`` request (hclk to sclk), acknowledge (back)
      - two-stage synchronizers
    * - ``cfg_sync`` snapshot
-     - held data, sampled on the grant that follows the synchronized request,
-       and written during an sclk reset's closing only while grants are
-       stopped
+     - held data, sampled on the grant that follows the synchronized request
+       and the synchronized ``open``, and written after an sclk reset only
+       while ``open`` is low
    * - ``status_sync`` request, acknowledge
      - two-stage synchronizers
    * - ``status_sync`` events
      - held data, written only when the handshake is idle and closed after
        any sclk reset, sampled after the synchronized request
-   * - ``cfg_sync`` and ``status_sync`` ``closing`` flags, and their answers
+   * - ``cfg_sync`` ``open``, ``status_sync`` ``closing`` and its answer
      - two-stage synchronizers of levels
    * - ``sclk_configured``
      - two-stage synchronizer of a level
    * - ``sresetn``
-     - reset synchronizer (bypassed in ``test_mode``)
+     - reset synchronizers by sclk and, for ``cfg_sync``, by hclk (bypassed
+       in ``test_mode``)
 
 Clock gates
 ~~~~~~~~~~~
