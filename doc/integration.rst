@@ -144,11 +144,10 @@ checked at the top level.
 
 The specification's limit of 3% static drop per rail is the block's share.
 The chip's own drop in its TopMetal2 straps and bumps comes on top of it.
-The table gives the static drop of release 2.2 from the recorded sign-off
-R43, with the feed points at the crossings, on the workload run at the
-typical corner. Release 2.1 read 0.046% to 0.056% on ``VDD`` and 0.044% to
-0.060% on ``VSS`` at 103.45 to 114.00 mW (R38), and release 2.0 0.052% to
-0.062% on ``VDD`` and 0.045% to 0.059% on ``VSS`` at 103.1 to 114.4 mW (R34).
+The table gives the static drop of release 2.3 from the recorded sign-off
+R46, with the feed points at the crossings, on the workload run at the
+typical corner. Release 2.2 read 0.051% to 0.059% on ``VDD`` and 0.062% to
+0.076% on ``VSS`` at 103.87 to 115.22 mW (R43).
 
 .. list-table::
    :header-rows: 1
@@ -158,21 +157,21 @@ typical corner. Release 2.1 read 0.046% to 0.056% on ``VDD`` and 0.044% to
      - ``VDD`` drop (%)
      - ``VSS`` drop (%)
    * - base, standard
-     - 103.87
-     - 0.051
-     - 0.062
+     - 104.03
+     - 0.055
+     - 0.045
    * - base, fast
-     - 114.06
-     - 0.056
-     - 0.068
+     - 114.20
+     - 0.061
+     - 0.050
    * - narrowed, standard
-     - 104.94
+     - 104.98
      - 0.054
-     - 0.069
+     - 0.052
    * - narrowed, fast
-     - 115.22
+     - 115.27
      - 0.059
-     - 0.076
+     - 0.057
 
 Clocks and resets
 -----------------
@@ -200,9 +199,9 @@ Clocks and resets
 
 The clock trees are built inside the block, so the chip sees each clock's
 insertion delay in the models' arcs and needs no latency of its own for the
-block's registers. The functional models of release 2.2 give the shortest
+block's registers. The functional models of release 2.3 give the shortest
 periods that the block's internal paths allow (``minimum_period`` of each
-clock pin, views of run R43):
+clock pin, views of run R46):
 
 .. list-table::
    :header-rows: 1
@@ -213,27 +212,28 @@ clock pin, views of run R43):
      - ``hclk``, base (ns)
      - ``hclk``, narrowed (ns)
    * - slow
-     - 7.292
-     - 7.307
-     - 7.378
-     - 7.500
+     - 7.324
+     - 7.236
+     - 6.451
+     - 6.172
    * - typical
-     - 4.624
-     - 4.642
-     - 4.492
-     - 4.598
+     - 4.625
+     - 4.573
+     - 3.999
+     - 3.838
    * - fast
-     - 3.073
-     - 3.108
-     - 2.915
-     - 2.980
+     - 3.109
+     - 3.051
+     - 2.658
+     - 2.551
 
 At the slow corner both revisions' minimum ``sclk`` periods lie below the
-fast grade's 7.398 ns. In release 2.1 they were 7.277 and 7.233 ns (R38), in
-release 2.0 7.291 and 7.242 ns (R34), in release 1.3 7.235 and 7.311 ns (R28),
-and in release 1.2 7.521 and 7.525 ns (R24). The minimum ``hclk`` periods at
-the slow corner rose from 6.199 and 6.271 ns in release 2.1 to 7.378 and
-7.500 ns, well within the 20 ns period of ``hclk``.
+fast grade's 7.398 ns. In release 2.2 they were 7.292 and 7.307 ns (R43), in
+release 2.1 7.277 and 7.233 ns (R38), in release 2.0 7.291 and 7.242 ns (R34),
+in release 1.3 7.235 and 7.311 ns (R28), and in release 1.2 7.521 and
+7.525 ns (R24). The minimum ``hclk`` periods at the slow corner are 6.451 and
+6.172 ns (7.378 and 7.500 ns in release 2.2), well within the 20 ns period
+of ``hclk``.
 
 For the chip the fast grade changes the period of ``sclk`` and nothing else.
 The layout, abstract, GDS, parasitics and models are the same files at both
@@ -260,15 +260,15 @@ reading every ``sclk`` port group has that much less setup slack (R28).
 
 The port registers keep an ungated clock since release 2.0. Synthesis gates no
 register that a functional input reaches or that reaches a functional
-output, 1,041 registers in 36 words (R43), so every port budget still
+output, 1,041 registers in 36 words (R46), so every port budget still
 starts or ends at a register clocked straight from the tree. The budgets are
 those of release 1.3.
 
 Because they count from the mean arrival, the budgets move with the clock
 tree. The chip's clock must reach the block's clock pins early enough that
 the mean arrival at the port registers falls where the chip's own registers
-expect it. Mean clock arrival at the port registers of release 2.2, the same
-at both grades, from the recorded sign-off R43 (extracted wires, 5%
+expect it. Mean clock arrival at the port registers of release 2.3, the same
+at both grades, from the recorded sign-off R46 (extracted wires, 5%
 derates):
 
 .. list-table::
@@ -279,49 +279,48 @@ derates):
      - Typical (ns)
      - Fast (ns)
    * - base, ``sclk``
-     - 1.951
-     - 1.252
-     - 0.849
+     - 1.966
+     - 1.250
+     - 0.845
    * - base, ``hclk``
-     - 0.873
-     - 0.576
-     - 0.406
+     - 0.851
+     - 0.538
+     - 0.364
    * - narrowed, ``sclk``
-     - 1.967
-     - 1.241
-     - 0.828
+     - 1.918
+     - 1.212
+     - 0.811
    * - narrowed, ``hclk``
-     - 0.888
-     - 0.561
-     - 0.378
+     - 0.861
+     - 0.539
+     - 0.360
 
 The two revisions' mean ``sclk`` and ``hclk`` arrivals are matched at the
 slow corner, so a chip can take either revision with one budget for each
-clock. The narrowed revision's trees come out the later, and buffers ahead
-of a root can only make a tree later, so the base's finish stage brings its
-``sclk`` tree up towards a mean of 1.94 ns in the flow and its ``hclk`` tree
-towards 0.84 ns. One ``sg13g2_buf_1`` ahead of the ``sclk`` root takes the
-base's mean from 1.708 to 1.908 ns, and one ``sg13g2_buf_1`` and one
-``sg13g2_buf_4`` ahead of the ``hclk`` root take it from 0.526 to 0.838 ns.
-The narrowed routed ECO leaves both of its trees unpadded, at 1.933 ns
-(``sclk``) and 0.868 ns (``hclk``) in the flow.
-In release 2.2 the ``sclk`` means differ by 16 ps at the slow corner, 10 ps
-at the typical and 21 ps at the fast corner, and the ``hclk`` means by 15,
-15 and 28 ps (R43). The narrowed revision's means are the later at the slow
-corner and the base's at the typical and fast corners.
+clock. Buffers ahead of a root can only make a tree later, so the base's
+finish stage brings its ``sclk`` tree up towards a mean of 1.94 ns in the
+flow and its ``hclk`` tree towards 0.84 ns, and the narrowed routed ECO then
+brings an earlier tree of its own up to the base's. In release 2.3 one
+``sg13g2_buf_8`` ahead of the base's ``sclk`` root takes its mean from 1.884
+to 1.923 ns and one ``sg13g2_buf_4`` ahead of its ``hclk`` root from 0.706 to
+0.827 ns. The narrowed ``sclk`` tree came out the earlier, at 1.763 ns, and
+one ``sg13g2_buf_4`` takes it to 1.886 ns, while its ``hclk`` tree, at
+0.850 ns, is left as it is (all in the flow's extraction). At the sign-off
+the ``sclk`` means differ by 48 ps at the slow corner, 38 ps at the typical
+and 35 ps at the fast corner, and the ``hclk`` means by 10, under 1 and
+5 ps (R46). The base's ``sclk`` means are the later at every corner. The
+``sclk`` match at the slow corner is 2 ps inside the 50 ps that the two
+revisions are held to.
 
-In release 2.1 the narrowed ECO padded its trees to the base's, the ``sclk``
-means differed by 29, 39 and 49 ps and the ``hclk`` means by 18, 38 and
-48 ps, and the narrowed revision's were the later at every corner (R38). In
-release 2.0 only ``sclk`` was matched, and the ``hclk`` means differed by
-0.141 ns, the narrowed revision's being the later (R34). Against release 2.1
-the ``sclk`` means at the slow corner are 0.097 ns (base) and 0.084 ns
-(narrowed) later and the ``hclk`` means 0.013 and 0.016 ns earlier, and a
-chip's ``sclk`` budget to the block must allow for that.
+In release 2.2 the ``sclk`` means differed by 16, 10 and 21 ps and the
+``hclk`` means by 15, 15 and 28 ps (R43). Against release 2.2 the ``sclk``
+mean at the slow corner is 0.015 ns later in the base and 0.049 ns earlier
+in the narrowed revision, and the ``hclk`` means are 0.022 and 0.027 ns
+earlier.
 
 Port skew is the largest distance of a port register's clock arrival from
 that mean. In the functional mode it peaks at the slow corner, as follows
-(R43):
+(R46):
 
 .. list-table::
    :header-rows: 1
@@ -330,40 +329,33 @@ that mean. In the functional mode it peaks at the slow corner, as follows
      - Port skew (ns)
      - Register
    * - base, ``sclk``
-     - 0.119
-     - ``u_hop_ctrl.word_count[5]``
+     - 0.122
+     - ``u_hop_ctrl.push_late``
    * - base, ``hclk``
-     - 0.015
-     - ``u_cfg_sync.snapshot[7]``
+     - 0.011
+     - ``u_cfg_sync.snapshot[3]``
    * - narrowed, ``sclk``
-     - 0.083
-     - ``u_hop_ctrl.boundary_late``
+     - 0.156
+     - ``u_hop_ctrl.word_count[3]``
    * - narrowed, ``hclk``
-     - 0.029
-     - ``u_ahb_regs.regs[182]``
+     - 0.028
+     - ``u_cfg_sync.snapshot[184]``
 
-The base's ``word_count[5]`` is clocked after the mean, the narrowed
-revision's ``boundary_late`` before it.
+Both ``sclk`` registers are clocked after the mean.
 
-In shift the last register of chain 0, ``u_corner_turn.capture[63]``, is
-clocked 0.309 ns after the mean in the base and 0.321 ns in the narrowed
-revision at the slow corner, against a limit of 1.2 ns in shift (R43;
-``capture[0]`` at 0.338 and 0.262 ns in release 2.1, ``capture[63]`` at 0.258
-and 0.327 ns in release 2.0). Useful skew moved it later for the corner-turn
-SRAM read at the fast grade, because the scan outputs have no budget outside
-shift. The sign-off's port skew figure (``port_skew_ns``) is this shift
-figure. In release 2.1 the functional port skew was 0.127 and 0.090 ns on
-``sclk`` (``u_hop_ctrl.boundary_late`` and ``u_hop_ctrl.beam_ready``) and
-0.018 and 0.012 ns on ``hclk`` (R38). In release 2.0 the functional ``sclk``
-port skew was 0.120 and 0.114 ns (R34). In release 1.3 the functional ``sclk``
-port skew was 0.086 and 0.177 ns, the narrowed revision's
-``u_hop_ctrl.word_count[1]`` being clocked that much late, and 0.013 ns at
-most on ``hclk`` (R28). In release 1.2 the ``sclk`` figures were 0.103 and
-0.097 ns (R24). The narrowed revision of release 1.1 read 0.273 ns, because
-the placer had moved its 66 beam input registers 300 um south of their pins,
-and the tree builder, which gives each branch about the same number of leaves,
-hung one leaf of them on a branch 240 um away, 0.27 ns late. Since release 1.2
-those registers keep the base's places beside their pins (R21).
+In shift the first register of chain 0, ``u_corner_turn.capture[0]``, is
+clocked 0.320 ns after the mean in the base and 0.147 ns in the narrowed
+revision at the slow corner, against a limit of 1.2 ns in shift (R46;
+``capture[63]`` at 0.309 and 0.321 ns in release 2.2, which useful skew had
+moved later for the corner-turn SRAM read at the fast grade; the cause was
+not traced for ``capture[0]``). The sign-off's port skew figure (``port_skew_ns``) is this shift figure. In
+release 2.2 the functional port skew was 0.119 and 0.083 ns on ``sclk``
+(``u_hop_ctrl.word_count[5]`` and ``u_hop_ctrl.boundary_late``) and 0.015
+and 0.029 ns on ``hclk`` (R43). The narrowed revision of release 1.1 read
+0.273 ns, because the placer had moved its 66 beam input registers 300 um
+south of their pins, and the tree builder hung one leaf of them on a branch
+240 um away. Since release 1.2 those registers keep the base's places beside
+their pins (R21).
 
 The narrowed beam inputs of release 1.1 met their budget with 0.455 ns less
 margin at the chip reading than those of release 1.0. That loss lay in the
@@ -426,7 +418,7 @@ made from changes, and the target fails when a view is missing or empty.
 ``make views GRADE=fast`` writes the fast grade's views to ``views_fast/``
 beside them, from the same routed files, with the timing sessions at the fast
 grade's sclk period of 7.398 ns. The abstract, GDS, parasitics and models do
-not depend on the period. In R28 and R43 they came out identical to the
+not depend on the period. In R28, R43 and R46 they came out identical to the
 standard set's. In R34 they did too, except for one value in a table of the
 narrowed revision's fast-corner functional model, written as 0.30801 in one
 set and 0.308 in the other. The functional constraints ``dfb_func.sdc`` differ
@@ -568,12 +560,12 @@ files that the stream merges and equal that cell shape for shape, with its
 children compared by their layouts. ``make chip-read-fails`` shows every
 reading rejecting a bad copy of the views.
 
-Clock arrival at the reference registers of the release 2.2 views in the
-functional mode, late / early (run R43, the same at both grades). The
-reference registers are ``u_cfar.last_bins[2][2]$_DFFE_PP_/CLK`` for
-``sclk`` and ``u_cfg_sync.snapshot[117]$_DFFE_PP_/CLK`` for ``hclk`` in the
-base, and ``u_hop_ctrl.position[4]$_DFFE_PP0P_/CLK`` and
-``u_ahb_regs.regs[302]$_DFFE_PN0P_/CLK`` in the narrowed revision.
+Clock arrival at the reference registers of the release 2.3 views in the
+functional mode, late / early (run R46, the same at both grades). The
+reference registers are ``u_cfar.cell_1[4]$_DFF_P_/CLK`` for ``sclk`` and
+``u_cfg_sync.snapshot[157]$_DFFE_PP_/CLK`` for ``hclk`` in the base, and
+``u_bin_power.out_frame[25]$_DFFE_PP0P_/CLK`` and
+``u_cfg_sync.snapshot[181]$_DFFE_PP_/CLK`` in the narrowed revision.
 
 .. list-table::
    :header-rows: 1
@@ -583,34 +575,30 @@ base, and ``u_hop_ctrl.position[4]$_DFFE_PP0P_/CLK`` and
      - Typical (ns)
      - Fast (ns)
    * - base, ``sclk``
-     - 2.006 / 1.815
-     - 1.260 / 1.140
-     - 0.834 / 0.755
+     - 2.020 / 1.828
+     - 1.259 / 1.139
+     - 0.831 / 0.752
    * - base, ``hclk``
-     - 0.884 / 0.800
-     - 0.567 / 0.513
-     - 0.385 / 0.348
+     - 0.876 / 0.792
+     - 0.545 / 0.493
+     - 0.359 / 0.325
    * - narrowed, ``sclk``
-     - 2.030 / 1.836
-     - 1.255 / 1.135
-     - 0.818 / 0.740
+     - 1.981 / 1.793
+     - 1.234 / 1.116
+     - 0.808 / 0.731
    * - narrowed, ``hclk``
-     - 0.912 / 0.825
-     - 0.565 / 0.511
-     - 0.372 / 0.337
+     - 0.892 / 0.807
+     - 0.549 / 0.497
+     - 0.360 / 0.326
 
-The views of both revisions of release 2.2 were read at both grades on R43's
+The views of both revisions of release 2.3 were read at both grades on R46's
 views (``make chip-read`` and ``make chip-read GRADE=fast``, each also with
-``VARIANT=narrow``, in R43's clone, each ending with exit 0). Every signal pin
-was routed with no violation, and every budget was met at every corner. The
-slow and fast SPEF of the views now carry the sign-off's capacitance scale,
-so the models and these readings are more pessimistic than release 2.1's,
-for setup at the slow corner and hold at the fast one, and are not
-comparable with release 2.1's readings figure for figure. Worst slack of
-each port group, setup at the slow corner and hold at the fast one, where
-each is smallest, with the setup slack at both grades (hold does not depend
-on the grade; the readings of release 2.0's views are in R34, and of earlier
-releases in R19, R22, R24 and R28):
+``VARIANT=narrow``, in R46's clone, each ending with exit 0). Every signal pin
+was routed with no violation, and every budget was met at every corner. Worst
+slack of each port group, setup at the slow corner and hold at the fast one,
+where each is smallest, with the setup slack at both grades (hold does not
+depend on the grade; the readings of release 2.2's views are in R43, and of
+earlier releases in R19, R22, R24, R28, R34 and R38):
 
 .. list-table::
    :header-rows: 1
@@ -625,78 +613,79 @@ releases in R19, R22, R24 and R28):
      - Hold, narrowed (ns)
    * - ``beam_*`` inputs
      - 0.0 to 3.3
-     - +0.888
-     - +0.148
-     - +1.063
-     - +0.323
-     - +0.234
-     - +0.173
+     - +1.132
+     - +0.392
+     - +1.274
+     - +0.534
+     - +0.160
+     - +0.131
    * - ``beam_*`` outputs
      - 0.0 to 3.3
-     - +2.468
-     - +1.728
-     - +2.130
-     - +1.390
-     - +0.462
-     - +0.545
+     - +2.039
+     - +1.299
+     - +2.386
+     - +1.646
+     - +0.579
+     - +0.506
    * - ``ping_*`` inputs
      - 0.0 to 3.7
-     - +2.625
-     - +1.885
-     - +2.726
-     - +1.986
-     - +0.132
-     - +0.157
+     - +2.416
+     - +1.676
+     - +2.581
+     - +1.841
+     - +0.149
+     - +0.214
    * - ``det_*`` inputs
      - 0.0 to 4.1
-     - +1.421
-     - +0.681
-     - +1.154
-     - +0.414
-     - +0.134
-     - +0.151
+     - +1.127
+     - +0.387
+     - +1.283
+     - +0.543
+     - +0.165
+     - +0.146
    * - ``det_*`` outputs
      - 0.0 to 4.1
-     - +2.412
-     - +1.672
-     - +2.454
-     - +1.714
-     - +0.117
-     - +0.111
+     - +2.774
+     - +2.034
+     - +2.444
+     - +1.704
+     - +0.105
+     - +0.097
    * - ``ahb_*`` inputs
      - 0.0 to 10.0
-     - +7.017
-     - +7.017
-     - +7.066
-     - +7.066
-     - +0.091
-     - +0.106
+     - +6.975
+     - +6.975
+     - +7.154
+     - +7.154
+     - +0.107
+     - +0.112
    * - ``ahb_*`` outputs
      - 0.0 to 10.0
-     - +3.659
-     - +3.659
-     - +3.844
-     - +3.844
-     - +0.220
-     - +0.311
+     - +4.448
+     - +4.448
+     - +4.840
+     - +4.840
+     - +0.263
+     - +0.327
    * - ``hresetn``
      - 0.0 to 10.0
-     - +7.922
-     - +7.922
-     - +7.661
-     - +7.661
-     - +0.141
-     - +0.138
+     - +7.783
+     - +7.783
+     - +7.307
+     - +7.307
+     - +0.179
+     - +0.300
 
-Against the fast limits the worst port at the slow corner is ``beam_valid``
-in both revisions, at +0.148 ns in the base and +0.323 ns in the narrowed
-revision (``beam_valid`` at +0.453 ns and ``det_ready`` at +0.268 ns in
-release 2.1, R38).
+Against the fast limits the worst port at the slow corner is ``det_ready``
+in the base, at +0.387 ns with ``beam_valid`` at +0.392 ns, and
+``beam_valid`` in the narrowed revision, at +0.534 ns (``beam_valid`` at
++0.148 and +0.323 ns in release 2.2, R43). The worst hold is the narrowed
+revision's ``det_data[15]`` output at +0.097 ns at the fast corner.
 
 The shift models of both revisions met the scan budgets at every corner
 (setup at the slow corner and hold at the fast one below, where each is
 smallest), and both GDS files passed the reading with all 225 signal pins
-and both supply pins drawn and labelled (R43). The shift models and the GDS
+and both supply pins drawn and labelled (R46). The shift models and the GDS
 are the same files at both grades and read the same against either limits.
 
 .. list-table::
@@ -710,16 +699,16 @@ are the same files at both grades and read the same against either limits.
      - Hold, narrowed (ns)
    * - ``scan_in*`` inputs
      - 0.0 to 10.0
-     - +27.826
-     - +28.391
-     - +0.107
-     - +0.127
+     - +27.904
+     - +27.914
+     - +0.134
+     - +0.109
    * - ``scan_out*`` outputs
      - 0.0 to 10.0
-     - +25.767
-     - +25.228
-     - +0.664
-     - +0.554
+     - +25.722
+     - +25.580
+     - +0.549
+     - +0.552
 
 ``scan_en`` and ``test_mode`` are held high by case analysis in shift and
 have no budget, so no reading times them. The GDS reading compares the cells
@@ -736,12 +725,66 @@ The block is flat, so the chip can time it through its models, or flat with
 ``dfb.v``, the corner's SPEF and the mode's constraints. No flat timing across
 a hierarchy of levels applies inside it.
 
-The chip reading times each port group both ways. In R43 the flat netlist
-gave every group's worst slack within 0.168 ns of its model's, in both
-revisions and at both grades (0.097 ns in R34, 0.134 ns in R28). The largest
-gap is at the narrowed revision's ``beam_ready`` output at the slow corner,
-where the model is the more pessimistic. Where the flat netlist is the more
-pessimistic, it is so by 7 ps at most.
+The chip reading times each port group both ways. In R46 the flat netlist
+gave every group's worst slack within 0.129 ns of its model's, in both
+revisions and at both grades (0.168 ns in R43). The largest gap is at the
+narrowed revision's ``scan_out`` outputs in shift at the slow corner, where
+the model is the more pessimistic. Where the flat netlist is the more
+pessimistic, it is so by 5 ps at most.
+
+Changes from release 2.2
+------------------------
+
+Release 2.3 is synthesized from RTL whose settings transfer takes ``sresetn``
+into the hclk domain through a second reset synchronizer, clocked by
+``hclk`` (``doc/specification.rst``, Clocks, resets and crossings). The
+``sresetn`` pin keeps its bound of 8 ns and no hold check, which now reach
+both synchronizers. Both revisions are laid out again from the new netlist.
+The outline, pins, supply wiring and macro places are release 2.0's (``make
+check-outline``), and the 141 groups of spare cells stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2 (R43)
+     - Release 2.3 (R46)
+   * - die, pins, straps, macros
+     - as described above
+     - the same (``make check-outline``)
+   * - mean ``sclk`` arrival at the port registers, slow corner, base /
+       narrowed (ns)
+     - 1.951 / 1.967
+     - 1.966 / 1.918
+   * - mean ``hclk`` arrival at the port registers, slow corner, base /
+       narrowed (ns)
+     - 0.873 / 0.888
+     - 0.851 / 0.861
+   * - port skew, ``sclk``, functional mode, slow corner, base / narrowed
+       (ns)
+     - 0.119 / 0.083
+     - 0.122 / 0.156
+   * - minimum ``sclk`` period, slow corner, base / narrowed (ns)
+     - 7.292 / 7.307
+     - 7.324 / 7.236
+   * - worst setup slack at the chip reading, fast limits, slow corner,
+       base / narrowed (ns)
+     - +0.148 / +0.323
+     - +0.387 / +0.534
+   * - power, workload run, standard grade, base / narrowed (mW)
+     - 103.87 / 104.94
+     - 104.03 / 104.98
+   * - power, workload run, fast grade, base / narrowed (mW)
+     - 114.06 / 115.22
+     - 114.20 / 115.27
+   * - worst static drop, base / narrowed, standard grade
+     - 0.062% / 0.069%
+     - 0.055% / 0.054%
+
+The narrowed revision's ``sclk`` mean is 0.049 ns earlier and the base's
+0.015 ns later, so a chip's ``sclk`` budget to the block must allow for the
+revision it takes. The port budgets keep their values and their reference,
+the mean arrival at the port registers.
 
 Changes from release 2.1
 ------------------------

@@ -406,3 +406,21 @@ unless a record says otherwise.
      - n/a
      - 0 markers, LVS clean
      - 1,315,309, 1,314,106
+   * - :doc:`r45_two_resets_bench`
+     - a213afe (release 2.2's handshake), 1511f66 and 0b581c9
+     - crossing testbench's sreset_twice: two sresetn pulses 40 to 100 ns apart load the settings snapshot 2.8 to 12.2 ns after it changed on release 2.2's handshake (12 and 10 of 48 tries at 8.138 and 7.398 ns), and pass on the mend with every load at least 42.2 ns after a change
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`r46_recorded_signoff`
+     - 01007c6
+     - whole sign-off of release 2.3's layouts, both revisions at both grades from a clean build, SIGNOFF PASS for all four levels with the lock check passing, recorded; power 104.0 and 105.0 mW (fast grade 114.2 and 115.3 mW), clock tree 17.6 and 17.5 mW; mean sclk and hclk arrivals 48 and 10 ps apart
+     - +0.810, +0.903 (fast grade +0.070, +0.163)
+     - 0
+     - +0.096, +0.097 (fast corner)
+     - 0
+     - 0 markers, LVS clean
+     - 1,310,389, 1,315,086
