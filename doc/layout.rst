@@ -8,7 +8,7 @@ in ``tools/README.rst``.
 
 .. figure:: images/dfb_routed.png
 
-   Routed base of release 2.2 (R43), supply wires and fill hidden.
+   Routed base of release 2.3 (R46), supply wires and fill hidden.
    The five corner-turn banks stand on the west edge, the FFT delays on the
    north edge and the CFAR buffers in the south-east, as in release 2.0.
 
@@ -38,9 +38,9 @@ Stages
        changes
      - 2.5 min
    * - ``10_finish``
-     - ``hclk`` brought to its mean arrival target, the routed ECO, fill
-       cells, supply connections, ``final.odb``, ``final.def`` and
-       ``final.v``
+     - ``sclk`` and ``hclk`` brought to their mean arrival targets, the
+       routed ECO, fill cells, supply connections, ``final.odb``,
+       ``final.def`` and ``final.v``
      - 14 s
 
 ``make clock-tree`` and ``make route`` run the stages up to the tree and the
@@ -147,7 +147,7 @@ Scan
 test enable (``SCE``) of every clock gate to ``scan_en``, so that shift
 clocks every register. Synthesis ties the test enables of its gates low, and
 a tie cell left without a load is removed. The scan stage moved 625 of the
-627 gates in R34, and the two gates of the RTL had ``scan_en`` already.
+627 gates in R46, and the two gates of the RTL had ``scan_en`` already.
 ``6_scan_stitch`` orders the chains by location after global placement,
 seven on ``sclk`` and one on ``hclk``.
 
@@ -160,9 +160,9 @@ and a chain often holds several of them in a row. Swapping the last two
 members of a chain, as release 1.3 did, then left another first stage at the
 end, and three chains failed (R32, run 2). The stitch now closes a chain with
 its last register that is neither a first stage nor the register that one
-feeds. The scan simulation shifted every chain of both revisions in R32 run 3
-and every chain of the base again in R34, with the gated registers of every
-unit on complete chains. The chain trace
+feeds. In R46 the scan simulation shifted every chain of both revisions
+(eight chains, 8,415 shift cycles at 40 ns), with the gated registers of
+every unit on complete chains. The chain trace
 (``scripts/scan_chains.py``) fails a netlist in which the gated registers of a
 unit lie on no complete chain (``make scan-sim-fails``).
 
@@ -250,10 +250,10 @@ fed at the strap ends alone, all within the 3% budget. The sign-off check, on
 its own extraction and the workload's power (127.8 mW at the typical corner),
 fed where the chip's TopMetal2 is assumed to cross (``doc/integration.rst``),
 measured 0.054% on VDD and 0.043% on VSS on the outline derived from the
-synthesized area. ``make report-ir`` was not run on the layouts of release
-2.0. The sign-off drop of release 2.0 is at most 0.062% on VDD and 0.059% on
-VSS, both in the base at the fast grade (R34), and the integration notes give
-it for every level.
+synthesized area. ``make report-ir`` has not been run on the layouts of
+release 2.0 or later. The sign-off drop of release 2.3 is at most 0.061% on
+VDD (base, fast grade) and 0.057% on VSS (narrowed, fast grade) in R46, and
+the integration notes give it for every level.
 
 The closer straps cost Metal2 to Metal4 room at the crossings: the global
 route's edges over their reduced capacity rose from 547 to 709, with free
@@ -339,57 +339,91 @@ and gates are found by query from each revision's own timing after its own
 tree, since the narrowed revision removes the base's buffers. In release 1.3
 this moved 450 clock pins in the base and 425 in the narrowed revision, most
 of them the corner-turn SRAMs' capture registers and the multipliers'
-product registers (R27). In R34 it moved 191 clock pins in the base, three
-of them those of gates, and 444 in the narrowed revision, none of them a
-gate's.
+product registers (R27). In R46 it moved 473 clock pins in the base and 294
+in the narrowed revision over its three rounds, none of them a gate's.
 
 The scan outputs carry only a bound outside shift and no budget, so useful
 skew leaves them out when it looks for port registers, and the last register
 of a chain, which drives ``scan_out``, can take a later clock. In R33 it was
-still taken for a port register, and ``u_corner_turn.capture[63]``, the last
-register of chain 0, missed the corner-turn SRAM read at the fast grade by
-0.047 ns in the base and 0.130 ns in the narrowed revision. In R34 useful
-skew moved it later. In shift it is clocked 0.309 ns after the mean
-port-register arrival in the base and 0.321 ns in the narrowed revision at
-the slow corner (R43; 0.258 and 0.327 ns in R34), within the sign-off's
-1.2 ns for shift.
+still taken for a port register, and ``u_corner_turn.capture[63]``, then the
+last register of chain 0, missed the corner-turn SRAM read at the fast grade
+by 0.047 ns in the base and 0.130 ns in the narrowed revision. On release
+2.3's netlist chain 0 ends on ``u_corner_turn.capture[0]``. In shift it is
+clocked 0.320 ns after the mean port-register arrival in the base and
+0.147 ns in the narrowed revision at the slow corner (R46), within the
+sign-off's 1.2 ns for shift.
 
-The chip takes either revision with one clock budget, so the narrowed routed
-ECO brings its mean ``sclk`` and ``hclk`` arrival at the slow corner within
-0.025 ns of the base's, which the base's finish stage writes to
-``reports/clock_arrival.txt``. Where the narrowed tree is earlier it puts
-buffers ahead of its root, each sized by trial (``flow/latency.tcl``); a later
-tree is left as it is. In release 2.0 only ``sclk`` was matched, and the
-narrowed ``hclk`` tree came out 0.141 ns after the base's at the sign-off
-(0.835 against 0.694 ns, R34), which buffers ahead of the narrowed root could
-only delay further. From release 2.1 the base's finish stage first brings its
-own ``hclk`` up to a target of 0.84 ns (``hclk_arrival_target``), and from
-release 2.2 its ``sclk`` up to 1.94 ns (``sclk_arrival_target``), each above
-what either revision's tree reaches alone in the flow's extraction. On release
-2.2's netlist the narrowed ``sclk`` tree came out 0.225 ns later than the
-base's (1.933 against 1.708 ns), and the sign-off read the means 217 ps apart
-before the base was padded (R42). One ``sg13g2_buf_1`` took the base's
-``sclk`` to 1.908 ns, and one ``sg13g2_buf_1`` and one ``sg13g2_buf_4`` its
-``hclk`` from 0.526 to 0.838 ns. The narrowed ECO then left both of its trees
-as they were, 1.933 and 0.868 ns, each within 0.026 ns of the base's and
-later. At the sign-off the means lie 16 ps (``sclk``) and 15 ps (``hclk``)
-apart (R43). ``hclk`` runs at 20 ns, so the extra latency costs no path
-inside the block, and the port budgets count from the mean arrival and move
-with it. In release 2.1 the narrowed ECO had padded its own trees up to the
-base's, and the means lay 29 and 18 ps apart (R38).
+The chip takes either revision with one clock budget, so the two revisions'
+mean ``sclk`` and ``hclk`` arrivals are matched at the slow corner. The
+base's finish stage first brings its own trees up to mean arrivals of
+1.94 ns (``sclk_arrival_target``) and 0.84 ns (``hclk_arrival_target``) in
+the flow's extraction, and writes the result to
+``reports/clock_arrival.txt``. The targets lie above what the base's trees
+reach alone, so that a narrowed tree that comes out later than the base's
+own still lands close to it. The narrowed routed ECO then aims for the
+base's means within 0.025 ns (``latency_tolerance``). Where its tree is
+earlier it puts buffers ahead of the root, each sized by trial
+(``flow/latency.tcl``), and it stops when a further buffer of any size would
+land farther from the target. A later tree is left as it is, because
+buffers ahead of a root can only delay it. ``hclk`` runs at 20 ns, so the
+extra latency costs no path inside the block, and the port budgets count
+from the mean arrival and move with it.
 
-On the workload run of release 2.0 the clock tree, gates included, takes
-17.76 mW in the base and 16.65 mW in the narrowed revision at the standard
-grade, and 19.46 and 18.25 mW at the fast one (R34). Release 1.3 read
-18.2 and 18.0 mW at the standard grade and 20.0 and 19.7 mW at the fast one
+.. list-table:: Mean arrival at the slow corner in the flow, R46
+   :header-rows: 1
+
+   * - Tree
+     - Before padding (ns)
+     - Padding
+     - After (ns)
+     - Target (ns)
+   * - base ``sclk``
+     - 1.884
+     - one ``sg13g2_buf_8``
+     - 1.923
+     - 1.940
+   * - base ``hclk``
+     - 0.706
+     - one ``sg13g2_buf_4``
+     - 0.827
+     - 0.840
+   * - narrowed ``sclk``
+     - 1.763
+     - one ``sg13g2_buf_4``
+     - 1.886
+     - 1.924, the base's
+   * - narrowed ``hclk``
+     - 0.850
+     - none, later than the base's
+     - 0.850
+     - 0.834, the base's
+
+The finished base database reads 1.924 and 0.834 ns, and
+``reports/clock_arrival.txt`` passes these to the narrowed revision as its
+targets.
+
+On release 2.3's netlist the narrowed ``sclk`` tree came out the earlier one.
+The ECO left it 0.038 ns short of the base's, beyond the stage's 0.025 ns,
+because a second buffer would have overshot by more. At the sign-off the
+``sclk`` means lie 48 ps apart and the ``hclk`` means 10 ps, the base's
+being the later for ``sclk`` and the narrowed revision's for ``hclk`` (R46).
+The ``sclk`` figure is only 2 ps inside the 50 ps allowed between the
+revisions. In release 2.2 both narrowed trees came out later than the
+base's and were left unpadded, and the means lay 16 and 15 ps apart (R43).
+
+On the workload run of release 2.3 the clock tree, gates included, takes
+17.57 mW in the base and 17.45 mW in the narrowed revision at the standard
+grade, and 19.24 and 19.14 mW at the fast one (R46). Release 2.0 read 17.76
+and 16.65 mW at the standard grade (R34), release 1.3 18.2 and 18.0 mW
 (R28), release 1.2 17.6 and 18.2 mW and release 1.0 24.1 and 24.0 mW (R17,
-R21). In release 2.0 hold repair added 523 cells in the base and 439 in the
-narrowed revision (R34, ``make report-clock-tree``), against 477 and 438 in
-release 1.3, 410 and 324 in release 1.2 and 355 and 402 in release 1.0. In
-the base of release 1.1 they took about 0.05 mW (R16). In release 1.3 a
-launch or capture path crossed at most 10 tree levels below the port, against
-17 or 18 in release 1.0, so less of the 5% derate fell on the parts of the
-tree that two registers do not share.
+R21). In release 2.3 hold repair added 660 cells in the base and 519 in the
+narrowed revision (R46, ``make report-clock-tree``), against 531 and 572 in
+release 2.2 (R43), 523 and 439 in release 2.0, 477 and 438 in release 1.3,
+410 and 324 in release 1.2 and 355 and 402 in release 1.0. In the base of
+release 1.1 they took about 0.05 mW (R16). In release 1.3 a launch or
+capture path crossed at most 10 tree levels below the port, against 17 or
+18 in release 1.0, so less of the 5% derate fell on the parts of the tree
+that two registers do not share.
 
 Clock gates
 -----------
@@ -402,7 +436,7 @@ and the sign-off's clocks check fail. Both tree stages therefore put one
 ``sg13g2_buf_2`` between every such gate and its registers
 (``flow/gate_buffers.tcl``).
 
-.. list-table:: Clock gates and trees, routed databases of R34
+.. list-table:: Clock gates and trees, routed databases of R46
    :header-rows: 1
 
    * - Figure
@@ -416,31 +450,32 @@ and the sign-off's clocks check fail. Both tree stages therefore put one
      - 11,185
    * - gates given a buffer by ``flow/gate_buffers.tcl``
      - 10
-     - 5
+     - 12
    * - distance from a gate to its sinks' centroid, median / 90th
        percentile / largest (um)
-     - 5 / 11 / 483
-     - 5 / 11 / 470
+     - 5 / 11 / 301
+     - 5 / 17 / 272
    * - most tree levels below a gate
      - 10
-     - 9
+     - 10
    * - most tree levels of a free branch
-     - 13
-     - 13
+     - 14
+     - 14
    * - tree cells, ``sclk`` / ``hclk``
-     - 2,326 / 103
-     - 2,304 / 111
+     - 2,300 / 105
+     - 2,282 / 112
 
-The largest distance is that of an idle gate of the RTL, which serves
-thousands of registers. The levels count tree cells from the branch's root,
-a clock port or a gate, as ``make report-clock-tree`` gives them.
+The largest distance is that of the FFT's idle gate, which has 4,054
+sinks. The levels count tree cells from the branch's root, a clock port or
+a gate, as ``make report-clock-tree`` gives them.
 
 The timing reports give the worst gating check of each scene. Setup repair
 at the tree stage and on the routed database counts the enable pins as it
 counts data pins, since the timer takes a gate's enable check as an endpoint.
-The reports of ``make clock-tree`` (estimated wires) and ``make route``
-(extracted wires), read on the databases of R34 at 7.398 ns, give these
-gating slacks, setup at the slow corner and hold at the fast one:
+The timing reports of ``make clock-tree`` (estimated wires) and ``make
+route`` (extracted wires), made afterwards by ``flow/report_timing.tcl`` on
+the tree and route databases of R46 at 7.398 ns, give these gating slacks,
+setup at the slow corner and hold at the fast one:
 
 .. list-table::
    :header-rows: 1
@@ -449,17 +484,17 @@ gating slacks, setup at the slow corner and hold at the fast one:
      - Base
      - Narrowed
    * - setup, after the tree
-     - +1.136
-     - +0.999
+     - +1.064
+     - +1.325
    * - hold, after the tree
-     - +0.253
-     - +0.283
+     - +0.269
+     - +0.267
    * - setup, routed
-     - +1.357
-     - +1.093
+     - +1.301
+     - +1.472
    * - hold, routed
-     - +0.241
-     - +0.270
+     - +0.263
+     - +0.254
 
 Routing
 -------
@@ -486,12 +521,12 @@ that falls on a macro or its halo takes the nearest free place within half
 the pitch, or none, and further groups are added where a place in the rows
 is still farther than 140 um from every group, mostly beside the macros.
 ``make check-spares`` measures the routed result: every logic cell must lie
-within 150 um of a group's centre. In R43 the farthest lies 141.33 um from a
-group in the base and 139.77 um in the narrowed revision.
+within 150 um of a group's centre. In R46 the farthest lies 142.77 um from a
+group in the base and 139.35 um in the narrowed revision.
 
 .. figure:: images/dfb_spares.png
 
-   The 141 spare groups (red) over the routed base of release 2.2, each with
+   The 141 spare groups (red) over the routed base of release 2.3, each with
    its reach of 150 um, drawn by ``make spares-picture``.
 
 .. list-table::
@@ -589,12 +624,12 @@ base's ties.
 
    * - ``make report-ties``, base
      - Release 2.0 (R34)
-     - Release 2.1 (R38)
      - Release 2.2 (R43)
+     - Release 2.3 (R46)
    * - tie cells (area)
      - 1,674 (12,149 um2)
      - 1,690 (12,265 um2)
-     - 1,690 (12,265 um2)
+     - 1,682 (12,207 um2)
    * - buffers and inverters behind them (area)
      - 1,984 (13,220 um2)
      - none
@@ -603,6 +638,8 @@ base's ties.
      - 4
      - 8
      - 8
+
+The spare groups hold 423 ties of their own, which the table leaves out.
 
 Late changes in metal
 ---------------------
@@ -679,10 +716,11 @@ of the narrowed revision (run R39).
 Results
 -------
 
-Release 2.2, from the recorded sign-off R43 of both revisions at both grades,
-run from a clean checkout of commit 1a08def (extracted wires, 5% derates),
-setup at the slow corner and hold at the fast one. Every check passed at all
-four levels. Release 2.1's figures (R38) stand in brackets.
+Release 2.3, from the recorded sign-off R46 of both revisions at both grades,
+run from a clean checkout of commit 01007c6 (extracted wires, 5% derates),
+setup at the slow corner and hold at the fast one. All 31 checks that apply
+passed at each of the four levels. Release 2.2's figures (R43) stand in
+brackets.
 
 .. list-table::
    :header-rows: 1
@@ -693,44 +731,48 @@ four levels. Release 2.1's figures (R38) stand in brackets.
      - Narrowed, standard
      - Narrowed, fast
    * - setup slack (ns)
-     - +0.871 (+0.808)
-     - +0.131 (+0.068)
-     - +0.829 (+0.899)
-     - +0.089 (+0.159)
+     - +0.810 (+0.871)
+     - +0.070 (+0.131)
+     - +0.903 (+0.829)
+     - +0.163 (+0.089)
    * - hold slack (ns)
-     - +0.081 (+0.098)
-     - +0.081 (+0.098)
-     - +0.090 (+0.095)
-     - +0.090 (+0.095)
+     - +0.096 (+0.081)
+     - +0.096 (+0.081)
+     - +0.097 (+0.090)
+     - +0.097 (+0.090)
    * - setup slack in shift (ns)
-     - +1.365 (+2.500)
-     - +1.365 (+2.500)
-     - +1.527 (+2.159)
-     - +1.527 (+2.159)
+     - +2.166 (+1.365)
+     - +2.166 (+1.365)
+     - +2.556 (+1.527)
+     - +2.556 (+1.527)
    * - port skew, ``sclk``, functional mode (ns)
-     - 0.119 (0.127)
-     - 0.119 (0.127)
-     - 0.083 (0.090)
-     - 0.083 (0.090)
+     - 0.122 (0.119)
+     - 0.122 (0.119)
+     - 0.156 (0.083)
+     - 0.156 (0.083)
    * - power, workload run (mW)
-     - 103.87 (103.45)
-     - 114.06 (113.59)
-     - 104.94 (103.82)
-     - 115.22 (114.00)
+     - 104.03 (103.87)
+     - 114.20 (114.06)
+     - 104.98 (104.94)
+     - 115.27 (115.22)
 
-Hold slack in shift is within 13 ps of that in the functional mode (+0.094
-and +0.091 ns). The sign-off's port skew figure (``port_skew_ns``) is that of
-shift, set by the last register of chain 0, ``u_corner_turn.capture[63]``,
-0.309 and 0.321 ns after the mean (see Clock tree). The worst setup path of
-the base at both grades is the ``beam_valid`` input into
-``u_hop_ctrl.users[6]``, 22 levels, at +0.872 ns at the standard grade and
-+0.132 ns at the fast one. The narrowed revision's at the fast grade is a
-corner-turn SRAM read, from bank 0 into ``u_corner_turn.capture[52]`` at
-+0.089 ns (``make report-paths GRADE=fast``). The routed base has 68,851 cells
-besides fill and macros (1,315,309 um2), spares included, and a utilization
-of 0.502 by ``scripts/check_floorplan.tcl``; the narrowed revision has
-68,271 (1,314,106 um2) and 0.563. Hold repair added 531 cells in the base and
-572 in the narrowed revision (``make report-clock-tree``).
+Hold slack in shift is that of the functional mode to the picosecond. The
+sign-off's port skew figure (``port_skew_ns``) is the largest over both
+modes. In the base it is that of shift, 0.320 ns, set by the last register
+of chain 0 (see Clock tree), and in the narrowed revision the functional
+one, set by ``u_hop_ctrl.word_count[3]``. The worst setup path of the base
+at both grades is a corner-turn SRAM read, from bank 1 into
+``u_corner_turn.capture[116]``, and that of the narrowed revision one from
+bank 0 into ``u_corner_turn.capture[52]`` (``make report-paths``). The
+``beam_valid`` input, the base's worst path in release 2.2, now keeps
++0.393 ns at the fast grade in the base and +0.545 ns in the narrowed
+revision. The worst hold path of the base runs from
+``u_corner_turn.entries[66]`` into bank 3's data input, and that of the
+narrowed revision from ``u_ridge.beam_2[2]`` into ``u_ridge.beam_3[2]``.
+The routed base has 67,735 cells besides fill and macros (1,310,389 um2),
+spares included, and a utilization of 0.501 by
+``scripts/check_floorplan.tcl``. The narrowed revision's figures are given
+with its outline.
 
 Release 1.3, from the whole sign-off R28 (commit 871caf7, extracted wires, 5%
 derates), kept for history, base revision at the standard grade (sclk 8.138
@@ -779,7 +821,7 @@ as in the base.
 
 .. figure:: images/dfb_narrow_routed.png
 
-   Narrowed layout of release 2.2, supply wires and fill hidden.
+   Narrowed layout of release 2.3, supply wires and fill hidden.
 
 .. list-table::
    :header-rows: 1
@@ -854,12 +896,12 @@ margins of 4.80 um, the core is rounded to 4,686 sites of 0.48 um, so it is
      - 2,249.28 x 1,799.28
    * - core less keep-out (um2)
      - 4,025,853
-   * - cells besides fill and macros (R34)
-     - 67,795 (1,294,747 um2)
+   * - cells besides fill and macros (R46)
+     - 67,881 (1,315,086 um2)
    * - macros (um2)
      - 950,467
-   * - utilization, ``scripts/check_floorplan.tcl`` (R34)
-     - 0.558
+   * - utilization, ``scripts/check_floorplan.tcl`` (R46)
+     - 0.563
 
 Utilization counts cells and macros over the core less the keep-out, with
 fill excluded, as for the base. The sign-off holds the narrowed die to
@@ -900,7 +942,7 @@ under the last four and their wires ran west on Metal3 in that gap to the
 port buffers beside the macro (R11).
 
 Every cell is placed again, and the clock trees are built anew. In release
-2.0 they hold 2,415 cells, 2,304 on ``sclk`` and 111 on ``hclk`` (R34),
+2.3 they hold 2,394 cells, 2,282 on ``sclk`` and 112 on ``hclk`` (R46),
 against 1,952 in release 1.1 and 2,593 in release 1.0. In release 1.1
 ``make check-clocks`` had the ``sclk`` registers clocked 1.76 to 1.97 ns after
 the port at the slow corner, up to 10 levels deep, and the ``hclk`` registers
@@ -911,7 +953,7 @@ East pins
 
 The east pins follow the east edge and keep their order and their heights.
 Centre of each pin, um from the die's southwest corner, from the pin tables
-that ``make check-pins`` writes for the routed databases of R34:
+that ``make check-pins`` writes for the routed databases of R46:
 
 .. list-table::
    :header-rows: 1
@@ -965,12 +1007,12 @@ compares the narrowed pins with the base's table, and
 Results
 ~~~~~~~
 
-Release 2.2's figures of both revisions are given with the base's results
-(R43), with release 2.1's (R38) beside them. The narrowed revision keeps the
-base's 141 spare groups, placed again over its core (farthest logic cell
-139.77 um from a group), and the base's ties. Release 1.3, from the whole sign-off R28 (extracted wires, 5%
-derates), kept for history, at the standard grade. At the fast grade every
-functional setup slack was 0.740 ns less:
+Release 2.3's figures of both revisions are given with the base's results
+(R46), with release 2.2's (R43) beside them. The narrowed revision keeps the
+base's 141 spare groups, placed again over its core, and the base's ties.
+Release 1.3, from the whole sign-off R28 (extracted wires, 5% derates), is
+kept for history at the standard grade. At the fast grade every functional
+setup slack was 0.740 ns less:
 
 .. list-table::
    :header-rows: 1
