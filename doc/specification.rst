@@ -652,7 +652,7 @@ Port registers are never gated. A port register is one that an input port
 reaches or one that reaches an output port, leaving out the paths from
 ``sclk``, ``hclk``, the resets, ``test_mode``, ``scan_en`` and ``scan_in``
 and those to ``scan_out``. The exception covers every bit of a register word
-that holds a port register, 1,041 registers in 36 words (R42), so the port
+that holds a port register, 1,041 registers in 36 words (R46), so the port
 timing that the chip sees keeps an ungated clock. Synthesis stops if a port
 register ends up behind a gate.
 
@@ -671,7 +671,7 @@ period, and every layout stage times the gates' setup and hold checks at that
 period. After placement the logic is only sized and buffered, so an enable
 chosen at 8.138 ns could not be restructured later to meet the fast grade.
 
-.. list-table:: Register clock gates of synthesis, netlist of R31
+.. list-table:: Register clock gates of synthesis, netlist of R46
    :header-rows: 1
 
    * - Unit
@@ -702,7 +702,7 @@ chosen at 8.138 ns could not be restructured later to meet the fast grade.
      - 107
      - no
    * - total
-     - 4,639 of 12,333 registers
+     - 4,639 of 12,344 registers
      - 292 of 625 gates
 
 ``beam_in``, ``ahb_regs``, ``cfg_sync``, ``status_sync`` and the ``hclk``
@@ -748,35 +748,36 @@ about 105.7 mW for the base at the standard grade.
    :header-rows: 1
 
    * - Revision, grade
-     - Power, release 2.1 (R38)
      - Power, release 2.2 (R43)
-     - Clock tree, release 2.1 (R38)
+     - Power, release 2.3 (R46)
      - Clock tree, release 2.2 (R43)
+     - Clock tree, release 2.3 (R46)
    * - base, standard
-     - 103.45
      - 103.87
-     - 16.94
+     - 104.03
      - 17.20
+     - 17.57
    * - base, fast
-     - 113.59
      - 114.06
-     - 18.58
+     - 114.20
      - 18.87
+     - 19.24
    * - narrowed, standard
-     - 103.82
      - 104.94
-     - 17.24
+     - 104.98
      - 17.55
+     - 17.45
    * - narrowed, fast
-     - 114.00
      - 115.22
-     - 18.90
+     - 115.27
      - 19.25
+     - 19.14
 
-Release 2.0 read 104.25, 114.44, 103.14 and 113.25 mW with clock trees of
-17.76, 19.46, 16.65 and 18.25 mW (R34), and release 1.3 read 122.5, 134.5,
-123.0 and 135.1 mW (R28). The spares, present since release 2.1, are held at
-constants and add leakage alone.
+Release 2.1 read 103.45, 113.59, 103.82 and 114.00 mW with clock trees of
+16.94, 18.58, 17.24 and 18.90 mW (R38), release 2.0 104.25, 114.44, 103.14
+and 113.25 mW (R34), and release 1.3 122.5, 134.5, 123.0 and 135.1 mW (R28).
+The spares, present since release 2.1, are held at constants and add
+leakage alone.
 
 The flow's own power report (``make report-power``) reads about 20% less
 than the sign-off. Nearly all of the gap is internal power of the register
@@ -898,14 +899,21 @@ Python. It writes stimulus and expected records for the testbench into
 with the model, and checks the port behaviour of the interface document.
 
 The sign-off runs the twelve runs of ``tb/dfb_tb.sv`` that ``design.json``
-lists. Its coverage and mutant checks also run ``tb/dfb_commit_tb.sv``, a
-second bench of the ports listed as ``[[extra_bench]]`` in
-``signoff/dfb.toml``, which does not count at a release. While the pipeline
-is idle it commits settings that clear the notch, and ends the next hop 0 to
-13 cycles later, so that one attempt has the grant in the cycle before the
-hop's push. The hop reports bin 0 of its constant input only when it takes
-the committed set. When it does, the other set stays free and the next
-commit must be granted within 200 status reads.
+lists. Its coverage and mutant checks also run two benches of the ports
+listed as ``[[extra_bench]]`` in ``signoff/dfb.toml``, which do not count at
+a release. ``tb/dfb_commit_tb.sv`` commits settings that clear the notch
+while the pipeline is idle, and ends the next hop 0 to 13 cycles later, so
+that one attempt has the grant in the cycle before the hop's push. The hop
+reports bin 0 of its constant input only when it takes the committed set.
+When it does, the other set stays free and the next commit must be granted
+within 200 status reads. The ``ahb`` run of the main testbench ends with the
+same race. ``tb/dfb_crossing_tb.sv`` drives the settings and status
+handshakes against commits and sclk resets (``commit_after_busy``,
+``sreset_open_transfer`` and ``sreset_status``). Its fourth run,
+``sreset_twice``, gives two ``sresetn`` pulses close together and reads the
+snapshot and the grant through a probe bound into ``cfg_sync``, so it runs on
+the RTL alone (``make crossing-sim``), at both sclk periods. The other three
+also run on both routed netlists (``make crossing-sim-netlist``).
 
 The ``bfp`` case overflows stage 6 of the FFT (see Block floating point
 rule), so its run checks the path from the butterfly through
@@ -913,10 +921,13 @@ rule), so its run checks the path from the butterfly through
 The saturation of the bin power (``rtl/bin_power.sv`` line 42) is the only
 RTL branch that no run reaches.
 
-The mutant check of the sign-off left eight survivors of its draw (run R08).
-The commit race bench catches mutant 106. The others change registers that
-no output reads in the cycles concerned, and the equivalence run against the
-frozen RTL (``make equiv-mutant``) does not prove them.
+The mutant check of the sign-off caught 28 of its 30 mutants and 15 of its 20
+control mutants in R46, and left seven survivors. ``make prove-mutants``
+proves four of them unobservable with the model checker, each in a unit that
+holds the mutant's block and the blocks that read what it changes, with
+every input of the unit free. The sign-off does not read these proofs, so
+its mutant check counts all seven. The other three change a register only in
+cycles in which nothing reads it, and no run or proof has decided them.
 
 .. list-table::
    :header-rows: 1
@@ -926,28 +937,27 @@ frozen RTL (``make equiv-mutant``) does not prove them.
      - Result
    * - 16
      - ``enable`` of the stage-2 delay macro stuck at 1
-     - not equivalent at the macro's ``A_MEN`` from the sclk reset to the
-       FFT's first clock, while read and write are low, so that the macro
-       does nothing
+     - proved unobservable, 1 s
    * - 29
      - ``lead`` of the stage-2 twiddle multiplier without reset
-     - no answer in 871 s
+     - not decided
    * - 90
      - ``best_bin`` of the ridge unit loaded while ``step`` is low
-     - no answer in 862 s
+     - not decided
    * - 95
      - ``done_beam`` of stage 6 loaded every tick
-     - no answer in 862 s
+     - proved unobservable, 2 s
    * - 98
      - last bins of the CFAR captured also on a frame's first sample
-     - no answer in 817 s
+     - not decided
    * - 101
      - ``tag_beam`` of the stage-2 twiddle multiplier loaded on every tick
        but its own
-     - no answer in 834 s
-   * - 106
-     - ``load_taken`` of ``hop_ctrl`` stuck at 0
-     - caught by ``tb/dfb_commit_tb.sv`` (``+test=commit_race``)
+     - proved unobservable, 10 s
    * - 108
      - ``out_frame`` of the bin power loaded on every step but the first
-     - no answer in 1008 s
+     - proved unobservable, 1 s
+
+The proof times are those of ``make prove-mutants`` run again at commit
+39dfc41, whose RTL is R46's. Mutant 106 (``load_taken`` of ``hop_ctrl``
+stuck at 0) is caught by the commit race of the ``ahb`` run.
