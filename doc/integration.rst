@@ -343,7 +343,7 @@ that mean. In the functional mode it peaks at the slow corner, as follows
 
 Both ``sclk`` registers are clocked after the mean.
 
-In shift the first register of chain 0, ``u_corner_turn.capture[0]``, is
+In shift the last register of chain 0, ``u_corner_turn.capture[0]``, is
 clocked 0.320 ns after the mean in the base and 0.147 ns in the narrowed
 revision at the slow corner, against a limit of 1.2 ns in shift (R46;
 ``capture[63]`` at 0.309 and 0.321 ns in release 2.2, which useful skew had

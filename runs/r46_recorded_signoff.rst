@@ -40,8 +40,9 @@ Before and after
 ----------------
 
 Release 2.2's figures are those of R43. Slack is at the slow corner, hold at
-the fast one. Gating slack is the flow's, at 7.398 ns on the routes, hold
-cells are from ``make report-clock-tree``, the farthest logic cell from
+the fast one. Gating slack is the flow's timing report
+(``flow/report_timing.tcl``) at 7.398 ns on the routed databases, run on
+R46's databases after the run, hold cells are from ``make report-clock-tree``, the farthest logic cell from
 ``make check-spares``, utilization from ``scripts/check_floorplan.tcl``.
 
 .. list-table::
@@ -94,9 +95,9 @@ cells are from ``make report-clock-tree``, the farthest logic cell from
      - +2.556 / +0.097
    * - gating checks, setup / hold (ns)
      - +1.388 / +0.259
-     - +1.388 / +0.259
+     - +1.301 / +0.263
      - +0.853 / +0.243
-     - +0.853 / +0.245
+     - +1.472 / +0.254
    * - port skew, sclk, functional / shift (ns)
      - 0.119 / 0.309
      - 0.122 / 0.320
