@@ -424,3 +424,12 @@ unless a record says otherwise.
      - 0
      - 0 markers, LVS clean
      - 1,310,389, 1,315,086
+   * - :doc:`r47_release`
+     - 39dfc41
+     - signoff run --release on all four levels of release 2.3, SIGNOFF PASS for each, every figure within its record (17 of 17), every goal met and the lock check passing; 39dfc41 is release 2.3
+     - +0.810, +0.903 (fast grade +0.070, +0.163)
+     - 0
+     - +0.096, +0.097 (fast corner)
+     - n/a
+     - 0 markers, LVS clean
+     - 1,310,389, 1,315,086
