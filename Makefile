@@ -421,7 +421,7 @@ check-floorplan-utilization-fails: $(FLOW_DIR)/final.odb
 	@echo "check_floorplan rejected the sparse outline"
 
 # scan shift and four-state simulation, clock tree and pin checks
-.PHONY: scan-sim scan-sim-fails four-state four-state-fails check-clocks check-clocks-fails check-clocks-sram-fails check-pins check-pins-fails
+.PHONY: scan-sim scan-sim-fails four-state four-state-fails four-state-hresp-fails check-clocks check-clocks-fails check-clocks-sram-fails check-pins check-pins-fails
 
 # the latest of the named flow files that exists, else the last one named
 latest = $(firstword $(foreach file,$(1),$(wildcard $(FLOW_DIR)/$(file))) $(FLOW_DIR)/$(lastword $(1)))
@@ -489,6 +489,22 @@ four-state-fails:
 	grep -q '^four-state: det_valid is' $(CASE_DIR)/no_det_out_reset.log
 	grep '^FOUR-STATE FAIL' $(CASE_DIR)/no_det_out_reset.log
 	@echo "the four-state simulation found det_valid unknown"
+
+# the simulation must see ahb_hresp unknown when ahb_regs leaves it undriven: a two-state simulator
+# reads an undriven output as 0, which is OKAY, so the main testbench's check of ahb_hresp in the
+# sign-off's bench runs can't see it
+four-state-hresp-fails:
+	rm -rf $(CASE_DIR)/no_hresp
+	mkdir -p $(CASE_DIR)/no_hresp/rtl
+	cp $(RTL_FILES) $(CASE_DIR)/no_hresp/rtl/
+	sed -f tests/cases/no_hresp.sed rtl/ahb_regs.sv > $(CASE_DIR)/no_hresp/rtl/ahb_regs.sv
+	if cmp -s rtl/ahb_regs.sv $(CASE_DIR)/no_hresp/rtl/ahb_regs.sv; then echo "no driver of hresp was removed"; exit 1; fi
+	if grep -q 'hresp *=' $(CASE_DIR)/no_hresp/rtl/ahb_regs.sv; then echo "hresp is still driven"; exit 1; fi
+	if $(call sim_run,$(addprefix $(CASE_DIR)/no_hresp/,$(RTL_FILES)) tb/dfb_xprop_tb.sv,$(SIM_LIBRARIES),dfb_xprop_tb) > $(CASE_DIR)/no_hresp.log 2>&1; then \
+	  echo "the four-state simulation passed an undriven ahb_hresp"; exit 1; fi
+	grep -q '^four-state: ahb_hresp is [xz] after reset' $(CASE_DIR)/no_hresp.log
+	grep '^FOUR-STATE FAIL' $(CASE_DIR)/no_hresp.log
+	@echo "the four-state simulation found ahb_hresp unknown"
 
 # the testbench's block floating point run, whose case overflows the FFT, in the simulator
 BENCH_FILES = tb/dfb_tb_pkg.sv tb/dfb_tb.sv
@@ -1018,7 +1034,7 @@ signoff-base: gds power-sources
 	$(MAKE) report-paths GRADE=fast
 
 # continuous integration, the README's test command
-ci: check-fast-configs check-fast-configs-fails ci-function crossing-sim crossing-sim-fails ci-flow ci-early
+ci: check-fast-configs check-fast-configs-fails ci-function four-state four-state-fails four-state-hresp-fails crossing-sim crossing-sim-fails ci-flow ci-early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/cases

@@ -915,6 +915,18 @@ snapshot and the grant through a probe bound into ``cfg_sync``, so it runs on
 the RTL alone (``make crossing-sim``), at both sclk periods. The other three
 also run on both routed netlists (``make crossing-sim-netlist``).
 
+The main testbench checks that ``ahb_hresp`` reads OKAY (0) and
+``ahb_hreadyout`` reads 1 in every hclk cycle after power-up. The sign-off runs it
+in a two-state simulator, which reads an undriven output as 0, so an
+``ahb_hresp`` left without a driver passes there. ``tb/dfb_xprop_tb.sv`` runs
+in the four-state simulator (``make four-state``, in ``make ci`` and ``make
+signoff``) from X: it releases both resets and then fails any X or Z on
+``beam_ready``, ``det_valid``, ``scan_out``, ``ahb_hreadyout`` and
+``ahb_hresp``, sampled before each edge of its clock, for 3,000 sclk cycles.
+``make four-state-fails`` and ``make four-state-hresp-fails`` (both in
+``make ci``) show it failing on a copy of the RTL whose output FIFO has no
+reset, and on one whose ``ahb_regs`` leaves ``hresp`` undriven.
+
 The ``bfp`` case overflows stage 6 of the FFT (see Block floating point
 rule), so its run checks the path from the butterfly through
 ``status_sync`` to ``STATUS.fft_overflow`` and the bit's write-one-to-clear.

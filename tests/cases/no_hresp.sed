@@ -1,0 +1,1 @@
+/^ *assign hresp = 1'b0;$/d
