@@ -916,9 +916,9 @@ the RTL alone (``make crossing-sim``), at both sclk periods. The other three
 also run on both routed netlists (``make crossing-sim-netlist``).
 
 The main testbench checks that ``ahb_hresp`` reads OKAY (0) and
-``ahb_hreadyout`` reads 1 in every hclk cycle after power-up. The sign-off runs it
-in a two-state simulator, which reads an undriven output as 0, so an
-``ahb_hresp`` left without a driver passes there. ``tb/dfb_xprop_tb.sv`` runs
+``ahb_hreadyout`` reads 1 in every hclk cycle after power-up. The sign-off
+runs it in a two-state simulator, which reads an undriven output as 0, so an
+``ahb_hresp`` left without a driver passes there (R48). ``tb/dfb_xprop_tb.sv`` runs
 in the four-state simulator (``make four-state``, in ``make ci`` and ``make
 signoff``) from X: it releases both resets and then fails any X or Z on
 ``beam_ready``, ``det_valid``, ``scan_out``, ``ahb_hreadyout`` and

@@ -433,3 +433,12 @@ unless a record says otherwise.
      - n/a
      - 0 markers, LVS clean
      - 1,310,389, 1,315,086
+   * - :doc:`r48_undriven_hresp`
+     - 6b00e05
+     - four-state run of the RTL: passes as committed, fails with hresp's driver removed from ahb_regs (1,223 hclk samples of ahb_hresp X) and with the output FIFO unreset (3,000); the three targets join make ci
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
